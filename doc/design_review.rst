@@ -1,0 +1,281 @@
+========================
+BookCache design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in
+it and who had only the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show with a
+failing case. A second review of the plan added six cases. The tables give
+each finding in the terms of the current design, as the BookCache
+specification describes it, with the fix and the test or run that covers
+it. A row stays open until its run has passed. No run has been recorded
+yet, so all rows are open.
+
+Findings of the first review
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - R1
+     - Book B has deep levels and packet P deletes its best level. In the
+       cycle before P's deep stage writes the refilled slot 3 and the new
+       root into the entry, the entry is written back with slot 3 empty
+       and marked clean at the same edge. A later eviction then drops the
+       refilled level. Two back-to-back top-only updates lose the second
+       in the same way.
+     - serious
+     - An entry is written back only in a cycle in which no packet in sort
+       or deep is on its book. Top and root words have their own dirty
+       bits.
+     - ``+test=same_book``, ``+test=evict``, ``model/tier_pipeline.m``
+     - open
+   * - R2
+     - Book X has four leaves and a full leaf 0. Packet P demotes into leaf
+       0, which spills into leaf 1 in the background. Packet Q on X, one
+       cycle behind, waits one cycle only, reads leaf 1 before the spill's
+       write and then overwrites it, so a level is lost. A clear book in
+       the same window frees a block that the spill then writes.
+     - serious
+     - Chains run in deep, which holds until the chain's last write is
+       placed, with sort and lookup held behind it. Sort also holds while
+       the packet in deep is on the same book and touches the deep tier.
+     - ``+test=deep``, ``+test=config``, ``model/tier_pipeline.m``,
+       ``model/tier_messages.m``
+     - open
+   * - R3
+     - A book built best-first after a clear splits 5 and 4 at each split
+       and reaches leaves of 5, 5, 5 and 8 at 27 levels. The 28th level,
+       worse than all, finds the last leaf full with no leaf after it and
+       is discarded, although the book is under 36 levels and blocks are
+       free.
+     - serious
+     - When no later leaf has room, the full leaf passes its best level
+       backward to the nearest earlier leaf with room. A level is
+       discarded only when no leaf has room and no block can be had.
+     - ``+test=deep`` (books built to 36 levels best-first, worst-first
+       and at random)
+     - open
+   * - R4
+     - Nine books on one bank miss in turn. After eight misses every entry
+       is dirty on that bank. The ninth miss, held in lookup, reads the
+       bank in each cycle, reads beat write-backs, and no entry is ever
+       cleaned. The block deadlocks.
+     - serious
+     - A held miss reads no bank. Bank reads are issued only in the cycle
+       in which the packet leaves lookup, and write-backs use the other
+       cycles.
+     - ``+test=one_bank`` under the watchdog, deadlock check of
+       ``model/tier_pipeline.m``
+     - open
+   * - R5
+     - The leaf write queue admits packets by a count of writes owed. Three
+       packets in flight all split, the third places two writes that
+       nothing reserved while reads hold the drain, and background spill
+       writes reserve nothing. The queue overflows.
+     - serious
+     - Only deep places leaf writes, one packet at a time, into two write
+       registers. Deep holds while a register that it needs is occupied,
+       and writes go ahead of reads, so no reservation is needed.
+     - ``+test=deep``, ``+test=pool``, ``model/tier_pipeline.m``. The
+       bench sees only the ports, so an overflow shows as a wrong event
+     - open
+   * - R6
+     - With one write bus per group of banks, a split's two writes cannot
+       go in one cycle, and on random books write-backs need the top
+       group's bus almost every cycle. A model of the rules gave 0.991
+       updates per cycle at 8 entries.
+     - serious
+     - Each bank has a write data bus of its own. The spread workload is
+       defined as books that rotate through the four banks.
+     - ``+test=spread`` (``bench_spread_rate`` at least 1.0),
+       ``+test=workload`` (``bench_mix_rate`` at least 0.8),
+       ``+test=random +seed=1``, which prints no rate yet
+     - open
+   * - R7
+     - West and east pins placed between 151 and 166 um lie in the southern
+       four fifths of the base edge but not of the reduced one, and they
+       cannot move in the late change.
+     - serious
+     - Both pin fields end at 151.1 um, under four fifths of the reduced
+       edge, in both outlines.
+     - floorplan check (``make floorplan-check``) on both outlines
+     - open
+   * - R8
+     - Entries, free map groups and the enable table are clocked only
+       through gates enabled by their writes. A reset in mid-traffic
+       leaves them unclocked, so a stale entry hits after reset, enables
+       stay set and allocated blocks leak at every reset.
+     - serious
+     - All clock gates are enabled while ``logic_reset`` is asserted.
+     - ``+test=reset`` (after a reset in mid-traffic all books read
+       empty, all series are disabled and 1,024 blocks can be
+       allocated), own four-state simulation
+     - open
+   * - R9
+     - P1 modifies a top level and P2 adds to the same book one cycle
+       later. P1's event is formed from the entry and shows P2's levels.
+     - minor
+     - The top word and flags travel with the packet from sort to egress.
+     - ``+test=same_book``
+     - open
+   * - R10
+     - ``upd_ready`` and ``evt_valid`` were gated by the synchronized reset
+       near the south pins, 270 to 310 um from their own pins, which makes
+       the synchronizer a port register outside the port-skew window.
+     - minor
+     - Each comes from a flop next to its pin, cleared synchronously by
+       ``port_reset``.
+     - sign-off ``clocks`` and ``sdc``
+     - open
+   * - R11
+     - The stage list registered the event twice, so it could first be
+       sampled 6 edges after the transfer, and 7 with a one-cycle hold.
+     - minor
+     - Deep feeds the egress register at the east edge directly, for a
+       latency of 5 edges from the transfer edge to the first sampling
+       edge.
+     - ``+test=latency`` (``bench_latency_cycles`` at most 7)
+     - open
+
+Findings of the second review
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - id
+     - failing case
+     - severity
+     - how the design settles it
+     - test or run
+     - status
+   * - S1
+     - Two spills decided in consecutive cycles both see the last free
+       spill slot and both claim it. One spill overwrites the other's
+       state and its levels are lost.
+     - serious
+     - Cannot arise. There are no spill slots. A chain runs in deep after
+       the leaf read, and the pipeline is held behind it, so a second
+       chain starts only after the first has ended.
+     - ``+test=deep`` (chains on two books back to back),
+       ``model/tier_pipeline.m``
+     - open
+   * - S2
+     - A write-back marks an entry clean while a background spill is still
+       changing its root word. The entry is then evicted as clean and the
+       spill's new fills and boundaries are lost.
+     - serious
+     - Cannot arise. The chain changes the root word while its packet is
+       in deep, and an entry is not written back while a packet in sort
+       or deep is on its book.
+     - ``+test=deep``, ``+test=evict``, ``model/tier_pipeline.m``
+     - open
+   * - S3
+     - A spill is decided in sort from the fill counts before the leaf read
+       shows that the added price is already present. The add should only
+       replace a quantity, but a level is moved and the book's leaves
+       differ from the reference.
+     - serious
+     - Cannot arise. The chain is decided in deep, after the target leaf
+       has been read, so a duplicate does not start one.
+     - ``+test=deep`` (duplicate adds into full leaves of four-leaf books),
+       ``model/tier_messages.m``
+     - open
+   * - S4
+     - A full leaf must split, and the only free blocks lie in its own
+       bank. A rule that takes the new block from another bank finds none
+       and discards a level, or waits forever.
+     - serious
+     - The split takes a block in the same bank and writes the two leaves
+       on successive cycles.
+     - ``+test=pool``
+     - open
+   * - S5
+     - The pool is empty. Packet N empties a leaf and frees a block, and
+       packet N+1 needs one. Whether N+1 sees the free depends on when bank
+       contention lets N's free reach the map, so memory timing decides
+       whether a level is kept.
+     - serious
+     - Blocks freed by a packet are available to the next accepted
+       packet. Deep holds an allocating packet for one cycle after a change
+       of the free map, so an allocation sees all earlier frees.
+     - ``+test=pool``, ``model/tier_pipeline.m``
+     - open
+   * - S6
+     - In the first cycle in which the synchronized reset is asserted,
+       ``upd_ready`` is still high, because it is cleared by the same
+       signal at the end of that cycle. A packet transfers at an edge at
+       which the logic is in reset and is lost.
+     - serious
+     - ``port_reset`` clears ``upd_ready`` one cycle before
+       ``logic_reset`` resets the logic, so ``upd_ready`` is low at every
+       edge at which the logic is in reset.
+     - ``+test=reset`` (packets offered from the first cycle of reset on),
+       own four-state simulation
+     - open
+
+Architecture changes
+====================
+
+The design departs from the reviewed plan in the seven points below. Each
+is recorded in the BookCache specification, section Pipeline, Design
+decisions. The row gives the case that the change must handle and the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 30 8
+
+   * - change
+     - case to handle
+     - test or run
+     - status
+   * - chains run in deep, with the pipeline held behind them
+     - a same-book packet 1, 2 and 3 cycles behind a chain, a clear book
+       right behind a chain, a hop that meets a pending write in its bank,
+       and no loss of throughput on the spread and mix workloads
+     - ``+test=deep``, ``+test=config``, ``+test=workload``,
+       ``model/tier_pipeline.m``
+     - open
+   * - two write registers W0 and W1, writes ahead of reads
+     - a split whose new block is in the same bank, followed by a read of
+       that bank, and a freed block allocated again while a write to it is
+       still pending
+     - ``+test=pool``, ``+test=deep``, ``model/tier_pipeline.m``
+     - open
+   * - registered allocation candidates and the one-cycle hold
+     - two allocating packets in consecutive cycles, which must not take
+       the same candidate, and a free followed at once by an allocation on
+       an empty pool
+     - ``+test=pool``, ``model/tier_pipeline.m``
+     - open
+   * - write-back only with no packet in sort or deep on the book
+     - eviction and reload of a book with deep work in flight
+     - ``+test=evict``, ``+test=same_book``, ``model/tier_pipeline.m``
+     - open
+   * - victims only among clean, unheld entries, reads only as the packet
+       leaves lookup
+     - a stream of misses on one bank with every entry dirty
+     - ``+test=one_bank``, deadlock check of ``model/tier_pipeline.m``
+     - open
+   * - sort holds on same-book deep work and on a pending write, and loads
+       the entry with bank data in its first cycle
+     - a miss held in sort for several cycles, whose bank data is no
+       longer on the macro outputs
+     - ``+test=same_book``, ``+test=one_bank``, ``model/tier_pipeline.m``
+     - open
+   * - set enables as the packet leaves lookup, clear book in sort and
+       deep
+     - a level update on a series right after the set enables that enables
+       it, and an update on a book right after its clear
+     - ``+test=config``
+     - open

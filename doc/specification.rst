@@ -1,0 +1,1041 @@
+=========================
+BookCache specification
+=========================
+
+Design
+======
+
+BookCache keeps the bid and ask books of 512 option series, 1,024 books in
+all, and reports the best four levels of a book after every change. It is
+one of 32 book engines on an options market-data chip, and each engine owns
+one partition of the feed.
+
+Level updates arrive from the feed decoder on the west edge, 64 bits at a
+time, under a valid/ready handshake. Configuration packets travel on the
+same stream. Each accepted packet produces one 144-bit event on the east
+edge, in acceptance order, for the trigger block.
+
+The book is held in three tiers. The best four levels of each book form one
+128-bit top word in the top tier, which is read whole, sorted by a compare
+and insert-shift network and written back. Eight books in flight are held
+in flops in a register tier, so that a second update to the same book
+forwards from the register instead of waiting for memory. Up to 32 further
+levels of a book sit in the deep tier, in 8-level leaf blocks reached
+through a 128-bit root word per book. A tier scheduler moves levels between
+the tiers and arbitrates the leaf banks.
+
+The block is built flat as one level named ``bookcache`` in ASAP7 at
+800 MHz. The same-book loop and the memory read paths cross all units,
+and a partition boundary would cut them. The block holds about 51,000
+standard cells and 12 SRAM macros.
+
+Formats
+=======
+
+A level is 32 bits, a 16-bit price in ticks in the upper half over a 16-bit
+quantity in the lower half. Prices are unsigned. A quantity of zero marks an
+empty slot, and an empty slot is all zero. A book is named by the 10-bit
+value ``{series, side}``, with side 0 for bids and 1 for asks. A better
+price is a higher price for bids and a lower price for asks.
+
+Update packet
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - bits
+     - field
+     - contents
+   * - 63:62
+     - kind
+     - 0 level update, 1 configuration, 2 and 3 rejected
+   * - 61:60
+     - op or command
+     - level update: 0 add, 1 modify, 2 delete, 3 rejected.
+       Configuration: 0 set enables, 1 clear book, 2 and 3 rejected
+   * - 59:51
+     - series
+     - level update and clear book. Set enables takes the group of 32
+       series from 59:56
+   * - 50
+     - side
+     - level update and clear book
+   * - 49:34
+     - price
+     - level update
+   * - 33:18
+     - quantity
+     - level update
+   * - 31:0
+     - enable mask
+     - set enables only. Bit i enables series group*32+i
+
+Bits that a packet's kind and command do not use are ignored. For a level
+update these are bits 17:0. For a level update and a clear book, the book
+is ``{upd_data[59:51], upd_data[50]}``, its bank is ``book[1:0]`` and its
+address in the bank is ``book[9:2]``.
+
+Event
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - bits
+     - field
+     - contents
+   * - 143:142
+     - kind
+     - 0 book event, 1 configuration acknowledge, 2 rejected packet
+   * - 141
+     - top_changed
+     - book event: the top word after the packet differs from the one before
+   * - 140
+     - discarded
+     - book event: a level was discarded
+   * - 139
+     - missing
+     - book event: the price of a modify or delete was absent
+   * - 138
+     - duplicate
+     - book event: the price of an add was present
+   * - 137:128
+     - book
+     - book event: ``{series, side}``
+   * - 127:0
+     - levels
+     - book event: the top word after the packet, level 0 (the best) in 31:0
+   * - 63:0
+     - packet
+     - acknowledge and rejection: the whole packet. The other bits of these
+       events are zero except the kind
+
+Memory words
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - word
+     - bits
+     - contents
+   * - top word
+     - 127:0
+     - four levels, best first, level 0 in 31:0, empty slots last
+   * - leaf word
+     - 255:0
+     - eight levels, best first, level 0 in 31:0, empty slots last
+   * - root word
+     - 39:0
+     - four leaf pointers of 10 bits, leaf 0 in 9:0
+   * -
+     - 103:40
+     - four boundary prices of 16 bits, leaf 0 in 55:40
+   * -
+     - 119:104
+     - four fill counts of 4 bits (0 to 8), leaf 0 in 107:104
+   * -
+     - 122:120
+     - leaf count n, 0 to 4
+   * -
+     - 127:123
+     - zero
+
+A leaf pointer is a block number. Block b lies in leaf bank ``b[1:0]`` at
+address ``b[9:2]``. The boundary price of a leaf is the price of its level 0.
+Fields of leaves at index n and above carry no meaning.
+
+Packet semantics
+================
+
+Every accepted packet produces one event, and events leave in acceptance
+order. A reset discards the packets in flight, as described under
+`Reset and configuration`_.
+
+The outcome, meaning the events and the state left for later packets,
+depends only on the sequence of accepted packets. It does not depend on
+timing, stalls, bank contention or which physical block is allocated. The
+state that affects outcomes is, for each book, the top word and the ordered
+leaves with their fills, together with the series enables and the number of
+free blocks. A reference model that keeps this state is sufficient.
+
+Rejection
+---------
+
+A packet is rejected, and produces a rejection event, when its kind is 2 or
+3, when it is a level update with op 3, when it is a configuration packet
+with command 2 or 3, or when it is a level update on a disabled series. A
+rejected packet changes no state. Configuration packets are not subject to
+the series enables.
+
+Level updates
+-------------
+
+Let p be the price and q the quantity of a level update on book B. The
+price p is present when some level of B, in the top word or in a leaf, has
+price p.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - update
+     - effect
+   * - add, q > 0, p present
+     - the quantity of p becomes q, and duplicate is set
+   * - add, q > 0, p absent
+     - p is inserted by the tier rules below
+   * - modify, q > 0, p present
+     - the quantity of p becomes q
+   * - modify, q > 0, p absent
+     - nothing changes, and missing is set
+   * - delete, or add or modify with q = 0, p present
+     - the level is removed by the tier rules below
+   * - delete, or add or modify with q = 0, p absent
+     - nothing changes, and missing is set
+
+top_changed is set when the 128-bit top word after the packet differs from
+the one before, including a change of quantity alone. discarded is set when
+the tier rules discard a level. The book event carries the flags, the book
+and the top word after the packet.
+
+Configuration
+-------------
+
+Set enables writes the 32-bit mask into the enables of series group*32 to
+group*32+31. Clear book empties book B: its top word and root word become
+zero and all of its blocks return to the pool. Both are acknowledged with
+an acknowledge event and take effect for the packets accepted after them.
+At reset all series are disabled, all books are empty and all 1,024
+blocks are free.
+
+Tier rules
+==========
+
+Book structure
+--------------
+
+A book is its top word, with up to four levels best first, followed by
+leaves 0 to n-1, where n is the leaf count (0 to 4). Each leaf holds 1 to 8
+levels, best first. Each level of leaf i is better than all levels of
+leaf i+1, and each top level is better than all deep levels. Deep levels
+exist only while the top word is full. No leaf stays empty, because an
+emptied leaf is freed at once and the later leaves close up. A book holds
+at most 36 levels.
+
+The target leaf of a price p is the last leaf whose boundary price is
+better than or equal to p, or leaf 0 when there is none. Presence in the
+deep tier is checked in the target leaf only, which is sufficient because
+of the ordering above. A new price is inserted into its target leaf.
+
+Insert
+------
+
+An add of an absent price p on book B proceeds as follows.
+
+1. Top word not full: p is inserted into the top word in order.
+2. Top word full and p better than slot 3: p is inserted into the top word
+   in order, and the old slot 3 is demoted. The demoted level L is
+   deep-inserted into leaf 0, where it becomes the best level.
+3. Top word full and p worse than slot 3: p is deep-inserted into its
+   target leaf.
+
+Deep insert
+-----------
+
+A deep insert of level L into target leaf i takes the first rule that
+applies.
+
+1. n = 0. A free block becomes leaf 0 and holds L. With no block free, L is
+   discarded.
+2. Leaf i has room. L is inserted into leaf i in order.
+3. Leaf i is full, so that it would hold 9 levels with L, n < 4 and a block
+   is free. Leaf i splits. The best 5 of the 9 levels stay in the block of
+   leaf i, and the worst 4 go to a new block, which becomes leaf i+1. Later
+   leaves move up one index.
+4. Some leaf j > i has room. The nearest such j is taken. Leaf i keeps its
+   best 8 levels and passes its worst to the front of leaf i+1. Each full
+   leaf on the way keeps its best 8 and passes its worst onward, until
+   leaf j takes the level at its front.
+5. Some leaf k < i has room. The nearest such k (the largest) is taken.
+   Leaf i keeps its worst 8 levels and passes its best to the end of leaf
+   i-1. Each full leaf on the way keeps its worst 8 and passes its best
+   backward, until leaf k takes the level at its end. Leaf 0 does not
+   pass a level backward, because the top word is full.
+6. Otherwise no leaf has room, and either n = 4 or no block is free. The
+   worst level of the book is discarded. Leaf i keeps its best 8 and passes
+   its worst forward through all later leaves as in rule 4, and the last
+   leaf drops its worst level. When i is the last leaf, it drops the worst
+   of its 9 levels, which may be L.
+
+Rules 4 and 5 are called chains. Each passing step from one leaf to the
+next is a hop. A chain needs a full target leaf with either n = 4 or an
+empty pool. While blocks are free, a book under 36 levels therefore loses
+no level.
+
+Delete
+------
+
+A delete of a top level shifts the levels below it up by one. When n > 0,
+slot 3 is refilled with the best level of leaf 0, and leaf 0 shifts up.
+When n = 0, slot 3 becomes empty.
+
+A delete of a deep level removes it from its leaf, and the levels below it
+shift up. In both cases a leaf that becomes empty is freed at once and the
+leaves after it close up, so that leaf i+1 becomes leaf i.
+
+The root word is brought up to date after each change, with its pointers,
+boundary prices, fill counts and leaf count.
+
+Clear book and the pool
+-----------------------
+
+Clear book sets the top word and the root word of the book to zero and
+frees all of its blocks. The pool holds 1,024 blocks at reset. A split
+takes a block from a bank other than the bank of the full leaf when one is
+free, so that both writes can go in one cycle, and takes one from the same
+bank when no other is free. Blocks freed by a packet are available to the
+next accepted packet.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - module
+     - function
+     - planned cells
+   * - ``bookcache``
+     - top level and unit wiring
+     - 0
+   * - ``bookcache_ingress``
+     - port register with skid entry, decode, series enable table (512
+       flops)
+     - 3,500
+   * - ``bookcache_tier_regs``
+     - register tier of ``TIER_ENTRIES`` entries (tag, valid, top word,
+       root word, two dirty bits), hit vector, victim choice, write-back
+     - 14,000
+   * - ``bookcache_sort``
+     - compare and insert-shift network of the top word, demote and refill
+       slots
+     - 4,500
+   * - ``bookcache_top_store``
+     - four top banks and four root banks, read and write-back
+       arbitration, init sweep
+     - 4,000
+   * - ``bookcache_scheduler``
+     - per-book order of refills, demotes, splits and chains, leaf bank
+       arbitration, write registers W0 and W1
+     - 6,000
+   * - ``bookcache_leaf``
+     - leaf network (insert, modify, delete, take best, split, pass) and
+       four leaf banks
+     - 11,000
+   * - ``bookcache_free_map``
+     - 1,024-bit free-block bitmap, registered candidate per bank, free
+     - 5,500
+   * - ``bookcache_egress``
+     - event register at the east edge
+     - 1,500
+   * - wrappers
+     - ``bookcache_sram_256x128``, ``bookcache_sram_256x256``,
+       ``bookcache_clock_gate``, ``bookcache_reset_sync``
+     - 1,000
+
+The parameter ``TIER_ENTRIES`` on ``bookcache`` sets the number of
+register-tier entries. It is 8 by default, and 4 to 12 are legal. One entry
+costs about 1,400 cells, and the value is set after the first synthesis to
+bring the total nearest 51,000 cells. ``bookcache`` has no other parameter.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 24 30
+
+   * - instances
+     - macro
+     - use
+     - mapping
+   * - ``u_top_bank0`` to ``u_top_bank3``
+     - ``fakeram_256x128``
+     - top words, one per book
+     - bank ``book[1:0]``, address ``book[9:2]``
+   * - ``u_root_bank0`` to ``u_root_bank3``
+     - ``fakeram_256x128``
+     - root words, one per book
+     - as the top banks
+   * - ``u_leaf_bank0`` to ``u_leaf_bank3``
+     - ``fakeram7_256x256``
+     - 1,024 leaf blocks
+     - bank ``block[1:0]``, address ``block[9:2]``
+
+Each macro sits behind ``bookcache_sram_256x128`` or
+``bookcache_sram_256x256``. The macros are single-ported with the pins
+``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in`` and ``rd_out``. A cycle
+with ``ce_in`` high reads when ``we_in`` is low and writes when it is high.
+Read data is registered and is valid only in the cycle after the read.
+Each bank has a write data bus of its own, so that one cycle can write
+all banks that are not being read.
+
+The kit's Liberty gives 0.218 ns from the clock to ``rd_out`` and 50 ps of
+setup and hold on the inputs, in a typical view only. With the 10% derate
+for a typical-only view, read data settles about 0.24 ns after the edge.
+The hold of the macro inputs is met at FF with delay placed next to each
+bank. Timing figures that involve the macros are estimates for this
+reason.
+
+Simulation uses the project's own behavioural models of
+``fakeram_256x128`` and ``fakeram7_256x256``, with the same ports, because
+the kit's model ORs a write into the stored word. In these models a write
+replaces the word, and ``rd_out`` becomes unknown after a cycle without a
+read.
+
+Pipeline
+========
+
+Stages
+------
+
+Edges are counted from the edge at which a packet transfers on the update
+port, which is edge 0. A packet is in a stage during the cycle in which
+that stage's work is done, and leaves the stage at the edge that loads the
+stage's register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - stage
+     - loaded at edge
+     - work before the edge
+   * - ingress
+     - 0
+     - transfer into the ingress register. A skid entry behind it lets
+       ``upd_ready`` come from a flop
+   * - lookup
+     - 1
+     - decode, enable check, tag compare against all entries (hit vector
+       registered), victim choice, top and root bank reads on a miss
+   * - sort
+     - 2
+     - source select (entry or bank data), four price compares,
+       insert-shift or delete-shift, entry top word written. Target leaf
+       from the root word. Leaf read issued for a refill, demote or deep
+       access
+   * - deep
+     - 3
+     - leaf network on the leaf read data, refill of slot 3, demote into
+       leaf 0, root word and slot 3 written into the entry, leaf writes
+       placed in W0 and W1, chains, event formed
+   * - egress
+     - 4
+     - event registered next to the east pins, ``evt_valid`` high
+
+The event of a packet transferred at edge 0 is on the pins after edge 4 and
+is first sampled at edge 5, so the latency is 5 edges without contention.
+The requirement allows 7 cycles. All packets pass all stages in order,
+rejected and configuration packets included, so events stay in order
+without a reorder buffer. Only level updates on enabled series and clear
+book use a register-tier entry. The top word and flags travel with the
+packet from sort to egress, because the entry may already hold the next
+packet's result when the event is formed.
+
+Same-book forwarding
+--------------------
+
+A packet that hits in lookup reads its entry in sort as the previous packet
+left it at the end of the last cycle, so no other bypass exists. The
+same-book loop runs from the entry register through a one-hot
+``TIER_ENTRIES``-to-1 mux, whose select is registered at lookup, the four
+price compares and the shift select, back into the entry register. On a
+miss, sort takes its input from the bank read data, and the first cycle of
+a packet in sort loads the entry with that data, so that a packet held in
+sort does not lose it.
+
+Leaf reads and writes
+---------------------
+
+A leaf read is issued only in the cycle in which the packet leaves sort,
+and its data is used in deep. Leaf writes leave deep through two write
+registers, W0 and W1, which drain in order within a bank. A write always
+has priority over a read of the same bank. Sort holds its packet while its
+leaf read would go to a bank with a pending write. A read therefore never
+returns stale data, and the write registers need no forwarding path. A
+split whose new block lies in the bank of the full leaf writes on two
+successive cycles. Deep holds while a write register that it needs is
+still occupied.
+
+Chains
+------
+
+A chain runs in deep. Deep decides it after the target leaf has been read,
+so a price found present there does not start a chain. Each hop reads the
+next leaf, and in the following cycle places its write. A hop's read
+waits while its bank has a pending write, as any leaf read does. Deep holds its
+packet until the last write of the chain is placed, and sort and lookup
+hold behind it. The packets behind a chain therefore do not see a book in
+an intermediate state.
+
+Write-back and victims
+----------------------
+
+Each entry has a dirty bit for its top word and one for its root word. An
+entry is written back, top and root words to their banks as their dirty
+bits require, only in a cycle in which no packet in sort or deep is on its
+book and lookup reads neither of the two banks. After a write-back the
+entry stays valid and is clean.
+
+A miss in lookup takes as victim an entry that is clean and not held by a
+packet in sort or deep. Which of several such entries is taken does not
+affect the outcome. When none exists, lookup holds the miss and reads no
+bank until one does. Top and root bank reads are issued only in the cycle
+in which the packet leaves lookup, and in that cycle a read wins over a
+write-back to the same bank.
+
+Allocation
+----------
+
+The free map keeps a registered candidate for each leaf bank, the first
+free block of that bank. A split takes the candidate of another bank than
+the full leaf's, or its own bank's candidate when no other is free. Deep
+holds a packet that needs a block for one cycle when the free map changed
+in the previous cycle, so that an allocation sees all earlier frees and
+outcomes follow acceptance order.
+
+Configuration in the pipeline
+-----------------------------
+
+Set enables updates the enable table at the edge at which the packet
+leaves lookup, so the next packet's enable check sees it. Clear book zeroes
+the entry's top and root words in sort and frees the blocks in deep.
+
+Stalls
+------
+
+The pipeline holds a packet in these cases only.
+
+* The ingress register and the skid entry are full. ``upd_ready`` is then
+  low.
+* Lookup holds a miss until a victim exists.
+* Sort holds while the packet in deep is on the same book and touches the
+  deep tier (refill, demote, deep access or clear).
+* Sort holds while its leaf read would go to a bank with a pending write.
+* Deep holds during a chain, until the last write is placed.
+* Deep holds while a write register that it needs is occupied.
+* Deep holds a packet that needs a block for one cycle after a change of
+  the free map.
+* A stage holds while the stage ahead of it holds. Egress never holds.
+
+Design decisions
+----------------
+
+The following decisions shape the pipeline. Each is listed with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - decision
+     - reason
+   * - Chains run in deep, which holds until the chain is done, with sort
+       and lookup held behind it
+     - The chain is decided after the target leaf has been read, so a
+       duplicate does not start one, and no book is left half moved for a
+       later packet to meet. There is no busy state, no spill slot and no
+       provisional decision to track. Chains need n = 4 or an empty pool,
+       so they are rare and are not expected to move the throughput
+       figures
+   * - Two write registers between deep and the leaf banks, with writes
+       ahead of reads and sort held on a pending write to its bank
+     - Only deep places writes, one packet at a time, so two registers
+       hold what a split owes. Writes first means that a read never sees
+       stale data, so no forwarding from the registers is needed
+   * - A registered allocation candidate per bank, and a one-cycle hold of
+       an allocating packet after a change of the free map
+     - A search of 1,024 bits does not fit into deep's cycle. The hold
+       makes an allocation see all earlier frees, so the outcome does
+       not depend on timing
+   * - Write-back only when no packet in sort or deep is on the book, with
+       separate dirty bits for top and root, and the entry valid and clean
+       afterwards
+     - An entry written back at the same edge as deep writes slot 3 and
+       the root would be marked clean while holding new data, and a later
+       eviction would lose it
+   * - Victims only among clean entries not held by sort or deep. A held
+       miss reads no bank, and reads beat write-backs only in the cycle the
+       packet leaves lookup
+     - A held miss that kept reading its bank would starve the write-backs
+       that must clean a victim, and the block would deadlock
+   * - Sort holds for same-book deep work and for a pending write to its
+       leaf bank, issues its leaf read only when it leaves, and loads the
+       entry with bank data in its first cycle
+     - Macro read data is valid only in the cycle after the read, so a
+       read may be issued only when its data will be used in the next
+       cycle
+   * - Set enables acts as the packet leaves lookup, clear book in sort
+       (top and root) and deep (frees)
+     - Configuration then takes effect in acceptance order, with no drain
+       of the pipeline
+
+Timing of the critical paths
+----------------------------
+
+The same-book loop must close in one cycle at the slow corner with scan
+flops, clock gates, derates and uncertainty included, using SLVT cells for
+at most a quarter of the block. After the 35 ps of setup uncertainty, the
+1.25 ns period leaves 1.215 ns, or about 1.16 ns of nominal delay under the
+5% late derate, for clock-to-output, the mux, four 16-bit compares, the
+shift select and setup.
+
+Read data from a macro settles about 0.24 ns after the edge, which leaves
+about 0.98 ns for the wire to the sort or leaf network, the network itself
+and setup. Both paths are kept short by the floorplan, which places the
+sort network and register tier between the top banks and the leaf network
+between the leaf banks. Neither path can be pipelined further within the
+latency bound, and the insertion cap leaves no room to skew the macro
+clocks.
+
+Reset and configuration
+=======================
+
+``rst_n`` is asynchronous at the pin and active low. It passes a two-flop
+synchronizer of plain flops in ``bookcache_reset_sync``, so both its
+assertion and its release are synchronous to ``clk``. The synchronizer
+output is ``port_reset``, which clears the ``upd_ready`` and ``evt_valid``
+flops next to their pins. A further flop delays ``port_reset`` by one cycle
+to give ``logic_reset``, which resets all other flops synchronously. No
+flop has an asynchronous reset. All clock gates are enabled while
+``logic_reset`` is asserted, so gated flops are reset too. The macros are
+not reset.
+
+With R the first edge at which ``rst_n`` is sampled low, the sequence is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - effect
+   * - R
+     - the first synchronizer flop takes the reset
+   * - R+1
+     - ``port_reset`` is asserted
+   * - R+2
+     - ``upd_ready`` and ``evt_valid`` are cleared, and ``logic_reset`` is
+       asserted
+   * - R+3
+     - all other flops are reset
+
+The minimum assertion of ``rst_n`` is 4 cycles, meaning that ``rst_n`` must
+be low at 4 consecutive rising edges. This covers the two synchronizer
+flops, the ``logic_reset`` flop and the one edge at which the synchronous
+resets act, so all flops have been reset by the last of the four edges.
+Because the reset is synchronous, one edge of ``logic_reset`` clears the
+whole pipeline and the handshake flops. No further edges are needed.
+``logic_reset`` stays asserted for as many cycles as ``rst_n`` was sampled
+low, so an assertion whose first edge falls inside the synchronizer's
+setup window still gives at least three cycles of reset.
+
+Because ``upd_ready`` falls at R+2, one edge before ``logic_reset`` acts,
+``upd_ready`` is low at every edge at which the logic is in reset. A
+packet transferred at R, R+1 or R+2 enters logic that is not yet in reset,
+and is discarded with the other packets in flight. If ``upd_ready`` were
+cleared by the same signal that resets the logic, it would still be high
+at the first edge of the logic's reset and a transfer would be lost into
+logic in reset. A reset in mid-traffic discards the packets in flight,
+and no event is sent for them.
+
+The release passes the same two synchronizer flops and the ``logic_reset``
+flop. After ``logic_reset`` falls, an init sweep writes zero to all 256
+words of the eight top and root banks at once, which takes 256 cycles.
+``upd_ready`` stays low until the sweep ends. After reset the
+register-tier entries are invalid and all 1,024 blocks are free. All
+series are disabled, so level updates are rejected until a set-enables
+packet enables their series.
+
+Clocks, modes and test
+======================
+
+The block has one clock, ``clk``, and one clock domain. There are no
+asynchronous clocks, and ``rst_n`` is the only asynchronous input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - mode
+     - ``clk`` period
+     - case analysis
+   * - ``func``
+     - 1.25 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - 10 ns
+     - ``scan_en`` = 1, ``rst_n`` = 1
+
+Both modes use a clock uncertainty of 35 ps for setup and 8 ps for hold.
+Derates of 5% apply, early and late, to cells and nets, and of 10% to the
+macros, which have only a typical view. Setup and hold are signed off at
+SS (0.63 V, 100 C) and hold also at FF. The wire from ``rst_n`` to the
+synchronizer is bounded to one period and has no hold check.
+
+Scan is full. Each flop is on one of eight chains from ``scan_in[7:0]`` to
+``scan_out[7:0]``, balanced to within one flop. Flops are swapped for
+``SDFH`` cells after synthesis and stitched in order of location by the
+project's own script, because the stock scan insertion does not work on
+ASAP7. ``SDFHx1`` has only an inverted output, so a chain may invert. In
+the RTL, ``scan_out`` is tied to zero. At about 5,000 flops (an estimate),
+each chain is about 630 flops long.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind
+``bookcache_clock_gate``, instantiated in the RTL on each register-tier
+entry, on each group of the free map and of the enable table, and on the
+write registers. The test enable of each gate is ``scan_en``, so all
+flops shift in shift mode.
+
+Floorplan
+=========
+
+Core size
+---------
+
+The core is a rectangle whose width is 1.4 times its height, sized so that
+cells and macros fill 50% of it. The macro area is
+
+  8 x 16.72 um x 84 um + 4 x 33.25 um x 84 um = 11,236 um² + 11,172 um²
+  = 22,408 um².
+
+With about 8,000 um² of synthesized cells with scan, the total is 30,408
+um², and a core of 30,408 / 0.50 = 60,816 um² has a height of
+sqrt(60,816 / 1.4) = 208.4 um and a width of 291.8 um. Rounded to the kit's
+rows (0.27 um) and sites (0.054 um), the base core is 771 rows by 5,414
+sites, or 292.36 um by 208.17 um (60,860 um², 50.0%). The die adds 1.08 um
+on each side, so it measures 294.52 um by 210.33 um, with its origin at
+the south-west corner.
+
+Reduced outline
+---------------
+
+The north neighbour takes a strip along the north edge that raises the
+utilization to 55%. That needs a core of 30,408 / 0.55 = 55,287 um², or a
+height of 55,287 / 292.36 = 189.1 um. The reduced core is 701 rows, 189.27
+um high (55,335 um², 55.0%), so the strip is 70 rows, or 18.90 um. The die
+origin stays at the south-west corner, so west, east and south pins keep
+their coordinates. Macros are placed below the reduced north edge from the
+start, and both outlines share one macro placement. The die of the reduced
+outline is 294.52 um by 191.43 um.
+
+Macros
+------
+
+The macros stand in two rows of six. The south row is flush with the core's
+south edge (y = 0 to 84 um in core coordinates), and the north row has its
+top within one row of the reduced north edge (y = 105.03 to 189.03 um).
+The 21 um between the rows holds cells and the horizontal branches of the
+clock tree. The pins of both macro types are on their west side in R0, so
+a column that faces east is mirrored (MY). Each column faces a vertical
+channel, and columns that turn their backs to each other abut.
+
+The macros leave 292.36 - 4 x 16.72 - 2 x 33.25 = 158.98 um of the width
+for the two strips and three channels. It is shared in proportion to the
+planned logic of each, in the ratio 4 : 18 : 10 : 16 : 3 from west to
+east, and rounded down to whole sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 24 24 18
+
+   * - column, west to east
+     - width (um)
+     - south row
+     - north row
+     - contents or pin side
+   * - ingress strip
+     - 12.42
+     -
+     -
+     - port registers of the update port, decode, enable table
+   * - top A
+     - 16.72
+     - ``u_top_bank0`` (MY)
+     - ``u_top_bank1`` (MY)
+     - pins east
+   * - tier channel
+     - 56.11
+     -
+     -
+     - register tier, sort network, top-store control
+   * - top B
+     - 16.72
+     - ``u_top_bank2`` (R0)
+     - ``u_top_bank3`` (R0)
+     - pins west
+   * - root A
+     - 16.72
+     - ``u_root_bank0`` (MY)
+     - ``u_root_bank1`` (MY)
+     - pins east
+   * - scheduler channel
+     - 31.16
+     -
+     -
+     - scheduler, root-bank control, clock trunk
+   * - root B
+     - 16.72
+     - ``u_root_bank2`` (R0)
+     - ``u_root_bank3`` (R0)
+     - pins west
+   * - leaf A
+     - 33.25
+     - ``u_leaf_bank0`` (MY)
+     - ``u_leaf_bank1`` (MY)
+     - pins east
+   * - leaf channel
+     - 49.84
+     -
+     -
+     - leaf network, free map, write registers
+   * - leaf B
+     - 33.25
+     - ``u_leaf_bank2`` (R0)
+     - ``u_leaf_bank3`` (R0)
+     - pins west
+   * - egress strip
+     - 9.34
+     -
+     -
+     - event register next to the east pins
+
+Each macro has a placement halo of 1.08 um. The hold delay of the macro
+inputs is placed next to their pins, so a strip 4.32 um wide in front of
+each macro's pin edge is kept at 40% placement density. The top word and
+flags that travel with a packet cross the root and leaf clusters on M6,
+from register to register, on their way to the egress strip.
+
+Pins and layers
+---------------
+
+The update port is on the west edge and the event port on the east edge,
+both on M4, spread evenly from 6 um above the die origin to 2 um under
+four fifths of the reduced die edge, 0.8 x 191.43 - 2 = 151.1 um. They
+therefore lie in the southern four fifths of their edges in both outlines.
+``clk`` is on the south edge at the middle of the scheduler channel,
+135.3 um from the die origin, with ``rst_n`` 3 um to its west and
+``scan_en`` 3 um to its east. The pins ``scan_in[i]`` and ``scan_out[i]``
+lie side by side under the channels, west to east in order of i, spread in
+proportion to the logic of each channel. South pins are on M5. The north
+edge has no signal pins. Signals are routed on M1 to M7, and M8 and M9
+carry only power.
+
+Clock tree
+==========
+
+A single tree is rooted at the ``clk`` pin in the south edge. Its trunk
+runs north on M7 in the scheduler channel to the gap between the macro
+rows, and from there on M6 west and east to the channels and strips. The
+12 macro clock pins are sinks of the same tree and are balanced with the
+flops. The insertion delay must be at most 350 ps and the skew at most
+80 ps over all sinks, macros included, to match the decoder and trigger
+blocks.
+
+The farthest sinks are the flops in the north-east corner of the core,
+158 um across and 209 um up from the root in the base outline, about
+367 um away. In the reduced outline they are about 348 um away. A
+``BUFx4`` stage driving about 12 fF takes about 50 ps at SS in the kit's
+tables, so the 350 ps cap allows about seven stages, clock gates included,
+from the pin to the farthest sink. The estimated insertion delay of 310 to
+350 ps therefore lies at the cap, which is why the trunk is designed
+rather than left to the tool's defaults. The macro clock pins sit near the
+top of each macro and closer to the root than the farthest flops, so they
+are delayed to match the flops.
+
+Power
+=====
+
+Standard cells take their supply from rails on M1 and M2 along each row.
+Straps on M5 (5.4 um pitch), M6 (10.8 um) and M7 (21.6 um) join the rails
+to a mesh of horizontal M8 and vertical M9 straps, 1.6 um wide, with VDD
+and VSS alternating so that each rail has a strap every 21.6 um on each
+layer. The M5 straps cross the macros and take their M4 supply pins. The
+M9 straps are the block's supply pins.
+
+Static IR drop must be at most 3% of the supply on each rail at SS, which
+is 18.9 mV at 0.63 V. The drop is computed with 4 mW for each
+``fakeram_256x128`` and 7 mW for each ``fakeram7_256x256``. Each rail is
+fed at the chip's bumps, taken as 50 um apart on each rail with a 16 um
+footprint on an M9 strap of that rail, and not along the whole strap. A
+grid of 50 um puts about 24 bump sites on each rail in either outline. The
+macros alone draw 8 x 4 mW + 4 x 7 mW = 60 mW, or about 95 mA, which is
+about 4 mA for each bump site before the cells' own share. The 3% is the
+block's share of the chip's drop budget, and the drop from the bumps to the
+block's pins belongs to the chip.
+
+Verification
+============
+
+The testbench is self-checking and compares each event with a reference
+model built from this specification. Its runs have fixed names, and
+sign-off adds ``+period_ns=1.25`` to each. A passing run ends with
+``BENCH PASS``. The bench drives and observes the ports only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - content
+   * - ``+test=same_book``
+     - back-to-back packets on one book, top-only and with deep work
+   * - ``+test=spread``
+     - books that rotate through the four banks. Prints
+       ``FIGURE spread_rate``, in updates per cycle
+   * - ``+test=workload``
+     - a mix with 20% refills or demotes. Prints ``FIGURE mix_rate`` and
+       gives the activity for power
+   * - ``+test=latency``
+     - single packets without contention. Prints ``FIGURE latency_cycles``,
+       counted in edges as under `Pipeline`_
+   * - ``+test=deep``
+     - books built to 36 levels best-first, worst-first and at random,
+       splits, chains in both directions, discards, same-book packets 1 to
+       3 cycles behind a chain
+   * - ``+test=pool``
+     - exhaustion of the 1,024 blocks, frees and reuse, splits with free
+       blocks only in the full leaf's bank
+   * - ``+test=config``
+     - set enables and clear book against traffic on the same books
+   * - ``+test=errors``
+     - reserved kinds, ops and commands, disabled series
+   * - ``+test=reset``
+     - resets at the minimum length, alone and in mid-traffic, from a random
+       start state, with packets offered in the first cycle of reset and in
+       the first cycle after it
+   * - ``+test=one_bank``
+     - a stream of books on one bank, under the watchdog
+   * - ``+test=evict``
+     - more books than entries, eviction and reload
+   * - ``+test=random +seed=1``
+     - random packets on random books
+
+The tier protocol is model-checked in Murphi, at the smallest size at
+which requests collide: books that share banks, two entries and three
+blocks. ``model/tier_messages.m`` models the messages between the stages,
+the write registers and the free map, and treats a message that a state
+does not expect as an error. ``model/tier_pipeline.m`` models the pipeline
+cycle by cycle, with its tables and only the stalls and bypasses given
+above. Both check entry ownership, data against a sequential reference,
+event order and deadlock. ``make model`` runs them outside CI. Two rules of
+this specification were settled while the pipeline model was written: a
+hop of a chain waits for a pending write to its bank, and a write register
+drains unless an older write holds its bank.
+
+Targets
+=======
+
+The targets hold at SS (0.63 V, 100 C) with OCV, and hold is also checked
+at FF. Checks named in the last column are those of the sign-off command.
+The reduced outline is held to all targets by a sign-off configuration
+of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - target
+     - value
+     - measured by
+   * - core clock
+     - 800 MHz (1.25 ns)
+     - ``slack`` (setup, ``func``), ``sdc``
+   * - hold
+     - no negative slack at SS and FF
+     - ``slack`` (hold, both modes), ``corners``
+   * - scan shift clock
+     - 100 MHz (10 ns)
+     - ``slack`` (``shift``), ``sdc``
+   * - no asynchronous clocks
+     - one clock, ``rst_n`` synchronized
+     - ``crossings``, ``constrained``
+   * - modes
+     - ``func`` and ``shift``
+     - all timing checks in both modes
+   * - full scan
+     - eight chains, balanced within one flop
+     - own scan shift simulation through every chain, floorplan check
+       (``make floorplan-check``)
+   * - clock gating
+     - gates on entries, free map, enable table, write registers
+     - ``slack`` (gating), ``equiv`` (gates proved as enables), own scan
+       shift simulation
+   * - uncertainty
+     - 35 ps setup, 8 ps hold
+     - ``sdc``
+   * - derates
+     - 5% cells and nets, 10% macros
+     - ``sdc``
+   * - update port
+     - 450 ps input delay, 450 ps output delay on ``upd_ready``
+     - ``sdc``, ``clocks`` (port registers near the mean arrival)
+   * - event port
+     - 550 ps output delay
+     - ``sdc``, ``clocks``
+   * - port drivers and loads
+     - ``BUFx2_ASAP7_75t_R``, 4 fF
+     - ``sdc``, ``electrical``
+   * - insertion delay
+     - at most 350 ps
+     - ``clocks`` (``clock_latency_ns``), own clock script over every sink
+       with macros
+   * - clock skew
+     - at most 80 ps
+     - ``clocks`` (``clock_skew_ns``), own clock script over every sink with
+       macros
+   * - SLVT share
+     - at most 25% of cells
+     - own SLVT script on the final netlist
+   * - static IR drop
+     - at most 3% per rail at SS
+     - ``ir``, with ``power``
+   * - latency
+     - at most 7 cycles without contention
+     - ``goals`` (``bench_latency_cycles``)
+   * - throughput, spread
+     - 1 update per cycle
+     - ``goals`` (``bench_spread_rate``)
+   * - throughput, mix
+     - 0.8 updates per cycle (640 M/s)
+     - ``goals`` (``bench_mix_rate``)
+   * - register-tier entries
+     - 4 to 12
+     - the ``TIER_ENTRIES`` value in synthesis, ``size``
+   * - utilization
+     - 50% base, 55% reduced
+     - floorplan check, ``placement`` (``utilisation_pct``)
+   * - pin sides and fields
+     - west, east and south, fields below four fifths of the edge
+     - floorplan check on both outlines
+   * - routing layers
+     - signals M1 to M7, power M8 and M9
+     - ``routing``, floorplan check
+   * - reduced netlist
+     - sizing, buffering and Vt swaps only
+     - ``frozen``, ``equiv``
+   * - function
+     - events as this specification gives them
+     - ``bench``, ``gatesim``, ``coverage``, ``mutants``
+   * - known outputs after reset
+     - no control output unknown
+     - own four-state simulation (Icarus)
+   * - layout
+     - kit rules, connectivity
+     - ``drc``, ``lvs``, ``routing``, ``antenna``
