@@ -1,0 +1,511 @@
+module bookcache_scheduler #(
+  parameter int TIER_ENTRIES = 8
+) (
+  input  logic                    clk,
+  input  logic                    logic_reset,
+  input  logic                    scan_en,
+
+  input  logic                    sort_valid,
+  input  logic                    sort_advance,
+  input  logic [63:0]             sort_packet,
+  input  logic [1:0]              sort_event_kind,
+  input  logic                    sort_clear,
+  input  logic                    sort_add,
+  input  logic                    sort_modify,
+  input  logic [TIER_ENTRIES-1:0] sort_entry,
+  input  logic [127:0]            sort_top_out,
+  input  logic [122:0]            sort_root_in,
+  input  logic                    sort_top_changed,
+  input  logic                    sort_duplicate,
+  input  logic                    sort_missing,
+  input  logic [1:0]              sort_deep_op,
+  input  logic [31:0]             sort_demoted,
+  input  logic [1:0]              sort_target_leaf,
+  input  logic                    sort_leaf_read,
+  input  logic [9:0]              sort_leaf_block,
+
+  output logic                    deep_accept,
+  output logic                    deep_valid,
+  output logic                    deep_touch,
+  output logic [TIER_ENTRIES-1:0] deep_entry,
+  output logic                    deep_write,
+  output logic                    deep_top_dirty,
+  output logic [127:0]            deep_top,
+  output logic [122:0]            deep_root,
+
+  output logic [3:0]              leaf_read,
+  output logic [3:0]              leaf_write,
+  output logic [3:0][7:0]         leaf_address,
+  output logic [3:0][255:0]       leaf_write_data,
+  output logic                    leaf_arriving,
+  output logic [1:0]              leaf_arriving_bank,
+  output logic [2:0]              leaf_operation,
+  output logic                    leaf_side,
+  output logic [31:0]             leaf_level,
+  input  logic [8:0][31:0]        leaf_result,
+  input  logic                    leaf_found,
+  input  logic [31:0]             leaf_best,
+
+  output logic                    allocate,
+  output logic [1:0]              allocate_bank,
+  output logic                    release_block,
+  output logic [9:0]              released,
+  input  logic [3:0]              candidate_valid,
+  input  logic [3:0][7:0]         candidate_address,
+  input  logic                    map_changed,
+
+  output logic                    event_valid,
+  output logic [143:0]            event_data
+);
+
+  localparam logic [1:0] SORT_REFILL = 2'd1;
+  localparam logic [1:0] SORT_DEMOTE = 2'd2;
+  localparam logic [1:0] SORT_ACCESS = 2'd3;
+
+  localparam logic [2:0] DEEP_NONE = 3'd0;
+  localparam logic [2:0] DEEP_REFILL = 3'd1;
+  localparam logic [2:0] DEEP_DEMOTE = 3'd2;
+  localparam logic [2:0] DEEP_ACCESS = 3'd3;
+  localparam logic [2:0] DEEP_CLEAR = 3'd4;
+
+  localparam logic [2:0] LEAF_INSERT = 3'd0;
+  localparam logic [2:0] LEAF_ADD = 3'd1;
+  localparam logic [2:0] LEAF_MODIFY = 3'd2;
+  localparam logic [2:0] LEAF_DELETE = 3'd3;
+  localparam logic [2:0] LEAF_TAKE = 3'd4;
+
+  localparam logic [1:0] EVENT_BOOK = 2'd0;
+
+  // sort register
+  logic [1:0]   deep_kind;
+  logic [9:0]   deep_book;
+  logic [127:0] deep_levels;
+  logic         deep_top_changed;
+  logic         deep_duplicate;
+  logic         deep_missing;
+  logic         deep_discarded;
+  logic [2:0]   deep_op;
+  logic [2:0]   deep_leaf_op;
+  logic [31:0]  deep_level;
+  logic [122:0] root_work;
+  logic [1:0]   leaf_index;
+  logic         hop;
+  logic         backward;
+  logic [31:0]  carry;
+  logic         leaf_held;
+  logic [1:0]   hop_count;
+
+  // write registers
+  logic [1:0]         write_valid;
+  logic [1:0][9:0]    write_block;
+  logic [1:0][255:0]  write_word;
+  logic [1:0]         write_now;
+  logic [3:0]         write_pending;
+  logic               write_room;
+  logic               write_empty;
+
+  // root fields
+  logic [2:0]       leaf_count;
+  logic [3:0][9:0]  pointer;
+  logic [3:0][15:0] boundary;
+  logic [3:0][3:0]  fill;
+  logic [9:0]       current_block;
+  logic [3:0]       current_fill;
+  logic             current_full;
+  logic             last_leaf;
+  logic             later_room;
+  logic             earlier_room;
+
+  // step
+  logic have_data;
+  logic new_leaf;
+  logic inserts;
+  logic may_allocate;
+  logic any_free;
+  logic split_ok;
+  logic leaf_step;
+  logic step_go;
+  logic clear_step;
+  logic done_safe;
+  logic done;
+  logic deep_read;
+  logic sort_read;
+  logic [1:0] read_bank;
+
+  logic inserted;
+  logic removed;
+  logic updated;
+  logic overflow;
+  logic [3:0] fill_next;
+  logic do_split;
+  logic do_backward;
+  logic do_forward;
+  logic do_drop;
+  logic do_empty;
+  logic do_new;
+  logic step_missing;
+  logic step_duplicate;
+  logic step_discard;
+  logic [1:0] load;
+  logic [1:0][9:0] load_block;
+  logic [1:0][255:0] load_word;
+  logic [9:0] new_block;
+  logic [1:0] preferred_bank;
+  logic [122:0] root_next;
+  logic [31:0] carry_next;
+  logic [2:0] leaf_count_next;
+  logic [3:0][9:0] pointer_next;
+  logic [3:0][15:0] boundary_next;
+  logic [3:0][3:0] fill_next_all;
+  logic [15:0] boundary_current;
+  logic [7:0][31:0] kept;
+
+  // root fields
+  assign pointer = root_work[39:0];
+  assign boundary = root_work[103:40];
+  assign fill = root_work[119:104];
+  assign leaf_count = root_work[122:120];
+  assign current_block = pointer[leaf_index];
+  assign current_fill = fill[leaf_index];
+  assign current_full = current_fill[3];
+  assign last_leaf = ({1'b0, leaf_index} == (leaf_count - 3'd1));
+
+  always_comb begin
+    later_room = 1'b0;
+    earlier_room = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      if ((j[2:0] < leaf_count) & ~fill[j][3]) begin
+        if (j[1:0] > leaf_index) begin
+          later_room = 1'b1;
+        end
+        if (j[1:0] < leaf_index) begin
+          earlier_room = 1'b1;
+        end
+      end
+    end
+  end
+
+  // write registers drain at once, the first one first on a shared bank
+  assign write_now[0] = write_valid[0];
+  assign write_now[1] = write_valid[1] & ~(write_valid[0] & (write_block[0][1:0] == write_block[1][1:0]));
+  assign write_room = ~(write_valid[0] & write_valid[1] & ~write_now[1]);
+  assign write_empty = ~(|write_valid);
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      write_pending[b] = (write_valid[0] & (write_block[0][1:0] == b[1:0]))
+                         | (write_valid[1] & (write_block[1][1:0] == b[1:0]));
+    end
+  end
+
+  // step conditions from registered state only
+  assign have_data = leaf_arriving | leaf_held;
+  assign new_leaf = (leaf_count == 3'd0);
+  assign inserts = hop | (deep_leaf_op == LEAF_INSERT) | (deep_leaf_op == LEAF_ADD);
+  assign any_free = |candidate_valid;
+  assign split_ok = (leaf_count != 3'd4) & any_free & ~hop;
+  assign may_allocate = ~hop & inserts & (new_leaf | (current_full & (leaf_count != 3'd4)));
+  assign leaf_step = deep_valid & ((deep_op == DEEP_REFILL) | (deep_op == DEEP_DEMOTE) | (deep_op == DEEP_ACCESS));
+  assign step_go = leaf_step & ((new_leaf & ~hop) | have_data) & write_room & ~(map_changed & may_allocate);
+  assign clear_step = deep_valid & (deep_op == DEEP_CLEAR) & ~new_leaf & write_empty;
+
+  always_comb begin
+    if (!deep_valid) begin
+      done_safe = 1'b0;
+    end else if (deep_op == DEEP_NONE) begin
+      done_safe = 1'b1;
+    end else if (deep_op == DEEP_CLEAR) begin
+      done_safe = new_leaf | (clear_step & last_leaf);
+    end else if (hop) begin
+      done_safe = step_go & (~current_full | (~backward & last_leaf));
+    end else begin
+      done_safe = step_go & ~(inserts & current_full & ~split_ok & (~last_leaf | earlier_room));
+    end
+  end
+
+  assign deep_accept = ~deep_valid | done_safe;
+
+  // leaf network request
+  assign leaf_operation = hop ? LEAF_INSERT : deep_leaf_op;
+  assign leaf_level = hop ? carry : deep_level;
+  assign leaf_side = deep_book[0];
+
+  // outcome of one step
+  assign inserted = hop | (deep_leaf_op == LEAF_INSERT) | ((deep_leaf_op == LEAF_ADD) & ~leaf_found);
+  assign removed = ~hop & ((deep_leaf_op == LEAF_TAKE) | ((deep_leaf_op == LEAF_DELETE) & leaf_found));
+  assign updated = ~hop & ((deep_leaf_op == LEAF_ADD) | (deep_leaf_op == LEAF_MODIFY)) & leaf_found;
+  assign overflow = inserted & current_full;
+  assign fill_next = current_fill + {3'd0, inserted} - {3'd0, removed};
+
+  assign do_new = step_go & new_leaf & ~hop;
+  assign do_split = step_go & ~new_leaf & overflow & split_ok;
+  assign do_backward = step_go & ~new_leaf & overflow & ~split_ok & (hop ? backward : (~later_room & earlier_room));
+  assign do_drop = step_go & ~new_leaf & overflow & ~split_ok & ~do_backward & last_leaf;
+  assign do_forward = step_go & ~new_leaf & overflow & ~split_ok & ~do_backward & ~last_leaf;
+  assign do_empty = step_go & ~new_leaf & removed & (fill_next == 4'd0);
+  assign step_missing = step_go & ~new_leaf & ~hop & ((deep_leaf_op == LEAF_MODIFY) | (deep_leaf_op == LEAF_DELETE)) & ~leaf_found;
+  assign step_duplicate = step_go & ~new_leaf & ~hop & (deep_leaf_op == LEAF_ADD) & leaf_found;
+  assign step_discard = do_drop | (do_new & ~any_free);
+
+  always_comb begin
+    if (!deep_valid) begin
+      done = 1'b0;
+    end else if (deep_op == DEEP_NONE) begin
+      done = 1'b1;
+    end else if (deep_op == DEEP_CLEAR) begin
+      done = new_leaf | (clear_step & last_leaf);
+    end else begin
+      done = step_go & ~do_forward & ~do_backward;
+    end
+  end
+
+  // block for a new leaf, from another bank than the full leaf when one is free
+  always_comb begin
+    preferred_bank = new_leaf ? 2'd3 : current_block[1:0];
+    allocate_bank = preferred_bank;
+    for (int offset = 3; offset >= 1; offset--) begin
+      if (candidate_valid[preferred_bank + offset[1:0]]) begin
+        allocate_bank = preferred_bank + offset[1:0];
+      end
+    end
+  end
+
+  assign new_block = {candidate_address[allocate_bank], allocate_bank};
+  assign allocate = do_split | (do_new & any_free);
+
+  // leaf words to write
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      kept[k] = do_backward ? leaf_result[k + 1] : leaf_result[k];
+    end
+  end
+
+  always_comb begin
+    load = 2'b00;
+    load_block[0] = current_block;
+    load_block[1] = new_block;
+    load_word[0] = kept;
+    load_word[1] = {128'd0, leaf_result[8:5]};
+    if (do_new) begin
+      load[0] = any_free;
+      load_block[0] = new_block;
+      load_word[0] = {224'd0, deep_level};
+    end else if (do_split) begin
+      load = 2'b11;
+      load_word[0] = {96'd0, leaf_result[4:0]};
+    end else if (step_go & (inserted | removed | updated) & ~do_empty) begin
+      load[0] = 1'b1;
+    end
+  end
+
+  // root after the step
+  assign boundary_current = do_backward ? leaf_result[1][31:16] : leaf_result[0][31:16];
+
+  always_comb begin
+    pointer_next = pointer;
+    boundary_next = boundary;
+    fill_next_all = fill;
+    leaf_count_next = leaf_count;
+    if (do_new) begin
+      if (any_free) begin
+        pointer_next[0] = new_block;
+        boundary_next[0] = deep_level[31:16];
+        fill_next_all[0] = 4'd1;
+        leaf_count_next = 3'd1;
+      end
+    end else if (do_empty) begin
+      for (int j = 0; j < 4; j++) begin
+        if (j[1:0] >= leaf_index) begin
+          pointer_next[j] = (j == 3) ? 10'd0 : pointer[(j == 3) ? 3 : j + 1];
+          boundary_next[j] = (j == 3) ? 16'd0 : boundary[(j == 3) ? 3 : j + 1];
+          fill_next_all[j] = (j == 3) ? 4'd0 : fill[(j == 3) ? 3 : j + 1];
+        end
+      end
+      leaf_count_next = leaf_count - 3'd1;
+    end else if (do_split) begin
+      for (int j = 1; j < 4; j++) begin
+        if (j[1:0] > leaf_index + 2'd1) begin
+          pointer_next[j] = pointer[j - 1];
+          boundary_next[j] = boundary[j - 1];
+          fill_next_all[j] = fill[j - 1];
+        end else if (j[1:0] == leaf_index + 2'd1) begin
+          pointer_next[j] = new_block;
+          boundary_next[j] = leaf_result[5][31:16];
+          fill_next_all[j] = 4'd4;
+        end
+      end
+      boundary_next[leaf_index] = boundary_current;
+      fill_next_all[leaf_index] = 4'd5;
+      leaf_count_next = leaf_count + 3'd1;
+    end else if (step_go & ~new_leaf) begin
+      boundary_next[leaf_index] = boundary_current;
+      fill_next_all[leaf_index] = overflow ? 4'd8 : fill_next;
+    end
+  end
+
+  assign root_next = {leaf_count_next, fill_next_all, boundary_next, pointer_next};
+  assign carry_next = do_backward ? leaf_result[0] : leaf_result[8];
+
+  // frees, one a cycle
+  assign release_block = do_empty | clear_step;
+  assign released = current_block;
+
+  // leaf bank arbitration, writes first
+  // a leaf read that meets a pending write is issued again from deep, one cycle later
+  assign read_bank = current_block[1:0];
+  assign deep_read = leaf_step & ~(new_leaf & ~hop) & ~have_data & ~write_pending[read_bank];
+  assign sort_read = sort_valid & sort_leaf_read & ~write_pending[sort_leaf_block[1:0]] & ~deep_read;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      leaf_write[b] = (write_now[0] & (write_block[0][1:0] == b[1:0])) | (write_now[1] & (write_block[1][1:0] == b[1:0]));
+      leaf_read[b] = (deep_read & (read_bank == b[1:0])) | (sort_read & (sort_leaf_block[1:0] == b[1:0]));
+      if (write_now[0] & (write_block[0][1:0] == b[1:0])) begin
+        leaf_address[b] = write_block[0][9:2];
+        leaf_write_data[b] = write_word[0];
+      end else if (write_valid[1] & (write_block[1][1:0] == b[1:0])) begin
+        leaf_address[b] = write_block[1][9:2];
+        leaf_write_data[b] = write_word[1];
+      end else begin
+        leaf_address[b] = deep_read ? current_block[9:2] : sort_leaf_block[9:2];
+        leaf_write_data[b] = write_word[1];
+      end
+    end
+  end
+
+  // sort register
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      deep_valid <= 1'b0;
+      hop <= 1'b0;
+      leaf_arriving <= 1'b0;
+      leaf_held <= 1'b0;
+    end else if (sort_advance) begin
+      deep_valid <= 1'b1;
+      hop <= 1'b0;
+      leaf_arriving <= sort_read;
+      leaf_held <= 1'b0;
+    end else begin
+      deep_valid <= deep_valid & ~done;
+      hop <= (hop & ~done) | do_forward | do_backward;
+      leaf_arriving <= deep_read;
+      leaf_held <= have_data & ~step_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sort_advance) begin
+      deep_kind <= sort_event_kind;
+      deep_book <= sort_packet[59:50];
+      deep_levels <= (sort_event_kind == EVENT_BOOK) ? sort_top_out : {64'd0, sort_packet};
+      deep_top_changed <= sort_top_changed;
+      deep_duplicate <= sort_duplicate;
+      deep_missing <= sort_missing;
+      deep_discarded <= 1'b0;
+      deep_entry <= sort_entry;
+      root_work <= sort_root_in;
+      leaf_index <= sort_clear ? 2'd0 : sort_target_leaf;
+      leaf_arriving_bank <= sort_leaf_block[1:0];
+      backward <= 1'b0;
+      hop_count <= 2'd0;
+      deep_level <= (sort_deep_op == SORT_DEMOTE) ? sort_demoted : sort_packet[49:18];
+      if (sort_clear) begin
+        deep_op <= DEEP_CLEAR;
+      end else begin
+        deep_op <= {1'b0, sort_deep_op};
+      end
+      case (sort_deep_op)
+        SORT_REFILL: deep_leaf_op <= LEAF_TAKE;
+        SORT_DEMOTE: deep_leaf_op <= LEAF_INSERT;
+        SORT_ACCESS: deep_leaf_op <= sort_add ? LEAF_ADD : (sort_modify ? LEAF_MODIFY : LEAF_DELETE);
+        default: deep_leaf_op <= LEAF_INSERT;
+      endcase
+    end else begin
+      deep_discarded <= deep_discarded | step_discard;
+      deep_duplicate <= deep_duplicate | step_duplicate;
+      deep_missing <= deep_missing | step_missing;
+      if (deep_read) begin
+        leaf_arriving_bank <= read_bank;
+      end
+      if (step_go) begin
+        root_work <= root_next;
+        carry <= carry_next;
+      end
+      if (do_forward) begin
+        leaf_index <= leaf_index + 2'd1;
+        hop_count <= hop_count + 2'd1;
+      end
+      if (do_backward) begin
+        leaf_index <= leaf_index - 2'd1;
+        backward <= 1'b1;
+        hop_count <= hop_count + 2'd1;
+      end
+      if (clear_step) begin
+        leaf_index <= leaf_index + 2'd1;
+      end
+    end
+  end
+
+  // write registers
+  for (genvar s = 0; s < 2; s++) begin : g_write
+    logic word_enable;
+    logic word_clk;
+
+    assign word_enable = load[s] | logic_reset;
+
+    bookcache_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(word_enable),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      write_word[s] <= load_word[s];
+    end
+
+    always_ff @(posedge clk) begin
+      if (logic_reset) begin
+        write_valid[s] <= 1'b0;
+      end else begin
+        write_valid[s] <= (write_valid[s] & ~write_now[s]) | load[s];
+      end
+      if (load[s]) begin
+        write_block[s] <= load_block[s];
+      end
+    end
+  end
+
+  // entry update and event
+  assign deep_touch = (deep_op != DEEP_NONE);
+  assign deep_write = done & leaf_step;
+  assign deep_top_dirty = (deep_op == DEEP_REFILL);
+  assign deep_top = (deep_op == DEEP_REFILL) ? {leaf_best, deep_levels[95:0]} : deep_levels;
+  assign deep_root = root_next;
+
+  assign event_valid = done;
+
+  always_comb begin
+    if (deep_kind == EVENT_BOOK) begin
+      event_data = {EVENT_BOOK, deep_top_changed, deep_discarded | step_discard, deep_missing | step_missing,
+                    deep_duplicate | step_duplicate, deep_book, deep_top};
+    end else begin
+      event_data = {deep_kind, 14'd0, deep_levels};
+    end
+  end
+
+  // write registers never overflow, reads never meet writes, chains end
+  always_ff @(posedge clk) begin
+    if (!logic_reset) begin
+      assert (!(load[0] && write_valid[0] && !write_now[0]));
+      assert (!(load[1] && write_valid[1] && !write_now[1]));
+      assert (!(|(leaf_read & leaf_write)));
+      assert (!(write_valid[0] && write_valid[1] && (write_block[0] == write_block[1])));
+      assert (!(sort_advance && deep_valid && !done));
+      assert (!(do_forward && hop_count == 2'd3));
+      assert (!(do_backward && leaf_index == 2'd0));
+      assert (!(deep_valid && hop && (leaf_index >= leaf_count[1:0]) && (leaf_count != 3'd4)));
+    end
+  end
+
+endmodule
