@@ -262,13 +262,14 @@ that covers it.
      - eviction and reload of a book with deep work in flight
      - ``+test=evict``, ``+test=same_book``, ``model/tier_pipeline.m``
      - open
-   * - victims only among clean, unheld entries, reads only as the packet
-       leaves lookup
+   * - victims only among clean, unheld entries; a miss without a victim
+       reads no bank
      - a stream of misses on one bank with every entry dirty
      - ``+test=one_bank``, deadlock check of ``model/tier_pipeline.m``
      - open
-   * - sort holds on same-book deep work and on a pending write, and loads
-       the entry with bank data in its first cycle
+   * - sort holds on same-book deep work and loads the entry with bank
+       data in its first cycle; a leaf read that meets a pending write is
+       issued again from deep
      - a miss held in sort for several cycles, whose bank data is no
        longer on the macro outputs
      - ``+test=same_book``, ``+test=one_bank``, ``model/tier_pipeline.m``

@@ -233,8 +233,10 @@ them. Only the timing differs, and the table says where.
      - Deep holds until the chain is done, and the stages behind it hold.
        Later packets on the book see it as the chain left it.
    * - two books on one bank at consecutive edges
-     - Each packet reads the top and root banks in the cycle it leaves
-       lookup, one packet per cycle, so the reads do not meet. No hold.
+     - A miss reads the top and root banks in each cycle that it spends
+       in lookup with a victim, and uses the data of the cycle in which it
+       leaves. One packet is in lookup at a time, so the reads do not
+       meet. No hold.
    * - a bank read against a write-back to the same top or root bank
      - The read goes first and the write-back waits for a free cycle. A
        book that has an entry always hits and reads no bank, and a victim
@@ -245,8 +247,9 @@ them. Only the timing differs, and the table says where.
        clean an entry. The outcome is unchanged, and the miss goes on when
        an entry is clean.
    * - a leaf read against a pending leaf write to the same bank
-     - The write goes first, and sort holds the read for at least one
-       cycle. The read returns the written data.
+     - The write goes first. The packet moves into deep, which issues
+       the read again in the next cycle. The read returns the written
+       data.
    * - a split whose only free blocks lie in the full leaf's bank
      - The split takes a block in the same bank and writes the two leaves
        on successive cycles. The outcome is the same as with a block in

@@ -467,9 +467,12 @@ Leaf reads and writes
 A leaf read is issued only in the cycle in which the packet leaves sort,
 and its data is used in deep. Leaf writes leave deep through two write
 registers, W0 and W1, which drain in order within a bank. A write always
-has priority over a read of the same bank. Sort holds its packet while its
-leaf read would go to a bank with a pending write. A read therefore never
-returns stale data, and the write registers need no forwarding path. A
+has priority over a read of the same bank. When the read of a packet
+leaving sort meets a pending write to its bank, the packet moves into deep
+without data, and deep issues the read again in the next cycle, once the
+write has gone. A read therefore never returns stale data, and the write
+registers need no forwarding path. The decision to retry depends only on
+registered state, which keeps the leaf pointer out of the same-book loop. A
 split whose new block lies in the bank of the full leaf writes on two
 successive cycles. Deep holds while a write register that it needs is
 still occupied.
@@ -488,18 +491,22 @@ an intermediate state.
 Write-back and victims
 ----------------------
 
-Each entry has a dirty bit for its top word and one for its root word. An
-entry is written back, top and root words to their banks as their dirty
-bits require, only in a cycle in which no packet in sort or deep is on its
-book and lookup reads neither of the two banks. After a write-back the
+Each entry has a dirty bit for its top word and one for its root word. One
+entry a cycle is written back, top and root words to their banks as their
+dirty bits require, over a write bus shared by the eight banks. An entry is
+written back only in a cycle in which no packet in lookup, sort or deep
+holds it and lookup reads neither of its two banks. After a write-back the
 entry stays valid and is clean.
 
 A miss in lookup takes as victim an entry that is clean and not held by a
 packet in sort or deep. Which of several such entries is taken does not
 affect the outcome. When none exists, lookup holds the miss and reads no
-bank until one does. Top and root bank reads are issued only in the cycle
-in which the packet leaves lookup, and in that cycle a read wins over a
-write-back to the same bank.
+bank until one does. While a victim exists, the miss reads its top and
+root banks in every cycle that it spends in lookup, also while a later
+stage holds it, and the data of the last read, in the cycle it leaves, is
+used. A read wins over a write-back to the same bank. A miss that reads
+while held waits only for a later stage, never for a write-back, so the
+reads cannot starve the write-backs that would free a victim.
 
 Allocation
 ----------
@@ -528,7 +535,8 @@ The pipeline holds a packet in these cases only.
 * Lookup holds a miss until a victim exists.
 * Sort holds while the packet in deep is on the same book and touches the
   deep tier (refill, demote, deep access or clear).
-* Sort holds while its leaf read would go to a bank with a pending write.
+* Deep holds for one cycle when its leaf read met a pending write as the
+  packet left sort, and issues the read again.
 * Deep holds during a chain, until the last write is placed.
 * Deep holds while a write register that it needs is occupied.
 * Deep holds a packet that needs a block for one cycle after a change of
@@ -555,10 +563,12 @@ The following decisions shape the pipeline. Each is listed with its reason.
        so they are rare and are not expected to move the throughput
        figures
    * - Two write registers between deep and the leaf banks, with writes
-       ahead of reads and sort held on a pending write to its bank
+       ahead of reads, and a read that meets a pending write issued again
+       from deep
      - Only deep places writes, one packet at a time, so two registers
        hold what a split owes. Writes first means that a read never sees
-       stale data, so no forwarding from the registers is needed
+       stale data, so no forwarding from the registers is needed. Retrying
+       from deep keeps the bank check off the same-book loop
    * - A registered allocation candidate per bank, and a one-cycle hold of
        an allocating packet after a change of the free map
      - A search of 1,024 bits does not fit into deep's cycle. The hold
@@ -570,14 +580,18 @@ The following decisions shape the pipeline. Each is listed with its reason.
      - An entry written back at the same edge as deep writes slot 3 and
        the root would be marked clean while holding new data, and a later
        eviction would lose it
-   * - Victims only among clean entries not held by sort or deep. A held
-       miss reads no bank, and reads beat write-backs only in the cycle the
-       packet leaves lookup
-     - A held miss that kept reading its bank would starve the write-backs
-       that must clean a victim, and the block would deadlock
-   * - Sort holds for same-book deep work and for a pending write to its
-       leaf bank, issues its leaf read only when it leaves, and loads the
-       entry with bank data in its first cycle
+   * - Victims only among clean entries not held by sort or deep. A miss
+       without a victim reads no bank. A miss with a victim reads in every
+       cycle it spends in lookup
+     - A miss that kept reading its bank while waiting for a victim would
+       starve the write-backs that must clean one, and the block would
+       deadlock. Reading while held by a later stage keeps the stall chain
+       off the macro enables
+   * - One write-back a cycle over a bus shared by the eight banks
+     - One write-back a cycle keeps up with one miss a cycle on the spread
+       stream, and a bus per bank would cost several thousand mux cells
+   * - Sort holds for same-book deep work, issues its leaf read only when
+       it leaves, and loads the entry with bank data in its first cycle
      - Macro read data is valid only in the cycle after the read, so a
        read may be issued only when its data will be used in the next
        cycle
