@@ -1,0 +1,1247 @@
+module bookcache_tb;
+  import bookcache_model_pkg::*;
+
+  logic clk = 0;
+  logic rst_n;
+  logic upd_valid = 0;
+  logic [63:0] upd_data = '0;
+  logic upd_ready;
+  logic evt_valid;
+  logic [143:0] evt_data;
+  logic scan_en = 0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  bookcache dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .upd_valid(upd_valid),
+    .upd_data(upd_data),
+    .upd_ready(upd_ready),
+    .evt_valid(evt_valid),
+    .evt_data(evt_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  localparam int STALL_LIMIT = 2000;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int READY_LIMIT = 272;
+
+  typedef struct {
+    bit [63:0] packet;
+    bit [143:0] event_data;
+    longint accept_edge;
+  } expected_t;
+
+  bookcache_model model;
+  expected_t expected[$];
+  bit [63:0] history[$];
+  longint history_edge[$];
+
+  real period_ns = 1.25;
+  string test_name = "random";
+  int seed = 1;
+  longint edge_limit = 400000;
+
+  longint edge_count = 0;
+  bit judge = 0;
+  bit in_reset = 0;
+  int low_edges = 0;
+  longint reset_edge = 0;
+  longint release_edge = 0;
+  int resets = 0;
+  int stall_edges = 0;
+  int quiet_edges = 0;
+
+  longint accepted = 0;
+  longint received = 0;
+  longint dropped = 0;
+  bit [143:0] last_expected;
+  bit check_invariants = 0;
+  int latency_max = 0;
+  int last_latency = 0;
+  int gap_percent = 0;
+  int gap_max = 3;
+
+  // clock
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // reporting
+
+  function automatic string level_text(bit [31:0] level);
+    return $sformatf("%0d/%0d", level[31:16], level[15:0]);
+  endfunction
+
+  function automatic string event_text(bit [143:0] data);
+    if (data[143:142] != 2'd0)
+      return $sformatf("kind %0d packet %h rest %h", data[143:142], data[63:0], data[141:64]);
+    return $sformatf("book %0d flags t%0d x%0d m%0d d%0d levels %s %s %s %s", data[137:128], data[141], data[140],
+                     data[139], data[138], level_text(data[31:0]), level_text(data[63:32]), level_text(data[95:64]),
+                     level_text(data[127:96]));
+  endfunction
+
+  function automatic string packet_text(bit [63:0] packet);
+    if (packet[63:62] == 2'd0)
+      return $sformatf("%h (op %0d book %0d price %0d qty %0d)", packet, packet[61:60], packet[59:50], packet[49:34],
+                       packet[33:18]);
+    if (packet[63:62] == 2'd1)
+      return $sformatf("%h (config %0d)", packet, packet[61:60]);
+    return $sformatf("%h (kind %0d)", packet, packet[63:62]);
+  endfunction
+
+  task automatic fail(string reason);
+    $display("at edge %0d, test %s: %s", edge_count, test_name, reason);
+    $display("recent packets, oldest first:");
+    foreach (history[i])
+      $display("  edge %0d  %s", history_edge[i], packet_text(history[i]));
+    $display("BENCH FAIL %s", reason);
+    $finish;
+  endtask
+
+  // monitor
+
+  // the bench drives and samples between rising edges, so every value read here is the one the next edge sees
+
+  always @(posedge clk) begin
+    edge_count++;
+    if (edge_count > edge_limit)
+      fail($sformatf("watchdog: run exceeded %0d cycles", edge_limit));
+
+    if (!rst_n) begin
+      low_edges++;
+      if (low_edges == 1)
+        reset_edge = edge_count;
+      if (low_edges == 3) begin
+        // the logic is in reset from the next edge: packets in flight give no event
+        in_reset = 1;
+        judge = 1;
+        resets++;
+        foreach (expected[i])
+          if (expected[i].accept_edge >= reset_edge)
+            $display("packet accepted at edge %0d, %0d edges after rst_n was first sampled low, dropped by the reset",
+                     expected[i].accept_edge, expected[i].accept_edge - reset_edge);
+        dropped += expected.size();
+        expected.delete();
+        model.reset();
+      end
+    end else if (low_edges > 0) begin
+      release_edge = edge_count;
+      low_edges = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    longint next_edge;
+    next_edge = edge_count + 1;
+    if (judge && in_reset) begin
+      if (evt_valid !== 1'b0)
+        fail("evt_valid high while in reset or init sweep");
+      if (upd_ready !== 1'b0) begin
+        if (!rst_n || low_edges > 0)
+          fail("upd_ready high while the logic is in reset");
+        if (next_edge - release_edge < SWEEP_CYCLES)
+          fail($sformatf("upd_ready high %0d cycles after reset release, before the init sweep could end",
+                         next_edge - release_edge));
+        in_reset = 0;
+      end else if (rst_n && low_edges == 0 && next_edge - release_edge > READY_LIMIT) begin
+        fail($sformatf("upd_ready still low %0d cycles after reset release", next_edge - release_edge));
+      end
+    end else if (judge) begin
+      if (evt_valid === 1'b1) begin
+        expected_t head;
+        if (expected.size() == 0)
+          fail($sformatf("event with no accepted packet outstanding: %s", event_text(evt_data)));
+        head = expected.pop_front();
+        if (head.accept_edge >= next_edge)
+          fail("event no later than its own transfer");
+        if (evt_data !== head.event_data) begin
+          $display("packet   %s accepted at edge %0d", packet_text(head.packet), head.accept_edge);
+          $display("expected %s", event_text(head.event_data));
+          $display("got      %s", event_text(evt_data));
+          fail($sformatf("event %0d differs from the model", received));
+        end
+        received++;
+        last_latency = int'(next_edge - head.accept_edge);
+        if (last_latency > latency_max)
+          latency_max = last_latency;
+        quiet_edges = 0;
+      end else if (evt_valid !== 1'b0) begin
+        fail("evt_valid unknown");
+      end else if (expected.size() > 0) begin
+        quiet_edges++;
+        if (quiet_edges > STALL_LIMIT)
+          fail($sformatf("watchdog: no event for %0d cycles with %0d packets outstanding", quiet_edges,
+                         expected.size()));
+      end
+
+      if (upd_valid && upd_ready !== 1'b1 && rst_n) begin
+        stall_edges++;
+        if (stall_edges > STALL_LIMIT)
+          fail($sformatf("watchdog: upd_ready low for %0d cycles with a packet offered", stall_edges));
+      end else begin
+        stall_edges = 0;
+      end
+    end
+  end
+
+  // driver
+
+  task automatic idle_cycle();
+    upd_valid = 0;
+    upd_data = {$urandom, $urandom};
+    @(negedge clk);
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) idle_cycle();
+  endtask
+
+  // offers one packet and returns after the edge that transfers it; the model steps in acceptance order
+  task automatic send(bit [63:0] packet, int gap = -1);
+    expected_t entry;
+    if (gap < 0)
+      gap = ($urandom_range(99) < gap_percent) ? $urandom_range(gap_max, 1) : 0;
+    idle(gap);
+    upd_valid = 1;
+    upd_data = packet;
+    while (upd_ready !== 1'b1 || !judge)
+      @(negedge clk);
+    entry.packet = packet;
+    entry.event_data = model.process(packet);
+    entry.accept_edge = edge_count + 1;
+    expected.push_back(entry);
+    last_expected = entry.event_data;
+    accepted++;
+    if (check_invariants && packet[63:62] != 2'd3) begin
+      string problem = model.check_book(packet[59:50]);
+      if (problem != "")
+        fail($sformatf("model invariant on book %0d: %s", packet[59:50], problem));
+    end
+    history.push_back(packet);
+    history_edge.push_back(entry.accept_edge);
+    if (history.size() > 24) begin
+      void'(history.pop_front());
+      void'(history_edge.pop_front());
+    end
+    @(negedge clk);
+    upd_valid = 0;
+  endtask
+
+  // waits until every accepted packet has given its event, then checks that no stray event follows
+  task automatic drain(int settle = 12);
+    int waited = 0;
+    upd_valid = 0;
+    while (expected.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 4 * STALL_LIMIT)
+        fail("drain timed out");
+    end
+    repeat (settle) @(negedge clk);
+  endtask
+
+  // rst_n moves at a random point of the cycle, away from both clock edges
+  function automatic real phase();
+    real fraction = 0.1 + 0.3 * $urandom_range(1000) / 1000.0;
+    return period_ns * ($urandom_range(1) ? fraction : fraction + 0.5);
+  endfunction
+
+  task automatic reset_pulse(int cycles);
+    @(posedge clk);
+    #(phase());
+    rst_n = 0;
+    repeat (cycles) @(posedge clk);
+    #(phase());
+    rst_n = 1;
+  endtask
+
+  task automatic wait_ready();
+    int waited = 0;
+    while (in_reset || !judge || rst_n !== 1'b1) begin
+      idle_cycle();
+      waited++;
+      if (waited > 2000)
+        fail("upd_ready never rose after reset");
+    end
+  endtask
+
+  // packets
+
+  function automatic bit [63:0] update(int op, int book, int price, int quantity);
+    bit [17:0] spare = $urandom;
+    return {2'd0, op[1:0], book[9:0], price[15:0], quantity[15:0], spare};
+  endfunction
+
+  function automatic bit [63:0] set_enables(int group, bit [31:0] mask);
+    bit [23:0] spare = $urandom;
+    return {2'd1, 2'd0, group[3:0], spare, mask};
+  endfunction
+
+  function automatic bit [63:0] clear_book(int book);
+    bit [49:0] spare = {$urandom, $urandom};
+    return {2'd1, 2'd1, book[9:0], spare};
+  endfunction
+
+  task automatic enable_all(int gap = -1);
+    for (int group = 0; group < 16; group++)
+      send(set_enables(group, 32'hffff_ffff), gap);
+  endtask
+
+  // prices
+
+  function automatic int quantity();
+    return $urandom_range(65535, 1);
+  endfunction
+
+  // a price d ticks worse than p on the book's side
+  function automatic int worse(int book, int price, int d);
+    return book[0] ? price + d : price - d;
+  endfunction
+
+  function automatic int best_price(int book);
+    return model.level_at(book, 0) >> 16;
+  endfunction
+
+  function automatic int price_at(int book, int n);
+    return model.level_at(book, n) >> 16;
+  endfunction
+
+  function automatic int worst_price(int book);
+    return price_at(book, model.depth(book) - 1);
+  endfunction
+
+  // a random absent price in [low, high], or -1
+  function automatic int absent_price(int book, int low, int high);
+    for (int tries = 0; tries < 64; tries++) begin
+      int price = $urandom_range(high, low);
+      if (!model.present(book, price[15:0]))
+        return price;
+    end
+    return -1;
+  endfunction
+
+  // a random absent price strictly better than the top word's slot 3, within span ticks of the best
+  function automatic int demote_price(int book, int span);
+    int slot3 = price_at(book, 3);
+    int best = best_price(book);
+    int low = book[0] ? best - span : slot3 + 1;
+    int high = book[0] ? slot3 - 1 : best + span;
+    return absent_price(book, low, high);
+  endfunction
+
+  // books
+
+  // adds count levels spaced by step ticks from start, in the given order: 0 best first, 1 worst first, 2 random
+  task automatic build_book(int book, int count, int start, int step, int order, int gap = -1);
+    int prices[$];
+    for (int i = 0; i < count; i++)
+      prices.push_back(worse(book, start, i * step));
+    if (order == 1)
+      prices.reverse();
+    else if (order == 2)
+      prices.shuffle();
+    foreach (prices[i])
+      send(update(0, book, prices[i], quantity()), gap);
+  endtask
+
+  // deletes the best level until the book is empty, so every level passes through the event
+  task automatic drain_book(int book, int gap = -1);
+    while (model.depth(book) > 0)
+      send(update(2, book, best_price(book), 0), gap);
+  endtask
+
+  // a random update on a book whose prices stay within window ticks of centre
+  function automatic bit [63:0] random_update(int book, int centre, int window);
+    int depth = model.depth(book);
+    int roll = $urandom_range(99);
+    int low = centre - window / 2;
+    int high = centre + window / 2;
+    int price;
+    if (depth > 0 && roll < 30) begin
+      price = price_at(book, $urandom_range(depth - 1));
+      case ($urandom_range(5))
+        0: return update(0, book, price, quantity());
+        1: return update(1, book, price, quantity());
+        2: return update(0, book, price, 0);
+        3: return update(1, book, price, 0);
+        default: return update(2, book, price, $urandom);
+      endcase
+    end
+    if (roll < 36) begin
+      price = $urandom_range(high, low);
+      return update($urandom_range(2), book, price, ($urandom_range(3) == 0) ? 0 : quantity());
+    end
+    price = absent_price(book, low, high);
+    if (price < 0)
+      return update(2, book, price_at(book, $urandom_range(depth - 1)), 0);
+    return update(0, book, price, quantity());
+  endfunction
+
+  // deep structure
+
+  function automatic int fills(int book);
+    int packed_fill = 0;
+    for (int l = 0; l < model.leaves[book]; l++)
+      packed_fill = packed_fill * 10 + model.fill[book][l];
+    return packed_fill;
+  endfunction
+
+  task automatic expect_fills(int book, int want, string what);
+    if (fills(book) != want)
+      fail($sformatf("bench setup: %s: book %0d leaves %0d, wanted %0d", what, book, fills(book), want));
+  endtask
+
+  task automatic expect_step(bit condition, string what);
+    if (!condition)
+      fail($sformatf("bench setup: %s did not happen in the model", what));
+  endtask
+
+  // reset checks: every series disabled, every book empty, every block allocatable
+  task automatic check_after_reset(bit full);
+    for (int series = 0; series < 512; series++) begin
+      int book = {series[8:0], 1'($urandom)};
+      send(update($urandom_range(2), book, $urandom, quantity()));
+      expect_step(last_expected[143:142] == 2'd2, "rejection on a disabled series");
+    end
+    enable_all();
+    if (!full)
+      return;
+    for (int book = 0; book < 1024; book++)
+      build_book(book, 5, 30000 + $urandom_range(500), 1 + $urandom_range(3), $urandom_range(2));
+    if (model.free_blocks != 0 || model.discards != 0)
+      fail("bench setup: pool fill did not take exactly 1024 blocks");
+    begin
+      int book = $urandom_range(1023);
+      while (model.fill[book][0] < 8)
+        send(update(0, book, absent_price(book, 20000, worse(book, 30000, 4000)), quantity()));
+      send(update(0, book, worse(book, worst_price(book), 1), quantity()));
+      expect_step(model.step.discard, "discard with the pool empty");
+    end
+    drain();
+  endtask
+
+  // runs
+
+  task automatic run_same_book();
+    int books[$];
+    int centre[1024];
+    gap_percent = 0;
+    enable_all();
+    books = '{12, 13, 44, 45, 46, 47, 300, 812};
+    foreach (books[i])
+      centre[books[i]] = 20000 + i * 1000;
+
+    // modify then add one cycle apart: each event shows its own packet's result
+    for (int round = 0; round < 20; round++) begin
+      int book = books[$urandom_range(books.size() - 1)];
+      if (model.depth(book) > 0)
+        send(update(1, book, best_price(book), quantity()), 0);
+      send(update(0, book, absent_price(book, centre[book] - 20, centre[book] + 20), quantity()), 0);
+      send(update(0, book, absent_price(book, centre[book] - 20, centre[book] + 20), quantity()), 0);
+    end
+
+    // bursts on one book, on two alternating books and with one idle cycle between
+    for (int burst = 0; burst < 60; burst++) begin
+      int first = books[$urandom_range(books.size() - 1)];
+      int second = books[$urandom_range(books.size() - 1)];
+      int length = $urandom_range(60, 10);
+      int style = $urandom_range(2);
+      for (int i = 0; i < length; i++) begin
+        int book = (style == 1 && i[0]) ? second : first;
+        send(random_update(book, centre[book], 56), (style == 2) ? $urandom_range(1) : 0);
+      end
+    end
+
+    // demote and refill back to back on one book
+    for (int round = 0; round < 40; round++) begin
+      int book = books[$urandom_range(books.size() - 1)];
+      if (model.top_count(book) == 4) begin
+        int price = demote_price(book, 30);
+        if (price >= 0)
+          send(update(0, book, price, quantity()), 0);
+        if (model.deep_count(book) > 0)
+          send(update(2, book, price_at(book, $urandom_range(3)), 0), 0);
+        send(update(2, book, best_price(book), 0), 0);
+      end
+    end
+    if (model.refills < 20 || model.demotes < 20 || model.splits < 4)
+      fail("bench setup: same-book bursts reached too few refills, demotes or splits");
+    foreach (books[i])
+      drain_book(books[i], 0);
+    drain();
+  endtask
+
+  task automatic measure_rate(int count, int base, int books, bit mix, output real rate);
+    longint first_edge;
+    int deep_packets = 0;
+    for (int k = 0; k < count; k++) begin
+      int book = base + k % books;
+      int top = model.top_count(book);
+      int roll = $urandom_range(99);
+      bit [63:0] packet;
+      if (mix && roll < 20) begin
+        if (model.deep_count(book) > 14 || (model.deep_count(book) > 6 && roll < 10))
+          packet = update(2, book, price_at(book, $urandom_range(3)), 0);
+        else
+          packet = update(0, book, demote_price(book, 40), quantity());
+      end else if (!mix && top < 4 && roll < 25) begin
+        packet = update(0, book, absent_price(book, 10000, 10060), quantity());
+      end else if (!mix && top > 1 && roll < 50) begin
+        packet = update(2, book, price_at(book, $urandom_range(top - 1)), 0);
+      end else begin
+        packet = update(1, book, price_at(book, $urandom_range(top - 1)), quantity());
+      end
+      send(packet, 0);
+      if (model.step.refill || model.step.demote)
+        deep_packets++;
+      if (k == 0)
+        first_edge = edge_count;
+    end
+    rate = real'(count) / real'(edge_count - first_edge + 1);
+    $display("%0d packets in %0d cycles, %0d refills or demotes", count, edge_count - first_edge + 1, deep_packets);
+    if (mix && (deep_packets * 100 < count * 18 || deep_packets * 100 > count * 22))
+      fail("bench setup: mix is not 20% refills or demotes");
+    if (!mix && deep_packets > 0)
+      fail("bench setup: spread stream left the top tier");
+  endtask
+
+  task automatic run_spread();
+    real rate;
+    int base = 256;
+    enable_all();
+    for (int book = base; book < base + 64; book++)
+      build_book(book, 2, 10000, 20, 2);
+    drain();
+    measure_rate(3000, base, 64, 0, rate);
+    $display("FIGURE spread_rate %0.4f", rate);
+    if (rate < 1.0)
+      fail("spread rate below one update per cycle");
+    drain();
+
+    // random books across every bank, top tier only, for the record
+    begin
+      longint first_edge;
+      int count = 2000;
+      for (int k = 0; k < count; k++) begin
+        int book = $urandom_range(1023);
+        int top = model.top_count(book);
+        if (top < 4 && $urandom_range(1))
+          send(update(0, book, absent_price(book, 10000, 10060), quantity()), 0);
+        else if (top > 0)
+          send(update(1, book, price_at(book, $urandom_range(top - 1)), quantity()), 0);
+        else
+          send(update(1, book, 10000, quantity()), 0);
+        if (k == 0)
+          first_edge = edge_count;
+      end
+      $display("random-book rate %0.4f", real'(count) / real'(edge_count - first_edge + 1));
+    end
+    drain();
+  endtask
+
+  task automatic run_workload();
+    real rate;
+    int base = 512;
+    enable_all();
+    for (int book = base; book < base + 64; book++)
+      build_book(book, 14, 30000, 4, 2);
+    drain();
+    measure_rate(5000, base, 64, 1, rate);
+    $display("FIGURE mix_rate %0.4f", rate);
+    if (rate < 0.8)
+      fail("mix rate below 0.8 updates per cycle");
+    drain();
+  endtask
+
+  task automatic timed(bit [63:0] packet, string what);
+    drain(4);
+    idle(12);
+    send(packet, 0);
+    drain(0);
+    $display("latency %0d  %s", last_latency, what);
+  endtask
+
+  task automatic run_latency();
+    int book = 100;
+    int chain_latency = 0;
+    gap_percent = 0;
+    enable_all();
+    drain();
+    latency_max = 0;
+
+    timed(update(0, book, 5000, 10), "add on an empty book, register tier miss");
+    timed(update(0, book, 5010, 11), "add, hit");
+    timed(update(1, book, 5000, 12), "modify top level");
+    timed(update(0, book, 4990, 13), "add");
+    timed(update(0, book, 4980, 14), "add filling the top word");
+    timed(update(2, book, 4990, 0), "delete without deep levels");
+    timed(update(0, book, 4990, 15), "add");
+    timed(update(0, book, 4900, 16), "deep add, first block");
+    timed(update(0, book, 5020, 17), "add with demote");
+    timed(update(2, book, 5020, 0), "delete with refill");
+    timed(update(1, book, 4900, 18), "modify deep level");
+    timed(update(1, book, 4000, 18), "modify missing");
+    timed(update(0, book, 4980, 19), "duplicate");
+    for (int i = 0; i < 7; i++)
+      timed(update(0, book, 4800 - 2 * i, 20), "deep add");
+    expect_fills(book, 8, "leaf 0 full");
+    timed(update(0, book, 4700, 21), "deep add with split");
+    expect_step(model.step.split, "split");
+    timed(update(0, book, 5030, 22), "demote into a full leaf");
+    timed(update(2, book, 4990, 0), "delete with refill");
+    timed(update(2, book, 4700, 0), "deep delete");
+    timed(update(0, 101, 5000, 23), "add on another book");
+    timed(set_enables(3, 32'h0000_00ff), "set enables");
+    timed(update(0, 127 << 1, 5000, 1), "disabled series");
+    timed({2'd3, 62'h1234}, "reserved kind");
+    timed(update(3, book, 5000, 1), "reserved op");
+    timed(clear_book(101), "clear book");
+    for (int i = 0; i < 12; i++)
+      timed(update(0, 300 + 4 * i, 5000, 1), "miss on bank 0");
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_max > 7)
+      fail("update-to-event latency above 7 cycles without contention");
+
+    // chains hold the deep stage for their hops, so they are reported apart from the figure
+    for (int i = 0; i < 40; i++)
+      send(update(0, book, 4600 - 2 * i, 1), 0);
+    drain();
+    expect_fills(book, 8888, "full book");
+    send(update(2, book, price_at(book, 4 + 8 + 3), 0));
+    timed(update(0, book, 6000, 1), "demote with a forward chain into leaf 1");
+    expect_step(model.step.forward_chain, "forward chain");
+    chain_latency = last_latency;
+    send(update(2, book, price_at(book, 4 + 1), 0));
+    timed(update(0, book, worst_price(book) + 1, 1), "deep add with a backward chain of three hops");
+    expect_step(model.step.backward_chain && model.step.hops == 3, "three-hop backward chain");
+    if (last_latency > chain_latency)
+      chain_latency = last_latency;
+    timed(update(0, book, 7000, 1), "demote with a discard through four leaves");
+    expect_step(model.step.discard, "discard");
+    if (last_latency > chain_latency)
+      chain_latency = last_latency;
+    $display("longest latency with a chain %0d", chain_latency);
+    drain();
+  endtask
+
+  // a 36-level bid book built worst first, then one level taken from leaf hole (fills 8,8,8,8 less one)
+  task automatic build_chain_book(int book, int start, int step, int hole);
+    send(clear_book(book));
+    build_book(book, 36, start, step, 1);
+    if (hole >= 0)
+      send(update(2, book, price_at(book, 4 + 8 * hole + 2), 0));
+  endtask
+
+  function automatic int leaf_start(int book, int l);
+    int count = 0;
+    for (int m = 0; m < l; m++)
+      count += model.fill[book][m];
+    return count;
+  endfunction
+
+  // an absent price strictly between levels n and n + 1, or -1
+  function automatic int absent_after(int book, int n);
+    int a = price_at(book, n);
+    int b = price_at(book, n + 1);
+    return book[0] ? absent_price(book, a + 1 < b - 1 ? a + 1 : b - 1, b - 1) : absent_price(book, b + 1, a - 1 > b + 1 ? a - 1 : b + 1);
+  endfunction
+
+  task automatic run_deep();
+    int books[$];
+    int start = 50000;
+    gap_percent = 30;
+    check_invariants = 1;
+    enable_all();
+
+    // books built to 36 levels best-first, worst-first and at random, on both sides
+    for (int order = 0; order < 3; order++)
+      for (int side = 0; side < 2; side++) begin
+        int book = 2 * (10 + 3 * order) + side;
+        books.push_back(book);
+        build_book(book, 36, side ? 1000 : 61000, 2, order);
+        if (model.discards != 0)
+          fail("bench setup: model discarded before 36 levels");
+        expect_fills(book, 8888, "36 levels");
+      end
+    if (model.backward_chains < 9 || model.forward_chains < 12)
+      fail("bench setup: builds gave too few chains");
+
+    // a 37th level: worse than all, better than all, in the middle
+    foreach (books[i]) begin
+      int book = books[i];
+      int price;
+      send(update(0, book, worse(book, worst_price(book), 7), quantity()));
+      expect_step(model.step.discard, "discard of a new worst level");
+      send(update(0, book, worse(book, best_price(book), -3), quantity()));
+      expect_step(model.step.discard && model.step.demote, "discard behind a demote");
+      price = absent_after(book, 17);
+      if (price < 0)
+        fail("bench setup: no gap in the book");
+      send(update(0, book, price, quantity()));
+      expect_step(model.step.discard, "discard behind a middle insert");
+    end
+
+    // duplicate add in a full four-leaf book: 36 levels, new quantity, only the duplicate flag
+    foreach (books[i]) begin
+      int book = books[i];
+      int slots[$] = '{4, 11, 12, 19, 20, 27, 28, 35, 2};
+      foreach (slots[j]) begin
+        send(update(0, book, price_at(book, slots[j]), quantity()), 0);
+        expect_step(model.depth(book) == 36 && !model.step.discard, "duplicate in a full book");
+      end
+    end
+
+    // demote chain through a full leaf 0 into leaf 1
+    build_chain_book(60, start, 1, 1);
+    expect_fills(60, 8788, "chain book");
+    send(update(0, 60, start + 10, quantity()), 0);
+    expect_step(model.step.forward_chain && model.step.hops == 1, "demote chain into leaf 1");
+    expect_fills(60, 8888, "after the demote chain");
+
+    // same-book packets 1, 2 and 3 cycles behind a chain, and a clear book in that window
+    for (int behind = 0; behind < 3; behind++)
+      for (int variant = 0; variant < 7; variant++) begin
+        int book = 62;
+        int moved;
+        build_chain_book(book, start, 2, 2);
+        drain();
+        moved = price_at(book, 4 + 7);
+        send(update(0, book, start + 10 + variant, quantity()), 0);
+        expect_step(model.step.forward_chain && model.step.hops == 2, "two-hop chain");
+        case (variant)
+          0: send(update(2, book, moved, 0), behind);
+          1: send(update(1, book, moved, quantity()), behind);
+          2: send(update(0, book, moved - 1, quantity()), behind);
+          3: send(update(2, book, best_price(book), 0), behind);
+          4: send(clear_book(book), behind);
+          5: send(update(0, book, price_at(book, 4 + 16) - 1, quantity()), behind);
+          default: send(update(0, book, start + 20, quantity()), behind);
+        endcase
+        send(random_update(book, start - 36, 72), 0);
+        send(update(0, book ^ 2, start, quantity()), 0);
+        send(random_update(book, start - 36, 72), $urandom_range(1));
+        drain_book(book, 0);
+      end
+
+    // backward chains of one, two and three hops, each followed at once by same-book packets
+    for (int hops = 1; hops <= 3; hops++) begin
+      int book = 66;
+      int price;
+      build_chain_book(book, start, 2, 0);
+      expect_fills(book, 7888, "backward chain book");
+      price = absent_after(book, 4 + 8 * hops + 3);
+      send(update(0, book, price, quantity()), 0);
+      expect_step(model.step.backward_chain && model.step.hops == hops, "backward chain");
+      send(update(1, book, price_at(book, 4 + 7), quantity()), 0);
+      send(update(2, book, price_at(book, 4 + 8), 0), 0);
+      send(update(0, book, absent_after(book, 4 + 8 * hops), quantity()), 0);
+      drain_book(book, 0);
+    end
+
+    // splits of leaf 0 and leaf 1 with later leaves moving up, then leaves emptied in the middle and at the front
+    for (int l = 0; l < 2; l++) begin
+      int book = 70 + 2 * l;
+      build_book(book, 4, 30000, 1, 0);
+      for (int i = 0; i < 14; i++)
+        send(update(0, book, 20000 - 16 * i, quantity()));
+      expect_fills(book, 554, "best-first build to three leaves");
+      for (int i = 0; i < 4; i++)
+        send(update(0, book, price_at(book, 4 + leaf_start(book, l) + 1) - 1 - i, quantity()), 0);
+      expect_fills(book, l == 0 ? 5454 : 5544, "split with later leaves moving up");
+      for (int i = model.fill[book][1] - 1; i >= 0; i--)
+        send(update(2, book, price_at(book, 4 + leaf_start(book, 1) + i), 0), 0);
+      expect_fills(book, l == 0 ? 554 : 544, "middle leaf emptied");
+      for (int i = model.fill[book][0] - 1; i > 0; i--)
+        send(update(2, book, price_at(book, 4 + i), 0), $urandom_range(1));
+      send(update(2, book, best_price(book), 0), 0);
+      expect_step(model.step.refill && model.step.freed == 1, "refill emptying leaf 0");
+      drain_book(book);
+    end
+
+    // back-to-back splits, then back-to-back chains, each followed by a deep read of the previous book
+    books.delete();
+    for (int k = 0; k < 16; k++) begin
+      books.push_back(100 + 2 * k);
+      build_book(100 + 2 * k, 12, 30000, 4, 0);
+    end
+    begin
+      int splits = model.splits;
+      foreach (books[k]) begin
+        send(update(0, books[k], price_at(books[k], 6) - 1, quantity()), 0);
+        if (k > 0)
+          send(update(1, books[k - 1], price_at(books[k - 1], 10), quantity()), 0);
+      end
+      if (model.splits != splits + 16)
+        fail("bench setup: back-to-back splits");
+    end
+    foreach (books[k])
+      drain_book(books[k], 0);
+    books.delete();
+    for (int k = 0; k < 8; k++) begin
+      books.push_back(140 + 2 * k);
+      build_chain_book(140 + 2 * k, start, 2, 2);
+    end
+    begin
+      int forward = model.forward_chains;
+      int backward = model.backward_chains;
+      foreach (books[k]) begin
+        send(update(0, books[k], start + 10, quantity()), 0);
+        if (k > 0)
+          send(update(1, books[k - 1], price_at(books[k - 1], 4 + 9), quantity()), 0);
+      end
+      foreach (books[k])
+        send(update(2, books[k], price_at(books[k], 4 + 3), 0), 0);
+      foreach (books[k]) begin
+        send(update(0, books[k], absent_after(books[k], 4 + 8 * 3 + 4), quantity()), 0);
+        if (k > 0)
+          send(update(2, books[k - 1], price_at(books[k - 1], 4 + 8), 0), 0);
+      end
+      if (model.forward_chains != forward + 8 || model.backward_chains != backward + 8)
+        fail("bench setup: back-to-back chains");
+    end
+    foreach (books[k])
+      drain_book(books[k], 0);
+
+    // random churn on a few narrow books
+    books = '{72, 73, 74, 75, 77, 80};
+    for (int i = 0; i < 2500; i++) begin
+      int book = books[$urandom_range(books.size() - 1)];
+      send(random_update(book, 40000, 52));
+    end
+    if (model.splits < 40 || model.forward_chains < 30 || model.backward_chains < 20)
+      fail($sformatf("bench setup: churn gave too few splits or chains (%0d, %0d, %0d)", model.splits,
+                     model.forward_chains, model.backward_chains));
+    foreach (books[i])
+      drain_book(books[i]);
+    drain();
+  endtask
+
+  task automatic run_pool();
+    int full_books[$];
+    int offsets[$] = '{1, 2, 3, 4, 5, 8, 12, 16, 64, 255, 256, 257, 512, 768, 9, 260, 33, 100, 513, 6, 7, 11, 300, 1000};
+    gap_percent = 10;
+    enable_all();
+
+    // every block taken: 1024 books with one deep level each
+    for (int book = 0; book < 1024; book++)
+      build_book(book, 5, 30000, 2, $urandom_range(2), $urandom_range(9) == 0 ? 1 : 0);
+    if (model.free_blocks != 0)
+      fail("bench setup: pool not exhausted");
+
+    // full leaves that must split, and discards while no block is free
+    for (int i = 0; i < 40; i++)
+      full_books.push_back(8 * i + 3);
+    foreach (full_books[i])
+      for (int j = 0; j < 7; j++)
+        send(update(0, full_books[i], 30009 + j, quantity()));
+    send(update(0, 3, 30100, quantity()));
+    expect_step(model.step.discard, "discard of a deep add with an empty pool");
+    send(update(0, 3, 29900, quantity()), 0);
+    expect_step(model.step.discard && model.step.demote, "discard of a demote with an empty pool");
+
+    // a full top word with no leaves while the pool is empty: the new or demoted level is discarded
+    send(clear_book(7));
+    build_book(7, 4, 30000, 2, 2, 0);
+    send(update(0, 3 + 8 * 39, 30007, quantity()), 0);
+    expect_step(model.step.split && model.free_blocks == 0, "split taking the last block");
+    send(update(0, 7, 30020, quantity()), 0);
+    expect_step(model.step.discard && model.leaves[7] == 0, "discard of a deep add on a book with no leaves");
+    send(update(0, 7, 29990, quantity()), 0);
+    expect_step(model.step.discard && model.step.demote, "discard of a demote on a book with no leaves");
+    send(update(2, 7, 29990, 0), 0);
+    send(update(0, 7, 30001, quantity()), 0);
+    send(update(0, 7, 30003, quantity()), 0);
+    expect_step(model.step.discard && model.step.demote, "discard after a delete on a book with no leaves");
+
+    // with the pool empty, a book of two leaves chains or discards instead of splitting
+    begin
+      int twin = full_books[39];
+      expect_fills(twin, 54, "two leaves");
+      for (int i = 0; i < 3; i++)
+        send(update(0, twin, 29999 - i, quantity()), $urandom_range(1));
+      expect_fills(twin, 84, "full leaf 0");
+      send(update(0, twin, 29990, quantity()), 0);
+      expect_step(model.step.forward_chain && model.step.demote, "pool-empty forward chain");
+      for (int i = 0; i < 3; i++)
+        send(update(0, twin, 29980 - i, quantity()), $urandom_range(1));
+      expect_fills(twin, 88, "two full leaves");
+      send(update(2, twin, price_at(twin, 4 + 3), 0), 0);
+      send(update(0, twin, worse(twin, worst_price(twin), 1), quantity()), 0);
+      expect_step(model.step.backward_chain, "pool-empty backward chain");
+      send(update(0, twin, worse(twin, worst_price(twin), 1), quantity()), 0);
+      expect_step(model.step.discard, "discard of a new worst level with two full leaves");
+      send(update(0, twin, 29970, quantity()), 0);
+      expect_step(model.step.discard && model.step.demote && model.step.hops == 1, "demote discard through two leaves");
+    end
+
+    // a freed block goes to the next packet: deep delete, then at once a split, with varied bank pairings
+    foreach (offsets[i]) begin
+      int book = full_books[i + 1];
+      int freed = (book + offsets[i]) % 1024;
+      if (model.leaves[freed] != 1 || model.fill[freed][0] != 1)
+        continue;
+      send(update(2, freed, price_at(freed, 4), 0));
+      expect_step(model.free_blocks == 1, "one free block");
+      send(update(0, book, 30007, quantity()), 0);
+      expect_step(model.step.split && model.free_blocks == 0, "split on the freed block");
+    end
+
+    // refill that empties a leaf, then at once an add on another book that needs a block
+    for (int i = 0; i < 12; i++) begin
+      int book = 512 + 2 * i;
+      int other = full_books[26 + i];
+      send(update(2, book, best_price(book), 0), $urandom_range(2));
+      expect_step(model.step.refill && model.free_blocks == 1, "refill emptying the leaf");
+      send(update(0, other, 29999 - 2 * (i % 2), quantity()), 0);
+      expect_step(model.step.split && model.free_blocks == 0, "split on the block freed by the refill");
+    end
+
+    // clear book frees several blocks at once, taken back to back
+    send(clear_book(full_books[1]));
+    send(clear_book(full_books[2]));
+    for (int i = 0; i < 3; i++)
+      send(update(0, full_books[38 + i % 2], 30007 + 100 * i, quantity()), 0);
+    send(update(0, full_books[1], 30000, 1), 0);
+    for (int i = 0; i < 5; i++)
+      send(update(0, full_books[2], 30000 + i, 1), 0);
+
+    // pool churn
+    for (int book = 0; book < 1024; book += 37)
+      drain_book(book, $urandom_range(1));
+    for (int i = 0; i < 1500; i++) begin
+      int book = 4 * $urandom_range(40) + 1;
+      send(random_update(book, 30010, 40));
+    end
+    drain();
+  endtask
+
+  task automatic run_config();
+    gap_percent = 20;
+
+    // a set enables takes effect for the very next packet
+    for (int i = 0; i < 40; i++) begin
+      int series = $urandom_range(511);
+      int book = {series[8:0], 1'($urandom)};
+      bit [31:0] mask = $urandom;
+      mask[series % 32] = 1;
+      send(set_enables(series / 32, mask), 0);
+      send(update(0, book, 2000 + i, quantity()), 0);
+      expect_step(last_expected[143:142] == 2'd0, "update right after its enable");
+      mask[series % 32] = 0;
+      send(set_enables(series / 32, mask), 0);
+      send(update(1, book, 2000 + i, quantity()), 0);
+      expect_step(last_expected[143:142] == 2'd2, "rejection right after a disable");
+      send(update(0, book ^ 1, 2000 + i, quantity()), 0);
+      mask[series % 32] = 1;
+      send(set_enables(series / 32, mask), $urandom_range(1));
+      send(update(1, book, 2000 + i, quantity()), 0);
+    end
+
+    // books keep their levels across disable and enable
+    enable_all();
+    for (int book = 200; book < 216; book++)
+      build_book(book, 12, 40000, 3, 2);
+    send(set_enables(200 / 64, 32'h0));
+    for (int book = 200; book < 216; book++)
+      send(update(2, book, best_price(book), 0), 0);
+    send(set_enables(200 / 64, 32'hffff_ffff), 0);
+    for (int book = 200; book < 216; book++)
+      send(update(1, book, best_price(book), quantity()), 0);
+
+    // clear book in mid-traffic, with same-book packets right behind it
+    for (int round = 0; round < 30; round++) begin
+      int book = 200 + $urandom_range(15);
+      for (int i = 0; i < 6; i++)
+        send(random_update(200 + $urandom_range(15), 40000, 60), 0);
+      send(clear_book(book), 0);
+      send(update(0, book, 40000, quantity()), $urandom_range(2));
+      send(update(1, book, 40000 - 3, quantity()), 0);
+      build_book(book, $urandom_range(16, 2), 40010, 2, 2, 0);
+    end
+
+    // clear book on a disabled series and on an evicted book
+    send(set_enables(3, 32'h0));
+    send(clear_book(2 * 100), 0);
+    send(update(0, 2 * 100, 40000, 1), 0);
+    send(set_enables(3, 32'hffff_ffff), 0);
+    send(update(1, 2 * 100 + 1, 40000, 1), 0);
+    for (int book = 600; book < 640; book++)
+      send(update(0, book, 1000, 1), 0);
+    send(clear_book(201));
+    send(update(2, 201, 40000, 0), 0);
+    for (int book = 200; book < 216; book++)
+      drain_book(book, 0);
+
+    // random configuration among updates
+    for (int i = 0; i < 1500; i++) begin
+      int book = 220 + $urandom_range(23);
+      int roll = $urandom_range(99);
+      if (roll < 4)
+        send(set_enables(book >> 6, $urandom | $urandom));
+      else if (roll < 7)
+        send(clear_book(book));
+      else
+        send(random_update(book, 40000, 60));
+    end
+    drain();
+  endtask
+
+  task automatic run_errors();
+    int book = 400;
+    gap_percent = 25;
+    send(update(0, book, 100, 1));
+    enable_all();
+    build_book(book, 14, 30000, 5, 2);
+
+    // duplicates, missing prices and quantity zero, in the top word and deep
+    for (int i = 0; i < 14; i++) begin
+      send(update(0, book, price_at(book, i), quantity()), 0);
+      send(update(0, book, price_at(book, i), model.level_at(book, i) & 16'hffff), 0);
+      send(update(1, book, price_at(book, i) + 1, quantity()), 0);
+      send(update(2, book, price_at(book, i) - 1, 0), 0);
+      send(update(0, book, price_at(book, i) + 2, 0), 0);
+      send(update(1, book, price_at(book, i) - 2, 0), 0);
+    end
+    send(update(1, book, price_at(book, 2), 0), 0);
+    send(update(0, book, price_at(book, 9), 0), 0);
+    send(update(2, book, 12345, 99), 0);
+    send(update(1, 401, 30000, 5), 0);
+    send(update(2, 401, 30000, 5), 0);
+
+    // reserved kinds, ops and commands, and disabled series
+    for (int i = 0; i < 200; i++) begin
+      bit [63:0] packet = {$urandom, $urandom};
+      case ($urandom_range(4))
+        0: packet[63:62] = 2'd2;
+        1: packet[63:62] = 2'd3;
+        2: packet[63:60] = 4'b0011;
+        3: packet[63:61] = 3'b011;
+        default: packet[63:60] = 4'b0000;
+      endcase
+      send(packet, $urandom_range(1));
+      if ($urandom_range(3) == 0)
+        send(random_update(book, 30000, 80), 0);
+    end
+    send(set_enables(6, 32'h5555_5555));
+    for (int series = 192; series < 224; series++)
+      send(update(0, {series[8:0], 1'($urandom)}, 500, 1), 0);
+
+    // random mix of every error
+    for (int i = 0; i < 1500; i++) begin
+      int roll = $urandom_range(99);
+      int target = 400 + $urandom_range(3);
+      if (roll < 10)
+        send({2'd2 + 2'($urandom), 62'({$urandom, $urandom})});
+      else if (roll < 15)
+        send({4'b0011, 60'({$urandom, $urandom})});
+      else if (roll < 18)
+        send({3'b011, 61'({$urandom, $urandom})});
+      else
+        send(random_update(target, 30000, 40));
+    end
+    drain();
+  endtask
+
+  task automatic busy_traffic(int count);
+    for (int i = 0; i < count; i++) begin
+      int book = 32 + $urandom_range(63);
+      send(random_update(book, 30000, 60), 0);
+    end
+  endtask
+
+  task automatic run_reset();
+    // from a random start: inputs toggling with no reset at all, then the minimum reset
+    gap_percent = 0;
+    for (int i = 0; i < 60; i++) begin
+      upd_valid = 1'($urandom);
+      upd_data = {$urandom, $urandom};
+      @(negedge clk);
+    end
+    upd_valid = 0;
+    reset_pulse(4);
+    wait_ready();
+    check_after_reset(1);
+
+    // reset alone, then again in the middle of the init sweep
+    idle(20);
+    reset_pulse(4 + $urandom_range(6));
+    repeat (40 + $urandom_range(150)) @(negedge clk);
+    reset_pulse(4);
+    wait_ready();
+    check_after_reset(1);
+
+    // minimum reset in mid-traffic, with blocks allocated and packets in flight
+    gap_percent = 20;
+    for (int book = 32; book < 96; book++)
+      build_book(book, 12 + $urandom_range(16), 30000, 2, 2, 0);
+    fork
+      busy_traffic(200);
+      begin
+        repeat (120) @(negedge clk);
+        reset_pulse(4);
+      end
+    join
+    wait_ready();
+    check_after_reset(1);
+
+    // back-to-back traffic into a longer reset: a packet is offered in its first cycle and waits past the sweep
+    gap_percent = 0;
+    for (int book = 32; book < 48; book++)
+      build_book(book, 12, 30000, 2, 2, 0);
+    fork
+      busy_traffic(60);
+      begin
+        repeat (20) @(negedge clk);
+        reset_pulse(4 + $urandom_range(8));
+      end
+    join
+    check_after_reset(0);
+    drain();
+  endtask
+
+  task automatic run_one_bank();
+    int books[$];
+    gap_percent = 0;
+    enable_all();
+    for (int i = 0; i < 40; i++)
+      books.push_back(4 * i);
+    for (int i = 0; i < 3000; i++) begin
+      int book = (i % 200 < 100) ? books[i % 40] : books[$urandom_range(39)];
+      send(random_update(book, 30000, 40), 0);
+    end
+    for (int i = 0; i < 600; i++)
+      send(random_update(4 * $urandom_range(255) + 3, 30000, 40), 0);
+    for (int i = 0; i < 40; i += 5)
+      drain_book(books[i], 0);
+    drain();
+  endtask
+
+  task automatic run_evict();
+    int bank0[$];
+    gap_percent = 0;
+    enable_all();
+    for (int i = 0; i < 8; i++) begin
+      bank0.push_back(16 * i + 4);
+      build_book(16 * i + 4, 20, 30000, 3, 2, 0);
+    end
+
+    for (int round = 0; round < 80; round++) begin
+      int book = bank0[$urandom_range(7)];
+      int style = round % 4;
+
+      // a refill, two top-only updates back to back, a burst, or a burst interleaved with other banks
+      if (style == 0) begin
+        send(update(2, book, best_price(book), 0), 0);
+      end else if (style == 1) begin
+        send(update(1, book, best_price(book), quantity()), 0);
+        send(update(1, book, price_at(book, 2), quantity()), 0);
+      end else begin
+        for (int i = 0; i < 12; i++) begin
+          send(random_update(book, 30000, 70), 0);
+          if (style == 3)
+            send(update(1, 4 * $urandom_range(255) + 1 + $urandom_range(2), 30000, quantity()), 0);
+        end
+      end
+
+      // other banks read while the book waits for its write-back, and misses enough to evict it
+      for (int i = 0; i < 14; i++) begin
+        int other = 4 * $urandom_range(255) + 1 + $urandom_range(2);
+        send(update($urandom_range(2), other, 30000 + $urandom_range(3), quantity()), 0);
+      end
+
+      // reload, compared against the model
+      send(update(1, book, 1, quantity()), $urandom_range(1));
+      if (model.depth(book) < 8)
+        build_book(book, 10, absent_price(book, 29900, 29950), 1, 2, 0);
+    end
+    foreach (bank0[i])
+      drain_book(bank0[i], 0);
+
+    // working sets just under, at and over the register tier, hits and misses mixed
+    for (int size = 6; size <= 12; size++) begin
+      int set[$];
+      for (int i = 0; i < size; i++)
+        set.push_back(64 * i + $urandom_range(63));
+      for (int i = 0; i < 400; i++) begin
+        int book = (i % 50 < 25) ? set[i % size] : set[$urandom_range(size - 1)];
+        send(random_update(book, 30000, 60), $urandom_range(9) == 0 ? 1 : 0);
+      end
+      foreach (set[i])
+        send(update(1, set[i], 1, 1), 0);
+    end
+    drain();
+  endtask
+
+  task automatic run_random();
+    gap_percent = 30;
+    check_invariants = 1;
+    enable_all();
+    for (int i = 0; i < 16000; i++) begin
+      int roll = $urandom_range(999);
+      if (roll < 8)
+        send(set_enables($urandom_range(15), $urandom_range(19) == 0 ? $urandom : 32'hffff_ffff));
+      else if (roll < 12)
+        send(clear_book($urandom_range(1023)));
+      else if (roll < 20)
+        send({2'($urandom_range(3, 2)), 62'({$urandom, $urandom})});
+      else if (roll < 600)
+        send(random_update(64 + $urandom_range(31), 30000, 48));
+      else
+        send(random_update($urandom_range(1023), 20000, 200));
+    end
+    enable_all();
+    for (int book = 64; book < 96; book++)
+      drain_book(book);
+    drain();
+  endtask
+
+  initial begin
+    model = new();
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    // power-on reset, except where the reset run starts from an unreset state
+    rst_n = (test_name == "reset");
+    if (test_name != "reset") begin
+      repeat (6) @(posedge clk);
+      #(phase());
+      rst_n = 1;
+      wait_ready();
+    end
+
+    case (test_name)
+      "same_book": run_same_book();
+      "spread": run_spread();
+      "workload": run_workload();
+      "latency": run_latency();
+      "deep": run_deep();
+      "pool": run_pool();
+      "config": run_config();
+      "errors": run_errors();
+      "reset": run_reset();
+      "one_bank": run_one_bank();
+      "evict": run_evict();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain();
+    if (received != accepted - dropped)
+      fail($sformatf("%0d events for %0d accepted packets", received, accepted));
+    $display("%0d packets accepted, %0d events checked, %0d resets, %0d splits, %0d forward and %0d backward chains, %0d discards in the last model state",
+             accepted, received, resets, model.splits, model.forward_chains, model.backward_chains, model.discards);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
