@@ -83,7 +83,7 @@ module bookcache_scheduler #(
   logic         deep_top_changed;
   logic         deep_duplicate;
   logic         deep_missing;
-  logic         deep_discarded;
+  logic         event_sent;
   logic [2:0]   deep_op;
   logic [2:0]   deep_leaf_op;
   logic [31:0]  deep_level;
@@ -145,7 +145,7 @@ module bookcache_scheduler #(
   logic do_new;
   logic step_missing;
   logic step_duplicate;
-  logic step_discard;
+  logic discarding;
   logic [1:0] load;
   logic [1:0][9:0] load_block;
   logic [1:0][255:0] load_word;
@@ -245,7 +245,10 @@ module bookcache_scheduler #(
   assign do_empty = step_go & ~new_leaf & removed & (fill_next == 4'd0);
   assign step_missing = step_go & ~new_leaf & ~hop & ((deep_leaf_op == LEAF_MODIFY) | (deep_leaf_op == LEAF_DELETE)) & ~leaf_found;
   assign step_duplicate = step_go & ~new_leaf & ~hop & (deep_leaf_op == LEAF_ADD) & leaf_found;
-  assign step_discard = do_drop | (do_new & ~any_free);
+
+  // a chain that finds no room anywhere ends in a drop, so the discard is known at the first step
+  assign discarding = (do_new & ~any_free)
+                      | (step_go & ~hop & ~new_leaf & overflow & ~split_ok & ~later_room & ~earlier_room);
 
   always_comb begin
     if (!deep_valid) begin
@@ -377,16 +380,19 @@ module bookcache_scheduler #(
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       deep_valid <= 1'b0;
+      event_sent <= 1'b0;
       hop <= 1'b0;
       leaf_arriving <= 1'b0;
       leaf_held <= 1'b0;
     end else if (sort_advance) begin
       deep_valid <= 1'b1;
+      event_sent <= 1'b0;
       hop <= 1'b0;
       leaf_arriving <= sort_read;
       leaf_held <= 1'b0;
     end else begin
       deep_valid <= deep_valid & ~done;
+      event_sent <= event_sent | event_valid;
       hop <= (hop & ~done) | do_forward | do_backward;
       leaf_arriving <= deep_read;
       leaf_held <= have_data & ~step_go;
@@ -401,7 +407,6 @@ module bookcache_scheduler #(
       deep_top_changed <= sort_top_changed;
       deep_duplicate <= sort_duplicate;
       deep_missing <= sort_missing;
-      deep_discarded <= 1'b0;
       deep_entry <= sort_entry;
       root_work <= sort_root_in;
       leaf_index <= sort_clear ? 2'd0 : sort_target_leaf;
@@ -421,9 +426,6 @@ module bookcache_scheduler #(
         default: deep_leaf_op <= LEAF_INSERT;
       endcase
     end else begin
-      deep_discarded <= deep_discarded | step_discard;
-      deep_duplicate <= deep_duplicate | step_duplicate;
-      deep_missing <= deep_missing | step_missing;
       if (deep_read) begin
         leaf_arriving_bank <= read_bank;
       end
@@ -483,18 +485,19 @@ module bookcache_scheduler #(
   assign deep_top = (deep_op == DEEP_REFILL) ? {leaf_best, deep_levels[95:0]} : deep_levels;
   assign deep_root = root_next;
 
-  assign event_valid = done;
+  // the event leaves at the first step, and a chain goes on behind it
+  assign event_valid = deep_valid & ~event_sent & ((deep_op == DEEP_NONE) | (deep_op == DEEP_CLEAR) | step_go);
 
   always_comb begin
     if (deep_kind == EVENT_BOOK) begin
-      event_data = {EVENT_BOOK, deep_top_changed, deep_discarded | step_discard, deep_missing | step_missing,
+      event_data = {EVENT_BOOK, deep_top_changed, discarding, deep_missing | step_missing,
                     deep_duplicate | step_duplicate, deep_book, deep_top};
     end else begin
       event_data = {deep_kind, 14'd0, deep_levels};
     end
   end
 
-  // write registers never overflow, reads never meet writes, chains end
+  // write registers never overflow, reads never meet writes, chains end, one event a packet
   always_ff @(posedge clk) begin
     if (!logic_reset) begin
       assert (!(load[0] && write_valid[0] && !write_now[0]));
@@ -505,6 +508,8 @@ module bookcache_scheduler #(
       assert (!(do_forward && hop_count == 2'd3));
       assert (!(do_backward && leaf_index == 2'd0));
       assert (!(deep_valid && hop && (leaf_index >= leaf_count[1:0]) && (leaf_count != 3'd4)));
+      assert (!(event_valid && event_sent));
+      assert (!(done && !event_sent && !event_valid));
     end
   end
 

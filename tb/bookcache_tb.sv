@@ -27,7 +27,9 @@ module bookcache_tb;
 
   localparam int STALL_LIMIT = 2000;
   localparam int SWEEP_CYCLES = 256;
+  localparam int READY_EDGES = SWEEP_CYCLES + 3;
   localparam int READY_LIMIT = 272;
+  localparam int LATENCY_LIMIT = 7;
 
   typedef struct {
     bit [63:0] packet;
@@ -51,6 +53,8 @@ module bookcache_tb;
   int low_edges = 0;
   longint reset_edge = 0;
   longint release_edge = 0;
+  longint ready_edge = 0;
+  longint first_accept = 0;
   int resets = 0;
   int stall_edges = 0;
   int quiet_edges = 0;
@@ -60,8 +64,9 @@ module bookcache_tb;
   longint dropped = 0;
   bit [143:0] last_expected;
   bit check_invariants = 0;
-  int latency_max = 0;
   int last_latency = 0;
+  int timed_max = 0;
+  string slow[$];
   int gap_percent = 0;
   int gap_max = 3;
 
@@ -135,6 +140,7 @@ module bookcache_tb;
       end
     end else if (low_edges > 0) begin
       release_edge = edge_count;
+      first_accept = 0;
       low_edges = 0;
     end
   end
@@ -148,10 +154,14 @@ module bookcache_tb;
       if (upd_ready !== 1'b0) begin
         if (!rst_n || low_edges > 0)
           fail("upd_ready high while the logic is in reset");
-        if (next_edge - release_edge < SWEEP_CYCLES)
+        // two synchronizer flops and the logic_reset flop pass the release before the sweep starts
+        if (next_edge - release_edge < READY_EDGES)
           fail($sformatf("upd_ready high %0d cycles after reset release, before the init sweep could end",
                          next_edge - release_edge));
+        ready_edge = next_edge;
         in_reset = 0;
+        $display("upd_ready high at edge %0d, %0d edges after rst_n was first sampled high", next_edge,
+                 next_edge - release_edge);
       end else if (rst_n && low_edges == 0 && next_edge - release_edge > READY_LIMIT) begin
         fail($sformatf("upd_ready still low %0d cycles after reset release", next_edge - release_edge));
       end
@@ -171,8 +181,6 @@ module bookcache_tb;
         end
         received++;
         last_latency = int'(next_edge - head.accept_edge);
-        if (last_latency > latency_max)
-          latency_max = last_latency;
         quiet_edges = 0;
       end else if (evt_valid !== 1'b0) begin
         fail("evt_valid unknown");
@@ -219,6 +227,8 @@ module bookcache_tb;
     entry.event_data = model.process(packet);
     entry.accept_edge = edge_count + 1;
     expected.push_back(entry);
+    if (first_accept == 0 && entry.accept_edge > release_edge)
+      first_accept = entry.accept_edge;
     last_expected = entry.event_data;
     accepted++;
     if (check_invariants && packet[63:62] != 2'd3) begin
@@ -405,13 +415,16 @@ module bookcache_tb;
       fail($sformatf("bench setup: %s did not happen in the model", what));
   endtask
 
-  // reset checks: every series disabled, every book empty, every block allocatable
+  // reset checks: first transfer at the ready edge, series disabled, books empty, every block allocatable
   task automatic check_after_reset(bit full);
     for (int series = 0; series < 512; series++) begin
       int book = {series[8:0], 1'($urandom)};
       send(update($urandom_range(2), book, $urandom, quantity()));
       expect_step(last_expected[143:142] == 2'd2, "rejection on a disabled series");
     end
+    if (first_accept != ready_edge)
+      fail($sformatf("first packet after reset transferred at edge %0d, upd_ready first high at edge %0d", first_accept,
+                     ready_edge));
     enable_all();
     if (!full)
       return;
@@ -562,78 +575,7 @@ module bookcache_tb;
     drain();
   endtask
 
-  task automatic timed(bit [63:0] packet, string what);
-    drain(4);
-    idle(12);
-    send(packet, 0);
-    drain(0);
-    $display("latency %0d  %s", last_latency, what);
-  endtask
-
-  task automatic run_latency();
-    int book = 100;
-    int chain_latency = 0;
-    gap_percent = 0;
-    enable_all();
-    drain();
-    latency_max = 0;
-
-    timed(update(0, book, 5000, 10), "add on an empty book, register tier miss");
-    timed(update(0, book, 5010, 11), "add, hit");
-    timed(update(1, book, 5000, 12), "modify top level");
-    timed(update(0, book, 4990, 13), "add");
-    timed(update(0, book, 4980, 14), "add filling the top word");
-    timed(update(2, book, 4990, 0), "delete without deep levels");
-    timed(update(0, book, 4990, 15), "add");
-    timed(update(0, book, 4900, 16), "deep add, first block");
-    timed(update(0, book, 5020, 17), "add with demote");
-    timed(update(2, book, 5020, 0), "delete with refill");
-    timed(update(1, book, 4900, 18), "modify deep level");
-    timed(update(1, book, 4000, 18), "modify missing");
-    timed(update(0, book, 4980, 19), "duplicate");
-    for (int i = 0; i < 7; i++)
-      timed(update(0, book, 4800 - 2 * i, 20), "deep add");
-    expect_fills(book, 8, "leaf 0 full");
-    timed(update(0, book, 4700, 21), "deep add with split");
-    expect_step(model.step.split, "split");
-    timed(update(0, book, 5030, 22), "demote into a full leaf");
-    timed(update(2, book, 4990, 0), "delete with refill");
-    timed(update(2, book, 4700, 0), "deep delete");
-    timed(update(0, 101, 5000, 23), "add on another book");
-    timed(set_enables(3, 32'h0000_00ff), "set enables");
-    timed(update(0, 127 << 1, 5000, 1), "disabled series");
-    timed({2'd3, 62'h1234}, "reserved kind");
-    timed(update(3, book, 5000, 1), "reserved op");
-    timed(clear_book(101), "clear book");
-    for (int i = 0; i < 12; i++)
-      timed(update(0, 300 + 4 * i, 5000, 1), "miss on bank 0");
-    $display("FIGURE latency_cycles %0d", latency_max);
-    if (latency_max > 7)
-      fail("update-to-event latency above 7 cycles without contention");
-
-    // chains hold the deep stage for their hops, so they are reported apart from the figure
-    for (int i = 0; i < 40; i++)
-      send(update(0, book, 4600 - 2 * i, 1), 0);
-    drain();
-    expect_fills(book, 8888, "full book");
-    send(update(2, book, price_at(book, 4 + 8 + 3), 0));
-    timed(update(0, book, 6000, 1), "demote with a forward chain into leaf 1");
-    expect_step(model.step.forward_chain, "forward chain");
-    chain_latency = last_latency;
-    send(update(2, book, price_at(book, 4 + 1), 0));
-    timed(update(0, book, worst_price(book) + 1, 1), "deep add with a backward chain of three hops");
-    expect_step(model.step.backward_chain && model.step.hops == 3, "three-hop backward chain");
-    if (last_latency > chain_latency)
-      chain_latency = last_latency;
-    timed(update(0, book, 7000, 1), "demote with a discard through four leaves");
-    expect_step(model.step.discard, "discard");
-    if (last_latency > chain_latency)
-      chain_latency = last_latency;
-    $display("longest latency with a chain %0d", chain_latency);
-    drain();
-  endtask
-
-  // a 36-level bid book built worst first, then one level taken from leaf hole (fills 8,8,8,8 less one)
+  // a 36-level book built worst first, then one level taken from leaf hole (fills 8,8,8,8 less one)
   task automatic build_chain_book(int book, int start, int step, int hole);
     send(clear_book(book));
     build_book(book, 36, start, step, 1);
@@ -654,6 +596,216 @@ module bookcache_tb;
     int b = price_at(book, n + 1);
     return book[0] ? absent_price(book, a + 1 < b - 1 ? a + 1 : b - 1, b - 1) : absent_price(book, b + 1, a - 1 > b + 1 ? a - 1 : b + 1);
   endfunction
+
+  // latency
+
+  // one packet into an empty pipeline, long enough after the last event for write-backs and leaf writes to settle
+  task automatic timed(bit [63:0] packet, string what);
+    drain(4);
+    idle(24);
+    send(packet, 0);
+    drain(0);
+    $display("latency %0d  %s", last_latency, what);
+    if (last_latency > timed_max)
+      timed_max = last_latency;
+    if (last_latency > LATENCY_LIMIT)
+      slow.push_back($sformatf("%s: %0d", what, last_latency));
+  endtask
+
+  // the book's entry is pushed out by misses on more books than the register tier can hold
+  task automatic evict_entries();
+    for (int i = 0; i < 24; i++)
+      send(update(1, 700 + i, 1, 1));
+  endtask
+
+  function automatic string evicted(bit evict);
+    string note = "";
+    if (evict)
+      note = ", after eviction";
+    return note;
+  endfunction
+
+  task automatic full_book(int book, int hole, bit evict);
+    build_chain_book(book, 50000, 2, hole);
+    expect_fills(book, hole < 0 ? 8888 : 8888 - 10 ** (3 - hole), "full book");
+    if (evict)
+      evict_entries();
+  endtask
+
+  task automatic run_latency();
+    int book = 100;
+    int price;
+    gap_percent = 0;
+    enable_all();
+
+    // top word only
+    timed(update(0, book, 5000, 10), "add on an empty book, register tier miss");
+    timed(update(0, book, 5010, 11), "add of a new best level");
+    timed(update(1, book, 5000, 12), "modify of a top level");
+    timed(update(0, book, 4990, 13), "add");
+    timed(update(0, book, 4980, 14), "add filling the top word");
+    timed(update(0, book, 4990, 15), "duplicate add in the top word");
+    timed(update(1, book, 4000, 1), "modify of a missing price");
+    timed(update(2, book, 4001, 0), "delete of a missing price");
+    timed(update(0, book, 4002, 0), "add with quantity zero of a missing price");
+    timed(update(2, book, 4990, 0), "delete of a top level without deep levels");
+    timed(update(0, book, 4990, 16), "add");
+    timed(update(1, book, 4990, 0), "modify with quantity zero of a top level");
+    timed(update(0, book, 4990, 17), "add");
+    expect_step(model.top_count(book) == 4 && model.leaves[book] == 0, "full top word");
+
+    // deep tier, refill and demote
+    timed(update(0, book, 4900, 18), "deep add taking the first block");
+    expect_step(model.step.allocated == 1, "first block");
+    timed(update(0, book, 5020, 19), "add with a demote into leaf 0");
+    expect_step(model.step.demote && !model.step.split, "demote");
+    timed(update(2, book, 5020, 0), "delete with a refill");
+    expect_step(model.step.refill, "refill");
+    timed(update(1, book, 4900, 20), "modify of a deep level");
+    timed(update(0, book, 4900, 21), "duplicate add of a deep level");
+    timed(update(2, book, 4899, 0), "delete of a missing deep price");
+    timed(update(1, book, 4900, 0), "modify with quantity zero of a deep level");
+    while (model.fill[book][0] < 8)
+      timed(update(0, book, 4800 - 20 * model.fill[book][0], 22), "deep add");
+
+    // splits of leaf 0 from a deep add and a demote, then of a middle leaf
+    timed(update(0, book, 4600, 23), "deep add with a split of leaf 0");
+    expect_step(model.step.split && model.leaves[book] == 2, "split");
+    while (model.fill[book][0] < 8) begin
+      price = absent_price(book, price_at(book, 4 + leaf_start(book, 1)) + 1, price_at(book, 3) - 1);
+      expect_step(price >= 0, "gap in leaf 0");
+      timed(update(0, book, price, 24), "deep add into leaf 0");
+    end
+    timed(update(0, book, worse(book, best_price(book), -1), 25), "demote with a split of leaf 0");
+    expect_step(model.step.demote && model.step.split && model.leaves[book] == 3, "split from a demote");
+    repeat (9 - model.fill[book][1]) begin
+      int boundary = price_at(book, 4 + leaf_start(book, 1));
+      price = absent_price(book, price_at(book, 4 + leaf_start(book, 2)) + 1, boundary - 1);
+      expect_step(price >= 0, "gap in leaf 1");
+      if (model.fill[book][1] < 8)
+        timed(update(0, book, price, 26), "deep add into leaf 1");
+      else
+        timed(update(0, book, price, 27), "deep add with a split of leaf 1");
+    end
+    expect_step(model.step.split && model.leaves[book] == 4, "split of a middle leaf");
+
+    // deep deletes, emptying a middle leaf and leaf 0
+    timed(update(2, book, price_at(book, 4 + leaf_start(book, 3)), 0), "delete of a deep level");
+    while (model.fill[book][1] > 0 && model.leaves[book] == 4)
+      timed(update(2, book, price_at(book, 4 + leaf_start(book, 1)), 0), "delete in leaf 1");
+    expect_step(model.step.freed == 1 && model.leaves[book] == 3, "middle leaf emptied");
+    while (model.fill[book][0] > 1)
+      timed(update(2, book, price_at(book, 5), 0), "delete in leaf 0");
+    timed(update(2, book, best_price(book), 0), "delete with a refill that empties leaf 0");
+    expect_step(model.step.refill && model.step.freed == 1 && model.leaves[book] == 2, "leaf 0 emptied");
+
+    // forward chains from a demote and from a deep add into leaf 0
+    for (int hops = 1; hops <= 3; hops++) begin
+      full_book(60, hops, 0);
+      timed(update(0, 60, worse(60, best_price(60), -1), 1), $sformatf("demote with a %0d-hop forward chain", hops));
+      expect_step(model.step.demote && model.step.forward_chain && model.step.hops == hops, "forward chain");
+      full_book(61, hops, hops == 2);
+      price = absent_after(61, 4 + 3);
+      expect_step(price >= 0, "gap in leaf 0");
+      timed(update(0, 61, price, 1), $sformatf("deep add with a %0d-hop forward chain%s", hops, evicted(hops == 2)));
+      expect_step(!model.step.demote && model.step.forward_chain && model.step.hops == hops, "forward chain");
+    end
+
+    // backward chains from a deep add into leaf 1, 2 or 3
+    for (int hops = 1; hops <= 3; hops++) begin
+      int chained = 62 + hops % 2;
+      full_book(chained, 0, hops == 1);
+      price = absent_after(chained, 4 + 8 * hops + 3);
+      expect_step(price >= 0, "gap in the target leaf");
+      timed(update(0, chained, price, 1),
+            $sformatf("deep add with a %0d-hop backward chain%s", hops, evicted(hops == 1)));
+      expect_step(model.step.backward_chain && model.step.hops == hops, "backward chain");
+    end
+
+    // discards through full leaves
+    full_book(64, -1, 0);
+    timed(update(0, 64, worse(64, best_price(64), -1), 1), "demote with a discard through four full leaves");
+    expect_step(model.step.demote && model.step.discard && model.step.hops == 3, "discard from a demote");
+    for (int l = 0; l < 4; l++) begin
+      price = absent_after(64, 4 + 8 * l + 3);
+      expect_step(price >= 0, "gap in the target leaf");
+      timed(update(0, 64, price, 1), $sformatf("deep add into leaf %0d of a full book, discard", l));
+      expect_step(model.step.discard && model.step.hops == 3 - l, "discard");
+    end
+    timed(update(0, 64, worse(64, worst_price(64), 1), 1), "deep add of a new worst level, discarded");
+    expect_step(model.step.discard && model.depth(64) == 36, "discard of the new level");
+    full_book(65, -1, 1);
+    timed(update(0, 65, worse(65, best_price(65), -1), 1),
+          "demote with a discard through four full leaves, after eviction");
+    expect_step(model.step.demote && model.step.discard && model.step.hops == 3, "discard from a demote");
+
+    // deep work in a full book
+    timed(update(0, 64, price_at(64, 20), 2), "duplicate add in a full book");
+    timed(update(1, 64, price_at(64, 30), 3), "modify in leaf 3 of a full book");
+    timed(update(2, 64, price_at(64, 13), 0), "delete in leaf 1 of a full book");
+    timed(update(2, 64, best_price(64), 0), "delete with a refill in a full book");
+
+    // configuration, acknowledges and rejections
+    timed(clear_book(64), "clear book of a book with four leaves");
+    expect_step(model.step.freed == 4, "four blocks freed");
+    timed(clear_book(64), "clear book of an empty book");
+    timed(clear_book(101), "clear book with no entry");
+    timed(set_enables(3, 32'h0000_00ff), "set enables");
+    timed(update(0, 127 << 1, 5000, 1), "add on a disabled series");
+    timed(clear_book(127 << 1), "clear book on a disabled series");
+    timed({2'd2, 62'h1234}, "reserved kind 2");
+    timed({2'd3, 62'h1234}, "reserved kind 3");
+    timed(update(3, book, 5000, 1), "reserved op");
+    timed({2'd1, 2'd2, 60'h1234}, "reserved command 2");
+    timed({2'd1, 2'd3, 60'h1234}, "reserved command 3");
+    timed(set_enables(3, 32'hffff_ffff), "set enables");
+    for (int i = 0; i < 12; i++)
+      timed(update(0, 300 + 4 * i, 5000, 1), "miss on bank 0");
+    for (int bank = 1; bank < 4; bank++)
+      timed(update(0, 300 + bank, 5000, 1), $sformatf("miss on bank %0d", bank));
+
+    // empty pool: every book holds one block, and book 500 a full top word only
+    for (int b = 0; b < 1024; b++)
+      if (model.depth(b) > 0)
+        send(clear_book(b));
+    for (int b = 0; b < 1024; b++)
+      build_book(b, b == 500 ? 4 : 5, 30000, 2, 0);
+    expect_step(model.free_blocks == 1, "one block left");
+    for (int i = 0; i < 7; i++)
+      send(update(0, 502, 29990 - 2 * i, 1));
+    timed(update(0, 502, 29970, 1), "deep add with a split taking the last block");
+    expect_step(model.step.split && model.free_blocks == 0, "last block taken");
+    timed(update(0, 500, 29980, 1), "deep add with no leaf and an empty pool, discarded");
+    expect_step(model.step.discard && model.leaves[500] == 0, "discard with no leaf");
+    timed(update(0, 500, 30001, 1), "demote with no leaf and an empty pool, discarded");
+    expect_step(model.step.demote && model.step.discard, "demote discard with no leaf");
+    for (int i = 0; i < 7; i++)
+      send(update(0, 504, 29990 - 2 * i, 1));
+    timed(update(0, 504, 29985, 1), "deep add into one full leaf with an empty pool, discard");
+    expect_step(model.step.discard && model.step.hops == 0, "discard in one leaf");
+
+    // chains with an empty pool and two leaves
+    for (int i = 0; i < 3; i++)
+      send(update(0, 502, 29991 - 2 * i, 1));
+    expect_fills(502, 84, "full leaf 0");
+    timed(update(0, 502, 29985, 1), "deep add with a forward chain and an empty pool");
+    expect_step(model.step.forward_chain && model.step.hops == 1, "forward chain with an empty pool");
+    for (int i = 0; i < 3; i++)
+      send(update(0, 502, 29981 - 2 * i, 1));
+    send(update(2, 502, 29991, 0));
+    expect_fills(502, 78, "room in leaf 0 only");
+    timed(update(0, 502, 29975, 1), "deep add with a backward chain and an empty pool");
+    expect_step(model.step.backward_chain && model.step.hops == 1, "backward chain with an empty pool");
+    timed(update(0, 502, 29993, 1), "deep add with a discard through two leaves and an empty pool");
+    expect_step(model.step.discard && model.step.hops == 1, "discard through two leaves");
+
+    $display("FIGURE latency_cycles %0d", timed_max);
+    if (slow.size() > 0) begin
+      foreach (slow[i])
+        $display("above %0d cycles: %s", LATENCY_LIMIT, slow[i]);
+      fail($sformatf("%0d packets above %0d cycles of latency without contention", slow.size(), LATENCY_LIMIT));
+    end
+  endtask
 
   task automatic run_deep();
     int books[$];
@@ -1068,7 +1220,6 @@ module bookcache_tb;
     end
     upd_valid = 0;
     reset_pulse(4);
-    wait_ready();
     check_after_reset(1);
 
     // reset alone, then again in the middle of the init sweep
@@ -1076,7 +1227,6 @@ module bookcache_tb;
     reset_pulse(4 + $urandom_range(6));
     repeat (40 + $urandom_range(150)) @(negedge clk);
     reset_pulse(4);
-    wait_ready();
     check_after_reset(1);
 
     // minimum reset in mid-traffic, with blocks allocated and packets in flight
@@ -1090,8 +1240,22 @@ module bookcache_tb;
         reset_pulse(4);
       end
     join
-    wait_ready();
     check_after_reset(1);
+
+    // a packet transferred at R, R+1 or R+2 is dropped with no event and no trace: its enables stay off
+    for (int offset = 0; offset < 3; offset++) begin
+      drain();
+      idle(20);
+      rst_n = 0;
+      idle(offset);
+      send(set_enables($urandom_range(15), 32'hffff_ffff), 0);
+      if (history_edge[$] != reset_edge + offset)
+        fail($sformatf("packet offered %0d cycles into reset transferred at edge %0d, rst_n first sampled low at %0d",
+                       offset, history_edge[$], reset_edge));
+      repeat (3 - offset) @(negedge clk);
+      rst_n = 1;
+      check_after_reset(0);
+    end
 
     // back-to-back traffic into a longer reset: a packet is offered in its first cycle and waits past the sweep
     gap_percent = 0;
