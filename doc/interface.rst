@@ -203,7 +203,9 @@ Latency
 
 For a packet that transfers at edge T, its event is first sampled at edge
 T+5 when no stage holds it. That is the latency without contention, and
-the requirement is at most 7. A stage holds a packet only in the cases
+the requirement is at most 7. It holds for every kind of packet, including
+one whose insert starts a chain and a clear of a book with four leaves,
+because their events leave before the work that follows them. A stage holds a packet only in the cases
 listed in the BookCache specification, section Pipeline, Stalls. With
 holds, the event comes later but keeps its place in the order.
 
@@ -230,7 +232,8 @@ them. Only the timing differs, and the table says where.
      - The second waits in sort until the first leaves deep, then sees its
        result. Its event is later by the cycles it waited.
    * - packets on one book behind a chain
-     - Deep holds until the chain is done, and the stages behind it hold.
+     - The chained packet's event leaves at once. Deep takes no new
+       packet until the chain is done, and the stages behind it hold.
        Later packets on the book see it as the chain left it.
    * - two books on one bank at consecutive edges
      - A miss reads the top and root banks in each cycle that it spends

@@ -483,10 +483,18 @@ Chains
 A chain runs in deep. Deep decides it after the target leaf has been read,
 so a price found present there does not start a chain. Each hop reads the
 next leaf, and in the following cycle places its write. A hop's read
-waits while its bank has a pending write, as any leaf read does. Deep holds its
-packet until the last write of the chain is placed, and sort and lookup
-hold behind it. The packets behind a chain therefore do not see a book in
-an intermediate state.
+waits while its bank has a pending write, as any leaf read does. The
+packet's event leaves deep at the first step, because the top word is final
+after sort and the flags are known once the target leaf has been read: a
+duplicate never chains, and a discard is decided from the fill counts, the
+leaf count and the free candidates. Deep then takes no new packet until the
+last write of the chain is placed, and sort and lookup hold behind it. The
+packets behind a chain therefore do not see a book in an intermediate
+state, and a chained packet keeps the latency of 5 edges.
+
+A clear book frees one block a cycle. Its acknowledgement leaves at the
+first cycle in deep, and deep takes no new packet until the last block is
+freed.
 
 Write-back and victims
 ----------------------
@@ -537,7 +545,8 @@ The pipeline holds a packet in these cases only.
   deep tier (refill, demote, deep access or clear).
 * Deep holds for one cycle when its leaf read met a pending write as the
   packet left sort, and issues the read again.
-* Deep holds during a chain, until the last write is placed.
+* Deep takes no new packet during a chain, until the last write is
+  placed, or during the frees of a clear book.
 * Deep holds while a write register that it needs is occupied.
 * Deep holds a packet that needs a block for one cycle after a change of
   the free map.
