@@ -552,6 +552,18 @@ The pipeline holds a packet in these cases only.
   the free map.
 * A stage holds while the stage ahead of it holds. Egress never holds.
 
+Throughput
+----------
+
+With books spread over the four banks, one packet is accepted every cycle.
+Write-backs run whenever an entry is dirty, not held and its banks are not
+being read, so after an idle time of twice ``TIER_ENTRIES`` cycles every
+entry is clean. A burst of ``TIER_ENTRIES`` misses on distinct books of one
+bank then runs without a hold, each at the latency of 5 edges, and only the
+next miss waits for a victim. The top and root banks are read only for a
+packet in lookup, never from the idle update port, so a dirty entry is not
+kept from its write-back while no packet arrives.
+
 Design decisions
 ----------------
 
