@@ -492,9 +492,10 @@ last write of the chain is placed, and sort and lookup hold behind it. The
 packets behind a chain therefore do not see a book in an intermediate
 state, and a chained packet keeps the latency of 5 edges.
 
-A clear book frees one block a cycle. Its acknowledgement leaves at the
-first cycle in deep, and deep takes no new packet until the last block is
-freed.
+A clear book frees one block a cycle, and only once both write registers
+are empty, so that no pending write lands in a block given to another book.
+Its acknowledgement leaves at the first cycle in deep, and deep takes no
+new packet until the last block is freed.
 
 Write-back and victims
 ----------------------
@@ -962,17 +963,54 @@ sign-off adds ``+period_ns=1.25`` to each. A passing run ends with
    * - ``+test=random +seed=1``
      - random packets on random books
 
-The tier protocol is model-checked in Murphi, at the smallest size at
-which requests collide: books that share banks, two entries and three
-blocks. ``model/tier_messages.m`` models the messages between the stages,
-the write registers and the free map, and treats a message that a state
-does not expect as an error. ``model/tier_pipeline.m`` models the pipeline
-cycle by cycle, with its tables and only the stalls and bypasses given
-above. Both check entry ownership, data against a sequential reference,
-event order and deadlock. ``make model`` runs them outside CI. Two rules of
-this specification were settled while the pipeline model was written: a
-hop of a chain waits for a pending write to its bank, and a write register
-drains unless an older write holds its bank.
+The tier protocol is model-checked in Murphi with rumur. ``make model``
+runs both models outside CI, and ``make -C model broken`` runs each with one
+rule broken at a time and fails unless every broken rule gives a violation.
+
+``model/tier_messages.m`` models the messages between the register tier,
+the top and root banks, the deep stage, the write registers and the free
+map over in-order channels two messages deep. A message that a state does
+not expect is an error. It runs with two books, one entry and three
+blocks, so a book has at most one leaf and there are no splits or chains.
+
+``model/tier_pipeline.m`` models lookup, sort and deep cycle by cycle, with
+the entries, the top and root words, the leaf blocks, the two write
+registers and the free map, and only the stalls given above. It runs with
+two books that share one top and root bank and three blocks in two leaf
+banks, once with one entry to a depth of 20 cycles (evictions and chains on
+one book) and once with two entries to a depth of 10 cycles (two books in
+flight, no eviction). Behaviour beyond those depths is not explored. With
+three blocks a book never reaches four leaves, so chains occur only with
+the pool empty. Level contents are reduced to a one-bit version per word,
+and packets to ten effects. The ingress skid entry, egress, the enables,
+rejections, reset and the init sweep are left out. A size of three books
+and two entries did not finish within five minutes, and is not checked.
+
+Both check ownership of blocks and entries, data against a sequential
+reference, per-book order and deadlock. The runs settled these rules,
+which the sections above state:
+
+* Every leaf read, from sort or from a hop of a chain, waits while its bank
+  has a pending write. Without it a hop's read after a same-bank split is
+  lost to the write.
+* A clear book frees its blocks only when no write to them waits in a write
+  register. Without it a block freed with a pending write is given to
+  another book, and the stale write lands there.
+* On a shared bank the older write register drains first, and W0 goes first
+  when both are loaded at one edge. A split needs both registers empty.
+* Deep keeps the leaf word it read while it holds, because a macro's read
+  data is valid for one cycle only.
+* The deep stage holds every packet that may allocate after a change of the
+  free map, including one that later chains.
+* A write-back is issued whenever a miss waits for a victim and some entry
+  can be written back.
+
+Each broken rule gave its violation: a dirty victim, a read past a pending
+write, a victim held by deep, a free with a pending write, a write-back
+while a same-book packet is in sort, no same-book hold in sort, no hold
+after a free-map change, and a held miss that reads its banks (the
+deadlock, seen as the stall bound). The counterexamples of the first two
+rules are kept in ``tests/cases/``.
 
 Targets
 =======
