@@ -1,0 +1,148 @@
+NUM_CORES ?= 8
+DESIGN := bookcache
+BUILD ?= build/$(DESIGN)
+RTL_DIR ?= rtl
+CONFIG := signoff/$(DESIGN).toml
+
+FLOW_WORK ?= $(CURDIR)/build/orfs
+RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
+
+# The platform sets its own list, and only the command line replaces it.
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Synthesis maps to LVT and RVT alone. SLVT, capped at a quarter of the
+# cells, is left to timing repair.
+SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) *_ASAP7_75t_SL
+
+# -j1 keeps the flow's own sub-steps in order under a parallel make
+FLOW = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	RTL_DIR=$(abspath $(RTL_DIR))
+CHECK = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl CHECK_ODB=$(abspath $(2)) CHECK_STAGE=$(3) RUN_LOG_NAME_STEM=$(1)_$(3)
+
+RTL := $(wildcard $(RTL_DIR)/*.sv)
+SETTINGS := flow/config.mk flow/bookcache.sdc
+
+.PHONY: synth floorplan place cts route final ci-flow check model signoff
+.PHONY: floorplan-check floorplan-check-fails clean-flow
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/routed.odb
+final: $(BUILD)/final.odb $(BUILD)/final.gds
+
+# stages
+$(BUILD)/synth.v: $(RTL) $(SETTINGS)
+	mkdir -p $(BUILD)
+	$(FLOW) do-yosys-canonicalize DONT_USE_CELLS='$(SYNTH_DONT_USE_CELLS)'
+	$(FLOW) do-yosys DONT_USE_CELLS='$(SYNTH_DONT_USE_CELLS)'
+	$(FLOW) do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $@
+	cp $(REPORTS)/synth_stat.txt $(BUILD)/synth_stat.txt
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(SETTINGS) flow/floorplan.tcl flow/post_floorplan.tcl flow/scan.tcl flow/pdn.tcl
+	$(FLOW) do-floorplan
+	$(call CHECK,check_flow,$(RESULTS)/2_floorplan.odb,floorplan)
+	cp $(RESULTS)/2_floorplan.odb $@
+
+$(BUILD)/placed.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/resize.tcl flow/detail_place.tcl flow/scan.tcl
+	$(FLOW) do-place
+	cp $(RESULTS)/scan_chains.tsv $(BUILD)/scan_chains.tsv
+	$(call CHECK,check_flow,$(RESULTS)/3_place.odb,place)
+	cp $(RESULTS)/3_place.odb $@
+
+$(BUILD)/cts.odb: $(BUILD)/placed.odb flow/cts.tcl
+	$(FLOW) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+
+$(BUILD)/routed.odb: $(BUILD)/cts.odb
+	$(FLOW) do-route
+	cp $(RESULTS)/5_route.odb $@
+
+$(BUILD)/final.odb $(BUILD)/final.gds &: $(BUILD)/routed.odb flow/final.tcl
+	$(FLOW) do-finish
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+
+# floorplan and scan targets on the placed design
+floorplan-check: $(BUILD)/placed.odb
+	$(call CHECK,check_floorplan,$(BUILD)/placed.odb,place)
+
+# the same check on a copy with one west pin moved above the four-fifths line
+floorplan-check-fails: $(BUILD)/placed.odb
+	if $(call CHECK,check_floorplan,$(BUILD)/placed.odb,damaged) CHECK_DAMAGE=pin; then \
+		echo "floorplan check passed a damaged copy"; exit 1; \
+	else \
+		echo "floorplan check failed the damaged copy, as it must"; \
+	fi
+
+ci-flow: $(BUILD)/placed.odb
+	signoff run $(CONFIG) --early $(BUILD)/placed.odb
+	$(MAKE) floorplan-check
+
+# the test command of CI
+check:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci-function
+	$(MAKE) ci-flow
+	$(MAKE) floorplan-check-fails
+	$(MAKE) reset-x scan-shift slvt-share
+	$(MAKE) reset-x-fails scan-shift-fails slvt-share-fails
+
+model:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+	$(MAKE) -C model
+
+signoff: final
+	signoff run $(CONFIG)
+	$(MAKE) -k own-checks
+
+# own checks of what the sign-off command does not measure
+.PHONY: reset-x reset-x-fails scan-shift scan-shift-fails slvt-share slvt-share-fails
+.PHONY: clock-tree clock-tree-fails own-checks own-checks-fails
+SLOW_SPEF ?=
+FAST_SPEF ?=
+
+reset-x: $(BUILD)/synth.v
+	scripts/reset_x_sim.sh $(BUILD)/synth.v
+
+# the upd_ready flop and one free map flop cut open in a copy
+reset-x-fails: $(BUILD)/synth.v
+	scripts/reset_x_sim.sh --damage $(BUILD)/synth.v
+
+scan-shift: $(BUILD)/placed.odb
+	scripts/scan_shift_sim.sh $(BUILD)/placed.odb $(BUILD)/scan_chains.tsv
+
+# chain 3's last scan input cut in a copy
+scan-shift-fails: $(BUILD)/placed.odb
+	scripts/scan_shift_sim.sh --damage $(BUILD)/placed.odb $(BUILD)/scan_chains.tsv
+
+slvt-share: $(BUILD)/placed.odb
+	scripts/vt_share.py $(BUILD)/placed.odb
+
+slvt-share-fails: $(BUILD)/placed.odb
+	scripts/vt_share.py --damage $(BUILD)/placed.odb
+
+clock-tree: $(BUILD)/cts.odb
+	scripts/clock_tree.sh $(BUILD)/cts.odb
+
+clock-tree-fails: $(BUILD)/cts.odb
+	scripts/clock_tree.sh --damage $(BUILD)/cts.odb
+
+# after the sign-off command, on the final database
+own-checks: $(BUILD)/final.odb
+	scripts/reset_x_sim.sh $(BUILD)/synth.v
+	scripts/reset_x_sim.sh $(BUILD)/final.odb
+	scripts/scan_shift_sim.sh $(BUILD)/final.odb $(BUILD)/scan_chains.tsv
+	scripts/vt_share.py $(BUILD)/final.odb
+	scripts/clock_tree.sh $(BUILD)/final.odb $(SLOW_SPEF) $(FAST_SPEF)
+
+own-checks-fails: reset-x-fails scan-shift-fails slvt-share-fails clock-tree-fails
+
+clean-flow:
+	rm -rf $(FLOW_WORK) $(BUILD)

@@ -1,0 +1,2 @@
+# cells added by repair take their supplies
+global_connect

@@ -1,0 +1,7 @@
+run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
+01,early RTL (ports and macros),place,,,,gpl stuck at 0.47,,706,3278,partial blockages under the 0.55 target density; detailed placement failed DPL-0033
+02,TIER_ENTRIES 8,synth,,,,,,4308,38134,SLVT 29.9% of cells
+03,TIER_ENTRIES 12,synth,,,,,,5108,44118,LVT and RVT only
+04,TIER_ENTRIES 12,floorplan,,,,,,,,flow check failed PSM-0069 on tie cells not yet placed
+05,TIER_ENTRIES 12,place,-0.0065,-0.128,0.004 (ideal),0 (GRT trial),,6624,46657,SLVT 2.3%; early sign-off sdc failed on port entries
+06,TIER_ENTRIES 12,place,-0.0052,-0.012,0.005 (ideal),0 (GRT trial of run 05),,6624,46658,scheduler RTL of 18:19 and scan budgets of 450 ps; SLVT 1.0%
