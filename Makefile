@@ -146,3 +146,8 @@ own-checks-fails: reset-x-fails scan-shift-fails slvt-share-fails clock-tree-fai
 
 clean-flow:
 	rm -rf $(FLOW_WORK) $(BUILD)
+
+# feed points of the static drop analysis, from the placed grid
+.PHONY: bumps
+bumps: $(BUILD)/placed.odb
+	DB=$(BUILD)/placed.odb OUT=signoff/bookcache_bumps.toml openroad -exit -no_splash -threads 1 scripts/bump_sources.tcl

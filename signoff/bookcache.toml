@@ -1,4 +1,4 @@
-include = "signoff/bookcache.limits.toml"
+include = ["signoff/bookcache.limits.toml", "signoff/bookcache_bumps.toml"]
 design = "design.json"
 
 [files]
