@@ -30,11 +30,15 @@ module bookcache_tb;
   localparam int READY_EDGES = SWEEP_CYCLES + 3;
   localparam int READY_LIMIT = 272;
   localparam int LATENCY_LIMIT = 7;
+  localparam int LATENCY = 5;
+  localparam int ENTRIES = 12;
 
   typedef struct {
     bit [63:0] packet;
     bit [143:0] event_data;
     longint accept_edge;
+    int bound;
+    string what;
   } expected_t;
 
   bookcache_model model;
@@ -69,6 +73,8 @@ module bookcache_tb;
   string slow[$];
   int gap_percent = 0;
   int gap_max = 3;
+  int latency_bound = 0;
+  string bound_what = "";
 
   // clock
 
@@ -181,6 +187,9 @@ module bookcache_tb;
         end
         received++;
         last_latency = int'(next_edge - head.accept_edge);
+        if (head.bound > 0 && last_latency != head.bound)
+          fail($sformatf("%s: event after %0d edges, wanted %0d with no hold (Pipeline, Throughput)", head.what,
+                         last_latency, head.bound));
         quiet_edges = 0;
       end else if (evt_valid !== 1'b0) begin
         fail("evt_valid unknown");
@@ -213,6 +222,13 @@ module bookcache_tb;
     repeat (cycles) idle_cycle();
   endtask
 
+  // upd_data stays on one packet while upd_valid is low
+  task automatic idle_holding(int cycles, bit [63:0] data);
+    upd_valid = 0;
+    upd_data = data;
+    repeat (cycles) @(negedge clk);
+  endtask
+
   // offers one packet and returns after the edge that transfers it; the model steps in acceptance order
   task automatic send(bit [63:0] packet, int gap = -1);
     expected_t entry;
@@ -226,6 +242,8 @@ module bookcache_tb;
     entry.packet = packet;
     entry.event_data = model.process(packet);
     entry.accept_edge = edge_count + 1;
+    entry.bound = latency_bound;
+    entry.what = bound_what;
     expected.push_back(entry);
     if (first_accept == 0 && entry.accept_edge > release_edge)
       first_accept = entry.accept_edge;
@@ -1272,10 +1290,50 @@ module bookcache_tb;
     drain();
   endtask
 
+  // back-to-back adds on books 4 * (first + i) + bank; the first free misses must not be held
+  task automatic miss_burst(int bank, int first, int count, int free, string after);
+    longint start;
+    for (int i = 0; i < count; i++) begin
+      if (i < free) begin
+        latency_bound = LATENCY;
+        bound_what = $sformatf("miss %0d of %0d on bank %0d %s", i + 1, count, bank, after);
+      end
+      send(update(0, 4 * (first + i) + bank, 30000 + i, quantity()), 0);
+      if (i == 0)
+        start = history_edge[$];
+      if (i < free && history_edge[$] != start + i)
+        fail($sformatf("%s: transferred %0d edges after the first miss, wanted %0d (Pipeline, Throughput)", bound_what,
+                       history_edge[$] - start, i));
+      latency_bound = 0;
+    end
+  endtask
+
+  // every entry dirty on one bank, an idle time to write them back, then a burst that needs a victim per miss
+  task automatic clean_burst(int bank, int first, bit hold_port);
+    int warm = 30;
+    int quiet = 60;
+    for (int i = 0; i < warm; i++)
+      send(update(0, 4 * (first + i) + bank, 30000, quantity()), 0);
+    if (hold_port)
+      idle_holding(quiet, update(0, 4 * (first + warm) + bank, 30000, 1));
+    else
+      idle(quiet);
+    miss_burst(bank, first + warm, ENTRIES + 1, ENTRIES,
+               $sformatf("after %0d misses and %0d idle cycles%s", warm, quiet, hold_port ? " with upd_data held" : ""));
+  endtask
+
   task automatic run_one_bank();
     int books[$];
     gap_percent = 0;
     enable_all();
+
+    // bursts on one bank after idle times with the bank's address on the idle port
+    idle_holding(2 * ENTRIES, update(0, 4 * 200 + 3, 30000, 1));
+    miss_burst(3, 200, ENTRIES + 1, ENTRIES, "after reset with upd_data held");
+    for (int bank = 0; bank < 4; bank++)
+      clean_burst(bank, 100, 1);
+    drain();
+
     for (int i = 0; i < 40; i++)
       books.push_back(4 * i);
     for (int i = 0; i < 3000; i++) begin
@@ -1293,6 +1351,14 @@ module bookcache_tb;
     int bank0[$];
     gap_percent = 0;
     enable_all();
+
+    // bursts on one bank after idle times
+    idle(2 * ENTRIES);
+    miss_burst(0, 200, ENTRIES + 1, ENTRIES, "after reset");
+    for (int bank = 0; bank < 4; bank++)
+      clean_burst(bank, 100, 0);
+    drain();
+
     for (int i = 0; i < 8; i++) begin
       bank0.push_back(16 * i + 4);
       build_book(16 * i + 4, 20, 30000, 3, 2, 0);
@@ -1341,6 +1407,27 @@ module bookcache_tb;
       end
       foreach (set[i])
         send(update(1, set[i], 1, 1), 0);
+    end
+
+    // a reload waits in sort or lookup while deep runs a chain or frees the blocks of a cleared book
+    for (int i = 0; i < 24; i++)
+      build_book(960 + i, 3, 30000, 2, 2, 0);
+    for (int round = 0; round < 24; round++) begin
+      int book = 960 + round;
+      bit chain = round % 4 >= 2;
+      build_chain_book(1000, 30000, 1, chain ? 2 : -1);
+      for (int i = 0; i < ENTRIES + round % ENTRIES; i++)
+        send(update(1, 800 + i, 1, 1), 0);
+      if (chain)
+        send(update(0, 1000, 30001, quantity()), 0);
+      else
+        send(clear_book(1000), 0);
+      expect_step(chain ? model.step.forward_chain && model.step.hops == 2 : model.step.freed == 4, "deep hold");
+      if (round % 3 == 1)
+        send({2'd2, 62'(round)}, 0);
+      send(update(0, book, absent_price(book, 29990, 30010), quantity()), 0);
+      send(update(1, book, price_at(book, 1), quantity()), 0);
+      send(update(2, book, best_price(book), 0), 0);
     end
     drain();
   endtask
