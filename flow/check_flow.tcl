@@ -6,6 +6,17 @@ set block [ord::get_db_block]
 set stage $::env(CHECK_STAGE)
 set failures {}
 
+# deliberate faults for the failing demonstration, in memory only
+set damage [expr {[info exists ::env(CHECK_DAMAGE)] ? $::env(CHECK_DAMAGE) : ""}]
+if {$damage eq "supply"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      [$inst findITerm VSS] disconnect
+      break
+    }
+  }
+}
+
 # constraints that match nothing
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $command ::checked_$command
@@ -18,6 +29,9 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   }]
 }
 source $::env(BOOKCACHE_SDC)
+if {$damage eq "constraint"} {
+  set_false_path -from [get_ports no_such_port]
+}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $command {}
   rename ::checked_$command $command
