@@ -17,7 +17,7 @@ edge, in acceptance order, for the trigger block.
 
 The book is held in three tiers. The best four levels of each book form one
 128-bit top word in the top tier, which is read whole, sorted by a compare
-and insert-shift network and written back. Eight books in flight are held
+and insert-shift network and written back. Twelve books in flight are held
 in flops in a register tier, so that a second update to the same book
 forwards from the register instead of waiting for memory. Up to 32 further
 levels of a book sit in the deep tier, in 8-level leaf blocks reached
@@ -350,9 +350,13 @@ Units
      - 1,000
 
 The parameter ``TIER_ENTRIES`` on ``bookcache`` sets the number of
-register-tier entries. It is 8 by default, and 4 to 12 are legal. One entry
-costs about 1,400 cells, and the value is set after the first synthesis to
-bring the total nearest 51,000 cells. ``bookcache`` has no other parameter.
+register-tier entries, 4 to 12. One entry costs about 1,400 synthesized
+cells. The first synthesis gave 38,134 cells at 8 entries and 44,118 at 12,
+and the placed design at 12 holds 46,658 cells with scan and repair buffers,
+so 12, the largest legal value, comes nearest the planned 51,000 and is the
+default. ``bookcache`` has no other parameter. The planned cells in the
+table above are the plan's estimates. The synthesized figures by unit are
+in the run record of the first synthesis.
 
 Memories
 ========
@@ -962,6 +966,18 @@ sign-off adds ``+period_ns=1.25`` to each. A passing run ends with
      - more books than entries, eviction and reload
    * - ``+test=random +seed=1``
      - random packets on random books
+
+Mutants that survive the bench are answered with a better test. Two
+cannot be answered from the ports, and stay listed as survivors. One makes
+every write-back also write the root word when it is clean. A clean root
+equals its bank word, because it is loaded from the bank on a miss and every
+change sets its dirty bit, and the write-back runs only while lookup reads
+neither bank, so the bank is rewritten with its own value. The other loads
+one entry in every cycle in which sort selects it. Outside the real loads
+the value loaded is the entry's own, since bank data is chosen only in the
+first cycle of a miss in sort and the deep write keeps its priority, so only
+the clock gate's enable widens. Both were run against the bench on a
+mutated netlist with identical port traces.
 
 The tier protocol is model-checked in Murphi with rumur. ``make model``
 runs both models outside CI, and ``make -C model broken`` runs each with one
