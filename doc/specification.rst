@@ -976,8 +976,9 @@ neither bank, so the bank is rewritten with its own value. The other loads
 one entry in every cycle in which sort selects it. Outside the real loads
 the value loaded is the entry's own, since bank data is chosen only in the
 first cycle of a miss in sort and the deep write keeps its priority, so only
-the clock gate's enable widens. Both were run against the bench on a
-mutated netlist with identical port traces.
+the clock gate's enable widens. Both mutants were simulated on a random
+packet stream with the pool exhausted, and gave the same port traces as the
+design without them. Neither is proved equivalent.
 
 The tier protocol is model-checked in Murphi with rumur. ``make model``
 runs both models outside CI, and ``make -C model broken`` runs each with one
