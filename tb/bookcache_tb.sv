@@ -615,6 +615,47 @@ module bookcache_tb;
     return book[0] ? absent_price(book, a + 1 < b - 1 ? a + 1 : b - 1, b - 1) : absent_price(book, b + 1, a - 1 > b + 1 ? a - 1 : b + 1);
   endfunction
 
+  // an absent price between neighbouring levels first to last, or -1
+  function automatic int absent_within(int book, int first, int last);
+    int gaps[$];
+    for (int n = first; n < last; n++)
+      if (price_at(book, n) - price_at(book, n + 1) > 1 || price_at(book, n + 1) - price_at(book, n) > 1)
+        gaps.push_back(n);
+    if (gaps.size() == 0)
+      return -1;
+    return absent_after(book, gaps[$urandom_range(gaps.size() - 1)]);
+  endfunction
+
+  // deep levels modified, one level of each leaf deleted, then the book drained
+  task automatic read_back(int book);
+    int order[$];
+    for (int i = 4; i < model.depth(book); i++)
+      order.push_back(i);
+    order.shuffle();
+    foreach (order[i])
+      send(update(1, book, price_at(book, order[i]), quantity()), 0);
+    for (int l = model.leaves[book] - 1; l >= 0; l--)
+      send(update(2, book, price_at(book, 4 + leaf_start(book, l) + model.fill[book][l] / 2), 0), 0);
+    drain_book(book, 0);
+  endtask
+
+  // leaf ends as duplicates, then deep deletes with a refill every fourth packet
+  task automatic delete_deep(int book);
+    int turn = 0;
+    for (int l = 0; l < model.leaves[book]; l++) begin
+      send(update(0, book, price_at(book, 4 + leaf_start(book, l)), quantity()), 0);
+      send(update(0, book, price_at(book, 4 + leaf_start(book, l) + model.fill[book][l] - 1), quantity()), 0);
+    end
+    while (model.deep_count(book) > 0) begin
+      if (turn % 4 == 3)
+        send(update(2, book, best_price(book), 0), 0);
+      else
+        send(update(2, book, price_at(book, 4 + $urandom_range(model.deep_count(book) - 1)), 0), 0);
+      turn++;
+    end
+    drain_book(book, 0);
+  endtask
+
   // latency
 
   // one packet into an empty pipeline, long enough after the last event for write-backs and leaf writes to settle
@@ -981,6 +1022,36 @@ module bookcache_tb;
     foreach (books[k])
       drain_book(books[k], 0);
 
+    // demote chains on two books at consecutive edges, over every pairing of top banks
+    for (int pair = 0; pair < 8; pair++) begin
+      int first = 180 + 8 * pair;
+      int second = first + ((pair % 4 == 0) ? 4 : pair % 4);
+      build_chain_book(first, start, 2, 1);
+      build_chain_book(second, start + 1, 2, pair < 4 ? 1 : 2);
+      expect_fills(first, 8788, "first chain book");
+      expect_fills(second, pair < 4 ? 8788 : 8878, "second chain book");
+      drain();
+      send(update(0, first, worse(first, best_price(first), -1), quantity()), 0);
+      expect_step(model.step.demote && model.step.forward_chain && model.step.hops == 1, "first demote chain");
+      send(update(0, second, worse(second, best_price(second), -1), quantity()), 0);
+      expect_step(model.step.demote && model.step.forward_chain && model.step.hops == (pair < 4 ? 1 : 2),
+                  "second demote chain");
+      if (history_edge[$] != history_edge[$ - 1] + 1)
+        fail("bench setup: the two chained adds did not transfer at consecutive edges");
+      expect_fills(first, 8888, "first book after its chain");
+      expect_fills(second, 8888, "second book after its chain");
+
+      // moved levels at once, then both books after eviction
+      send(update(1, first, price_at(first, 4 + 8), quantity()), 0);
+      send(update(1, second, price_at(second, 4 + 8), quantity()), 0);
+      send(update(2, first, price_at(first, 4 + 7), 0), $urandom_range(1));
+      send(update(2, second, price_at(second, 4 + 16), 0), 0);
+      evict_entries();
+      read_back(first);
+      evict_entries();
+      read_back(second);
+    end
+
     // random churn on a few narrow books
     books = '{72, 73, 74, 75, 77, 80};
     for (int i = 0; i < 2500; i++) begin
@@ -993,6 +1064,48 @@ module bookcache_tb;
     foreach (books[i])
       drain_book(books[i]);
     drain();
+  endtask
+
+  // full top word and one deep level
+  function automatic int single_leaf_book(int first, int last);
+    int found[$];
+    for (int book = first; book <= last; book++)
+      if (model.top_count(book) == 4 && model.leaves[book] == 1 && model.fill[book][0] == 1)
+        found.push_back(book);
+    if (found.size() == 0)
+      return -1;
+    return found[$urandom_range(found.size() - 1)];
+  endfunction
+
+  // pool set by first deep levels or deletes of lone ones
+  task automatic set_pool(int want, int busy[$]);
+    int guard = 0;
+    while (model.free_blocks != want) begin
+      int found[$];
+      int empty[$];
+      int book;
+      bit take = model.free_blocks > want;
+      for (int b = 320; b < 1024; b++) begin
+        if (b inside {busy})
+          continue;
+        if (take ? model.top_count(b) == 4 && model.leaves[b] == 0 : model.leaves[b] == 1 && model.fill[b][0] == 1)
+          found.push_back(b);
+        if (model.depth(b) == 0)
+          empty.push_back(b);
+      end
+      guard++;
+      if (guard > 64 || (found.size() == 0 && (!take || empty.size() == 0)))
+        fail($sformatf("bench setup: pool not brought to %0d free blocks", want));
+      if (found.size() == 0) begin
+        build_book(empty[0], 4, 30000, 2, 2, 0);
+        continue;
+      end
+      book = found[$urandom_range(found.size() - 1)];
+      if (take)
+        send(update(0, book, worse(book, worst_price(book), 1), quantity()), 0);
+      else
+        send(update(2, book, worst_price(book), 0), 0);
+    end
   endtask
 
   task automatic run_pool();
@@ -1083,6 +1196,83 @@ module bookcache_tb;
     send(update(0, full_books[1], 30000, 1), 0);
     for (int i = 0; i < 5; i++)
       send(update(0, full_books[2], 30000 + i, 1), 0);
+
+    // split on the only free block, then at once a backward chain into the new leaf
+    // block placement is probabilistic, and the split stays in the full leaf's bank only when the freed block
+    // lies there, so each trial frees another random block
+    for (int trial = 0; trial < 16; trial++) begin
+      int busy[$];
+      int book = single_leaf_book(700, 1015);
+      busy.push_back(book);
+      set_pool(0, busy);
+      for (int i = 0; i < 7; i++)
+        send(update(0, book, worse(book, worst_price(book), 2), quantity()), 0);
+      set_pool(1, busy);
+      send(update(0, book, worse(book, worst_price(book), 2), quantity()), 0);
+      expect_step(model.step.split, "split of leaf 0");
+      for (int i = 0; i < 4; i++)
+        send(update(0, book, worse(book, worst_price(book), 2), quantity()), 0);
+      for (int i = 0; i < 3; i++)
+        send(update(0, book, absent_within(book, 4, 4 + model.fill[book][0] - 1), quantity()), 0);
+      expect_fills(book, 88, "two full leaves");
+      set_pool(1, busy);
+      send(update(0, book, absent_within(book, 4, 4 + 7), quantity()), 0);
+      expect_step(model.step.split && model.free_blocks == 0, "split taking the only free block");
+      expect_fills(book, 548, "leaf 0 split");
+      send(update(0, book, absent_within(book, 4 + 9, 4 + 16), quantity()), 0);
+      expect_step(model.step.backward_chain && model.step.hops == 1, "backward chain into the new leaf");
+      expect_fills(book, 558, "after the backward chain");
+      send(update(1, book ^ 4, model.depth(book ^ 4) > 0 ? best_price(book ^ 4) : 30000, quantity()), 0);
+      for (int i = 4 + 5; i < 4 + 18; i++)
+        send(update(1, book, price_at(book, i), quantity()), 0);
+      send(update(2, book, price_at(book, 4 + 9), 0), 0);
+      send(update(2, book, price_at(book, 4 + 5), 0), 0);
+      drain_book(book, 0);
+    end
+
+    // first leaf by a demote (or a split), clear at the next edge, freed block taken at once by another book
+    for (int trial = 0; trial < 12; trial++) begin
+      int busy[$];
+      int variant = trial % 3;
+      int book = single_leaf_book(700, 1015);
+      int other = book ^ (trial % 2 ? 1 : 4);
+      int demoted;
+      if (!(model.top_count(other) == 4 && model.leaves[other] == 1 && model.fill[other][0] == 1))
+        do
+          other = single_leaf_book(700, 1015);
+        while (other == book);
+      busy = '{book, other};
+      if (variant == 0)
+        for (int i = 0; i < 7; i++)
+          send(update(0, other, worse(other, worst_price(other), 2), quantity()), 0);
+      else
+        send(update(2, other, worst_price(other), 0), 0);
+      if (variant == 2)
+        for (int i = 0; i < 7; i++)
+          send(update(0, book, worse(book, worst_price(book), 2), quantity()), 0);
+      else
+        send(update(2, book, worst_price(book), 0), 0);
+      set_pool(1, busy);
+
+      if (variant == 2) begin
+        send(update(0, book, worse(book, worst_price(book), 2), quantity()), 0);
+        expect_step(model.step.split && model.free_blocks == 0, "split taking the last block");
+      end else begin
+        demoted = price_at(book, 3);
+        send(update(0, book, worse(book, best_price(book), -1), quantity()), 0);
+        expect_step(model.step.demote && model.step.allocated == 1 && model.free_blocks == 0, "first leaf from a demote");
+      end
+      send(clear_book(book), 0);
+      send(update(0, other, worse(other, worst_price(other), 1), quantity()), trial / 3 % 2);
+      expect_step(model.step.allocated == 1 && model.free_blocks == (variant == 2 ? 1 : 0), "block taken after the clear");
+      send(update(1, other, worst_price(other), quantity()), 0);
+      if (variant != 2)
+        send(update(1, book, demoted, quantity()), 0);
+      send(update(0, book, 30000, quantity()), 0);
+      send(update(2, other, best_price(other), 0), 0);
+      read_back(other);
+      drain_book(book, 0);
+    end
 
     // pool churn
     for (int book = 0; book < 1024; book += 37)
@@ -1428,6 +1618,32 @@ module bookcache_tb;
       send(update(0, book, absent_price(book, 29990, 30010), quantity()), 0);
       send(update(1, book, price_at(book, 1), quantity()), 0);
       send(update(2, book, best_price(book), 0), 0);
+    end
+
+    // two-hop chain alone on its book, idle time for a write-back, eviction by misses on its bank, deep deletes
+    for (int round = 0; round < 18; round++) begin
+      int book = 480 + round;
+      int bank = book % 4;
+      int kind = round % 3;
+      build_chain_book(book, 30000, 2, kind == 2 ? 0 : 2);
+      drain();
+      if (kind == 0)
+        send(update(0, book, absent_after(book, 4 + 3), quantity()), 0);
+      else if (kind == 1)
+        send(update(0, book, worse(book, best_price(book), -1), quantity()), 0);
+      else
+        send(update(0, book, absent_after(book, 4 + 8 * 2 + 3), quantity()), 0);
+      expect_step((kind == 2 ? model.step.backward_chain : model.step.forward_chain) && model.step.hops == 2,
+                  "two-hop chain");
+      idle(round / 3);
+      for (int i = 0; i < ENTRIES + 4; i++) begin
+        int other = 4 * (150 + i) + bank;
+        if (i % 2 == 0)
+          send(update(0, other, 30000, quantity()), 0);
+        else
+          send(update(1, other, 30000 + round, quantity()), 0);
+      end
+      delete_deep(book);
     end
     drain();
   endtask
