@@ -8,8 +8,11 @@ cases through it and reported only faults that they could show with a
 failing case. A second review of the plan added six cases. The tables give
 each finding in the terms of the current design, as the BookCache
 specification describes it, with the fix and the test or run that covers
-it. A row stays open until its run has passed. No run has been recorded
-yet, so all rows are open.
+it. A row stays open until its run has passed. The status of bench and
+model rows is that of the twelve bench runs on the RTL at the commit that
+added the directed sequences for the second review (all passing), and of
+``make model`` (no violation within its bounds). The flow rows refer to the
+floorplan check of placement run 06.
 
 Findings of the first review
 ============================
@@ -36,7 +39,7 @@ Findings of the first review
        or deep is on its book. Top and root words have their own dirty
        bits.
      - ``+test=same_book``, ``+test=evict``, ``model/tier_pipeline.m``
-     - open
+     - passed
    * - R2
      - Book X has four leaves and a full leaf 0. Packet P demotes into leaf
        0, which spills into leaf 1 in the background. Packet Q on X, one
@@ -49,7 +52,7 @@ Findings of the first review
        the packet in deep is on the same book and touches the deep tier.
      - ``+test=deep``, ``+test=config``, ``model/tier_pipeline.m``,
        ``model/tier_messages.m``
-     - open
+     - passed
    * - R3
      - A book built best-first after a clear splits 5 and 4 at each split
        and reaches leaves of 5, 5, 5 and 8 at 27 levels. The 28th level,
@@ -62,7 +65,7 @@ Findings of the first review
        discarded only when no leaf has room and no block can be had.
      - ``+test=deep`` (books built to 36 levels best-first, worst-first
        and at random)
-     - open
+     - passed
    * - R4
      - Nine books on one bank miss in turn. After eight misses every entry
        is dirty on that bank. The ninth miss, held in lookup, reads the
@@ -74,7 +77,7 @@ Findings of the first review
        cycles.
      - ``+test=one_bank`` under the watchdog, deadlock check of
        ``model/tier_pipeline.m``
-     - open
+     - passed
    * - R5
      - The leaf write queue admits packets by a count of writes owed. Three
        packets in flight all split, the third places two writes that
@@ -86,7 +89,7 @@ Findings of the first review
        and writes go ahead of reads, so no reservation is needed.
      - ``+test=deep``, ``+test=pool``, ``model/tier_pipeline.m``. The
        bench sees only the ports, so an overflow shows as a wrong event
-     - open
+     - passed
    * - R6
      - With one write bus per group of banks, a split's two writes cannot
        go in one cycle, and on random books write-backs need the top
@@ -98,7 +101,7 @@ Findings of the first review
      - ``+test=spread`` (``bench_spread_rate`` at least 1.0),
        ``+test=workload`` (``bench_mix_rate`` at least 0.8),
        ``+test=random +seed=1``, which prints no rate yet
-     - open
+     - passed
    * - R7
      - West and east pins placed between 151 and 166 um lie in the southern
        four fifths of the base edge but not of the reduced one, and they
@@ -107,7 +110,7 @@ Findings of the first review
      - Both pin fields end at 151.1 um, under four fifths of the reduced
        edge, in both outlines.
      - floorplan check (``make floorplan-check``) on both outlines
-     - open
+     - passed
    * - R8
      - Entries, free map groups and the enable table are clocked only
        through gates enabled by their writes. A reset in mid-traffic
@@ -118,14 +121,14 @@ Findings of the first review
      - ``+test=reset`` (after a reset in mid-traffic all books read
        empty, all series are disabled and 1,024 blocks can be
        allocated), own four-state simulation
-     - open
+     - passed
    * - R9
      - P1 modifies a top level and P2 adds to the same book one cycle
        later. P1's event is formed from the entry and shows P2's levels.
      - minor
      - The top word and flags travel with the packet from sort to egress.
      - ``+test=same_book``
-     - open
+     - passed
    * - R10
      - ``upd_ready`` and ``evt_valid`` were gated by the synchronized reset
        near the south pins, 270 to 310 um from their own pins, which makes
@@ -134,7 +137,8 @@ Findings of the first review
      - Each comes from a flop next to its pin, cleared synchronously by
        ``port_reset``.
      - sign-off ``clocks`` and ``sdc``
-     - open
+     - open: the whole sign-off run has not
+       finished yet
    * - R11
      - The stage list registered the event twice, so it could first be
        sampled 6 edges after the transfer, and 7 with a one-cycle hold.
@@ -143,7 +147,7 @@ Findings of the first review
        latency of 5 edges from the transfer edge to the first sampling
        edge.
      - ``+test=latency`` (``bench_latency_cycles`` at most 7)
-     - open
+     - passed
 
 Findings of the second review
 =============================
@@ -168,7 +172,7 @@ Findings of the second review
        chain starts only after the first has ended.
      - ``+test=deep`` (chains on two books back to back),
        ``model/tier_pipeline.m``
-     - open
+     - passed
    * - S2
      - A write-back marks an entry clean while a background spill is still
        changing its root word. The entry is then evicted as clean and the
@@ -178,7 +182,7 @@ Findings of the second review
        in deep, and an entry is not written back while a packet in sort
        or deep is on its book.
      - ``+test=deep``, ``+test=evict``, ``model/tier_pipeline.m``
-     - open
+     - passed
    * - S3
      - A spill is decided in sort from the fill counts before the leaf read
        shows that the added price is already present. The add should only
@@ -189,7 +193,7 @@ Findings of the second review
        has been read, so a duplicate does not start one.
      - ``+test=deep`` (duplicate adds into full leaves of four-leaf books),
        ``model/tier_messages.m``
-     - open
+     - passed
    * - S4
      - A full leaf must split, and the only free blocks lie in its own
        bank. A rule that takes the new block from another bank finds none
@@ -198,7 +202,8 @@ Findings of the second review
      - The split takes a block in the same bank and writes the two leaves
        on successive cycles.
      - ``+test=pool``
-     - open
+     - passed; the bench cannot force the
+       block's bank
    * - S5
      - The pool is empty. Packet N empties a leaf and frees a block, and
        packet N+1 needs one. Whether N+1 sees the free depends on when bank
@@ -209,7 +214,7 @@ Findings of the second review
        packet. Deep holds an allocating packet for one cycle after a change
        of the free map, so an allocation sees all earlier frees.
      - ``+test=pool``, ``model/tier_pipeline.m``
-     - open
+     - passed
    * - S6
      - In the first cycle in which the synchronized reset is asserted,
        ``upd_ready`` is still high, because it is cleared by the same
@@ -221,12 +226,12 @@ Findings of the second review
        edge at which the logic is in reset.
      - ``+test=reset`` (packets offered from the first cycle of reset on),
        own four-state simulation
-     - open
+     - passed
 
 Architecture changes
 ====================
 
-The design departs from the reviewed plan in the seven points below. Each
+The design departs from the reviewed plan in the eight points below. Each
 is recorded in the BookCache specification, section Pipeline, Design
 decisions. The row gives the case that the change must handle and the run
 that covers it.
@@ -245,38 +250,47 @@ that covers it.
        and no loss of throughput on the spread and mix workloads
      - ``+test=deep``, ``+test=config``, ``+test=workload``,
        ``model/tier_pipeline.m``
-     - open
+     - passed
    * - two write registers W0 and W1, writes ahead of reads
      - a split whose new block is in the same bank, followed by a read of
        that bank, and a freed block allocated again while a write to it is
        still pending
      - ``+test=pool``, ``+test=deep``, ``model/tier_pipeline.m``
-     - open
+     - passed
    * - registered allocation candidates and the one-cycle hold
      - two allocating packets in consecutive cycles, which must not take
        the same candidate, and a free followed at once by an allocation on
        an empty pool
      - ``+test=pool``, ``model/tier_pipeline.m``
-     - open
+     - passed
    * - write-back only with no packet in sort or deep on the book
      - eviction and reload of a book with deep work in flight
      - ``+test=evict``, ``+test=same_book``, ``model/tier_pipeline.m``
-     - open
+     - passed
    * - victims only among clean, unheld entries; a miss without a victim
        reads no bank
      - a stream of misses on one bank with every entry dirty
      - ``+test=one_bank``, deadlock check of ``model/tier_pipeline.m``
-     - open
+     - passed
    * - sort holds on same-book deep work and loads the entry with bank
        data in its first cycle; a leaf read that meets a pending write is
        issued again from deep
      - a miss held in sort for several cycles, whose bank data is no
        longer on the macro outputs
      - ``+test=same_book``, ``+test=one_bank``, ``model/tier_pipeline.m``
-     - open
+     - passed
+   * - a chained packet and a clear book send their event at the first
+       step in deep, and deep takes no new packet until the chain's last
+       write or the last free
+     - the latency of a three-hop chain, a discard through four full leaves
+       and a clear of a four-leaf book, each on an empty pipeline, and
+       packets on the book right behind them
+     - ``+test=latency`` (every kind of packet at most 7 edges; measured
+       5), ``+test=deep``
+     - passed
    * - set enables as the packet leaves lookup, clear book in sort and
        deep
      - a level update on a series right after the set enables that enables
        it, and an update on a book right after its clear
      - ``+test=config``
-     - open
+     - passed
