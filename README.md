@@ -1,6 +1,6 @@
 # BookCache
 
-BookCache is a tiered order-book engine block for an options market-data chip. It keeps the bid and ask books of 512 option series (1,024 books), takes 64-bit level updates from the feed decoder on its west edge and sends a 144-bit top-of-book event to the trigger block on its east edge for every accepted packet. The best four levels of each book sit in a top tier of four 256x128 SRAM banks, eight to twelve books in flight are held in a register tier of flops, and up to 32 further levels per book sit in a deep tier of 8-level leaf blocks in four 256x256 banks, reached through a root word per book in four more 256x128 banks. It is built flat as one level, `bookcache`, in ASAP7 at 800 MHz.
+BookCache is a tiered order-book engine block for an options market-data chip. It keeps the bid and ask books of 512 option series (1,024 books), takes 64-bit level updates from the feed decoder on its west edge and sends a 144-bit top-of-book event to the trigger block on its east edge for every accepted packet. The best four levels of each book sit in a top tier of four 256x128 SRAM banks, twelve books in flight are held in a register tier of flops, and up to 32 further levels per book sit in a deep tier of 8-level leaf blocks in four 256x256 banks, reached through a root word per book in four more 256x128 banks. It is built flat as one level, `bookcache`, in ASAP7 at 800 MHz.
 
 ![placed design](runs/placed_small.png)
 
@@ -8,7 +8,30 @@ The picture is the placed design of run 06 (runs/05_placement.rst), scaled down 
 
 ## Status
 
-FIGURES
+The block is not signed off. The RTL, the testbench, the protocol models, the constraints and the flow through placement are in place, and the placed design is within 6 ps of the 1.25 ns period at SS. The clock tree, routing, GDS and a whole sign-off run are still open, so the timing, power, drop, DRC and LVS targets have no measured figure yet.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock, setup at SS | 1.25 ns, slack at least 0 | -5.2 ps worst, -11.8 ps total over 4 endpoints (placement, ideal clocks, estimated wires) | run 06, runs/05_placement.rst |
+| hold at SS and FF | slack at least 0 | +5 ps (placement, ideal clocks) | run 06 |
+| scan shift clock | 100 MHz | not timed yet (needs the tree) | open |
+| update-to-event latency | at most 7 cycles | 5 edges, every kind of packet including chains | bench `+test=latency`, commit 77c5ed0 |
+| spread throughput | at least 1.0 per cycle | 1.0 | bench `+test=spread`, commit 77c5ed0 |
+| mix throughput (20% refills or demotes) | at least 0.8 per cycle | 0.9586 | bench `+test=workload`, commit 77c5ed0 |
+| cells | about 51,000 | 44,118 synthesized, 46,658 placed (TIER_ENTRIES 12, the largest legal value) | runs/02_synthesis.rst, run 06 |
+| utilization, base and reduced outline | 50% and 55% | 50.6% and 55.6% | floorplan check, run 06 |
+| pins | west and east below four fifths of the reduced edge | highest pin edge at 147.05 um, under the line at 149.04 um (four fifths of the reduced die height) | floorplan check, run 06 |
+| full scan | eight chains balanced within one flop | 4 x 785 and 4 x 784 flops; every chain shifts clean | floorplan check and `make scan-shift`, run 06 |
+| SLVT share | at most 25% of cells | 1.0% | `make slvt-share`, run 06 |
+| unknown control outputs after reset | none | none; entry valid bits, enables and free map known | `make reset-x` on the synthesized netlist of run 06 |
+| clock insertion and skew | at most 350 ps and 80 ps over every sink | not met in the first trial trees (about 440 to 720 ps and 240 to 290 ps at SS) | `make clock-tree`, open |
+| static IR drop | at most 3% per rail | not run | open |
+| coverage | 90% of lines and branches | 100% and 100% | signoff `coverage`, commit 77c5ed0 |
+| mutants | 85% of 30 and 70% of 20 | 30 of 30 and 18 of 20 | signoff `mutants`, commit 77c5ed0 |
+
+The two surviving mutants and why no port shows them are described in the specification, section Verification. The locked limits file gives a planned size of 102,000 cells, twice the specification's 51,000; this stands in signoff/pending.
+
+CI (`make check`) took about 35 minutes on a clean clone at four threads, more than the 20 minutes aimed at, most of it synthesis and placement.
 
 ## Building and testing
 
