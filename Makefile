@@ -27,14 +27,16 @@ CHECK = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl CHECK_ODB=$(abspath $(2))
 RTL := $(wildcard $(RTL_DIR)/*.sv)
 SETTINGS := flow/config.mk flow/bookcache.sdc
 
-.PHONY: synth floorplan place cts route final ci-flow check model signoff
-.PHONY: floorplan-check floorplan-check-fails clean-flow
+.PHONY: synth floorplan place cts global-route route eco final ci-flow check model signoff
+.PHONY: floorplan-check floorplan-check-fails flow-check-fails clean-flow
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
+global-route: $(BUILD)/grt.odb
 route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # stages
@@ -57,16 +59,31 @@ $(BUILD)/placed.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/resize.tcl flow/
 	$(call CHECK,check_flow,$(RESULTS)/3_place.odb,place)
 	cp $(RESULTS)/3_place.odb $@
 
-$(BUILD)/cts.odb: $(BUILD)/placed.odb flow/cts.tcl
-	$(FLOW) do-cts
+# clock tree from large SLVT buffers, built without the SRAM clock pins
+CTS_BUFFERS := BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CTS_ARGS := -sink_clustering_enable -repair_clock_nets \
+	-buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL -apply_ndr none
+
+$(BUILD)/cts.odb: $(BUILD)/placed.odb flow/pre_cts.tcl flow/cts.tcl
+	$(FLOW) do-cts PRE_CTS_TCL=$(CURDIR)/flow/pre_cts.tcl CTS_ARGS='$(CTS_ARGS)'
 	cp $(RESULTS)/4_cts.odb $@
 
-$(BUILD)/routed.odb: $(BUILD)/cts.odb
-	$(FLOW) do-route
+$(BUILD)/grt.odb: $(BUILD)/cts.odb
+	$(FLOW) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+
+$(BUILD)/routed.odb: $(BUILD)/grt.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
+
+# repair round on the routed database
+$(BUILD)/eco.odb: $(BUILD)/routed.odb flow/eco.tcl
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	cp $(RESULTS)/5_eco.odb $@
 
 $(BUILD)/final.odb $(BUILD)/final.gds &: $(BUILD)/routed.odb flow/final.tcl
 	$(FLOW) do-finish
+	$(FLOW) do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 
@@ -82,6 +99,17 @@ floorplan-check-fails: $(BUILD)/placed.odb
 		echo "floorplan check failed the damaged copy, as it must"; \
 	fi
 
+# the flow checks on the placed design with a macro's ground cut, and with a
+# constraint that matches nothing
+flow-check-fails: $(BUILD)/placed.odb
+	for damage in supply constraint; do \
+		if $(call CHECK,check_flow,$(BUILD)/placed.odb,damaged_$$damage) CHECK_DAMAGE=$$damage; then \
+			echo "flow check passed a copy damaged by $$damage"; exit 1; \
+		else \
+			echo "flow check failed the copy damaged by $$damage, as it must"; \
+		fi; \
+	done
+
 ci-flow: $(BUILD)/placed.odb
 	signoff run $(CONFIG) --early $(BUILD)/placed.odb
 	$(MAKE) floorplan-check
@@ -90,7 +118,7 @@ ci-flow: $(BUILD)/placed.odb
 check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci-function
 	$(MAKE) ci-flow
-	$(MAKE) floorplan-check-fails
+	$(MAKE) floorplan-check-fails flow-check-fails
 	$(MAKE) reset-x scan-shift slvt-share
 	$(MAKE) reset-x-fails scan-shift-fails slvt-share-fails
 

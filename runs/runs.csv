@@ -5,3 +5,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 04,TIER_ENTRIES 12,floorplan,,,,,,,,flow check failed PSM-0069 on tie cells not yet placed
 05,TIER_ENTRIES 12,place,-0.0065,-0.128,0.004 (ideal),0 (GRT trial),,6624,46657,SLVT 2.3%; early sign-off sdc failed on port entries
 06,TIER_ENTRIES 12,place,-0.0052,-0.012,0.005 (ideal),0 (GRT trial of run 05),,6624,46658,scheduler RTL of 18:19 and scan budgets of 450 ps; SLVT 1.0%
+07,TIER_ENTRIES 12,cts (tree only),-0.293,-285.5,-0.104,0 (GRT trial),,6959,48020,clock tree check fails: 558/274 ps at SS and 455/250 ps at FF; 5396 setup and 6034 hold endpoints failing; hold repair stopped
