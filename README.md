@@ -8,7 +8,7 @@ The picture is the placed design of run 06 (runs/05_placement.rst), scaled down 
 
 ## Status
 
-The block is not signed off. The RTL, the testbench, the protocol models, the constraints and the flow through placement are in place, and the placed design is within 6 ps of the 1.25 ns period at SS. The clock tree, routing, GDS and a whole sign-off run are still open, so the timing, power, drop, DRC and LVS targets have no measured figure yet.
+The block is not signed off. The RTL, the testbench, the protocol models, the constraints and the flow through placement are in place, and the placed design is within 6 ps of the 1.25 ns period at SS. The first designed clock tree (run 07) misses its insertion and skew targets, so routing, the GDS and a whole sign-off run have not been made, and the timing, power, drop, DRC and LVS targets have no measured figure yet. The reduced outline, the hand-off views and the ECO stage are not built yet. Each open item stands in signoff/pending.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -24,7 +24,7 @@ The block is not signed off. The RTL, the testbench, the protocol models, the co
 | full scan | eight chains balanced within one flop | 4 x 785 and 4 x 784 flops; every chain shifts clean | floorplan check and `make scan-shift`, run 06 |
 | SLVT share | at most 25% of cells | 1.0% | `make slvt-share`, run 06 |
 | unknown control outputs after reset | none | none; entry valid bits, enables and free map known | `make reset-x` on the synthesized netlist of run 06 |
-| clock insertion and skew | at most 350 ps and 80 ps over every sink | not met in the first trial trees (about 440 to 720 ps and 240 to 290 ps at SS) | `make clock-tree`, open |
+| clock insertion and skew | at most 350 ps and 80 ps over every sink | not met: 558 ps and 274 ps at SS, 455 ps and 250 ps at FF (placement parasitics) | `scripts/clock_tree.sh` on run 07, runs/07_clock_tree.rst |
 | static IR drop | at most 3% per rail | not run | open |
 | coverage | 90% of lines and branches | 100% and 100% | signoff `coverage`, commit 77c5ed0 |
 | mutants | 85% of 30 and 70% of 20 | 30 of 30 and 18 of 20 | signoff `mutants`, commit 77c5ed0 |
