@@ -159,7 +159,10 @@ abstract.
 Hand-off views
 ==============
 
-The Makefile builds these views for each outline.
+These views are delivered for each outline. The Makefile builds the GDS
+of the base outline (``make final``) and its netlist. The LEF, Liberty and
+SPEF targets and the reduced outline are not written yet, and no view has
+been built, because the flow has not yet passed the clock tree.
 
 .. list-table::
    :header-rows: 1
