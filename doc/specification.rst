@@ -755,41 +755,45 @@ cells and macros fill 50% of it. The macro area is
   8 x 16.72 um x 84 um + 4 x 33.25 um x 84 um = 11,236 um² + 11,172 um²
   = 22,408 um².
 
-With about 8,000 um² of synthesized cells with scan, the total is 30,408
-um², and a core of 30,408 / 0.50 = 60,816 um² has a height of
-sqrt(60,816 / 1.4) = 208.4 um and a width of 291.8 um. Rounded to the kit's
-rows (0.27 um) and sites (0.054 um), the base core is 771 rows by 5,414
-sites, or 292.36 um by 208.17 um (60,860 um², 50.0%). The die adds 1.08 um
-on each side, so it measures 294.52 um by 210.33 um, with its origin at
-the south-west corner.
+The plan estimated about 8,000 um² of cells, for a core of about 292 by
+208 um. The first synthesis at 12 entries gave 5,108 um² of cells. Scan
+adds 6,276 x 0.073 um² and placement about 13% more, about 6,300 um² in all,
+so cells and macros come to about 28,700 um², and a core of
+28,700 / 0.50 = 57,400 um² has a height of sqrt(57,400 / 1.4) = 202.5 um
+and a width of 283.5 um. Rounded to the kit's rows (0.27 um) and sites
+(0.054 um), the base core is 750 rows by 5,250 sites, 283.50 um by
+202.50 um. The die adds 1.08 um on each side, so it measures 285.66 um by
+204.66 um, with its origin at the south-west corner. The placed design of
+run 06 holds 6,624 um² of cells, for 50.6%.
 
 Reduced outline
 ---------------
 
 The north neighbour takes a strip along the north edge that raises the
-utilization to 55%. That needs a core of 30,408 / 0.55 = 55,287 um², or a
-height of 55,287 / 292.36 = 189.1 um. The reduced core is 701 rows, 189.27
-um high (55,335 um², 55.0%), so the strip is 70 rows, or 18.90 um. The die
-origin stays at the south-west corner, so west, east and south pins keep
-their coordinates. Macros are placed below the reduced north edge from the
-start, and both outlines share one macro placement. The die of the reduced
-outline is 294.52 um by 191.43 um.
+utilization to 55%. That needs a core of 28,700 / 0.55 = 52,180 um², or a
+height of 52,180 / 283.5 = 184.1 um. The reduced core is 682 rows, 184.14
+um high, so the strip is 68 rows, or 18.36 um. The placed design of run 06
+fills it to 55.6%. The die origin stays at the south-west corner, so west,
+east and south pins keep their coordinates. Macros are placed below the
+reduced north edge from the start, and both outlines share one macro
+placement. The die of the reduced outline is 285.66 um by 186.30 um.
 
 Macros
 ------
 
 The macros stand in two rows of six. The south row is flush with the core's
 south edge (y = 0 to 84 um in core coordinates), and the north row has its
-top within one row of the reduced north edge (y = 105.03 to 189.03 um).
-The 21 um between the rows holds cells and the horizontal branches of the
+top within one row of the reduced north edge.
+The gap of about 16 um between the rows holds cells and the horizontal branches of the
 clock tree. The pins of both macro types are on their west side in R0, so
 a column that faces east is mirrored (MY). Each column faces a vertical
 channel, and columns that turn their backs to each other abut.
 
-The macros leave 292.36 - 4 x 16.72 - 2 x 33.25 = 158.98 um of the width
+The macros leave 283.50 - 4 x 16.72 - 2 x 33.25 = 150.12 um of the width
 for the two strips and three channels. It is shared in proportion to the
 planned logic of each, in the ratio 4 : 18 : 10 : 16 : 3 from west to
-east, and rounded down to whole sites.
+east, and rounded down to whole sites. The widths below are those of
+the placed design of run 06.
 
 .. list-table::
    :header-rows: 1
@@ -801,7 +805,7 @@ east, and rounded down to whole sites.
      - north row
      - contents or pin side
    * - ingress strip
-     - 12.42
+     - 11.77
      -
      -
      - port registers of the update port, decode, enable table
@@ -811,7 +815,7 @@ east, and rounded down to whole sites.
      - ``u_top_bank1`` (MY)
      - pins east
    * - tier channel
-     - 56.11
+     - 52.97
      -
      -
      - register tier, sort network, top-store control
@@ -826,7 +830,7 @@ east, and rounded down to whole sites.
      - ``u_root_bank1`` (MY)
      - pins east
    * - scheduler channel
-     - 31.16
+     - 29.43
      -
      -
      - scheduler, root-bank control, clock trunk
@@ -841,7 +845,7 @@ east, and rounded down to whole sites.
      - ``u_leaf_bank1`` (MY)
      - pins east
    * - leaf channel
-     - 49.84
+     - 47.09
      -
      -
      - leaf network, free map, write registers
@@ -851,7 +855,7 @@ east, and rounded down to whole sites.
      - ``u_leaf_bank3`` (R0)
      - pins west
    * - egress strip
-     - 9.34
+     - 8.86
      -
      -
      - event register next to the east pins
@@ -867,10 +871,11 @@ Pins and layers
 
 The update port is on the west edge and the event port on the east edge,
 both on M4, spread evenly from 6 um above the die origin to 2 um under
-four fifths of the reduced die edge, 0.8 x 191.43 - 2 = 151.1 um. They
+four fifths of the reduced die edge, 0.8 x 186.30 = 149.04 um, where the
+highest pin edge of run 06 lies at 147.05 um. They
 therefore lie in the southern four fifths of their edges in both outlines.
 ``clk`` is on the south edge at the middle of the scheduler channel,
-135.3 um from the die origin, with ``rst_n`` 3 um to its west and
+130.7 um from the die origin, with ``rst_n`` 3 um to its west and
 ``scan_en`` 3 um to its east. The pins ``scan_in[i]`` and ``scan_out[i]``
 lie side by side under the channels, west to east in order of i, spread in
 proportion to the logic of each channel. South pins are on M5. The north
@@ -889,8 +894,8 @@ flops. The insertion delay must be at most 350 ps and the skew at most
 blocks.
 
 The farthest sinks are the flops in the north-east corner of the core,
-158 um across and 209 um up from the root in the base outline, about
-367 um away. In the reduced outline they are about 348 um away. A
+154 um across and 204 um up from the root in the base outline, about
+357 um away. In the reduced outline they are about 339 um away. A
 ``BUFx4`` stage driving about 12 fF takes about 50 ps at SS in the kit's
 tables, so the 350 ps cap allows about seven stages, clock gates included,
 from the pin to the farthest sink. The estimated insertion delay of 310 to
@@ -898,6 +903,12 @@ from the pin to the farthest sink. The estimated insertion delay of 310 to
 rather than left to the tool's defaults. The macro clock pins sit near the
 top of each macro and closer to the root than the farthest flops, so they
 are delayed to match the flops.
+
+The trunk described above is not built yet. The first trees (run 07) were
+made by the flow's tree builder with the macro clock pins taken off and fed
+afterwards, and missed both limits, at 558 ps of insertion and 274 ps of
+skew at SS. The builder gives the 63 clock gates a tree of their own and
+balances the ungated registers against it coarsely.
 
 Power
 =====
