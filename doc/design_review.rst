@@ -107,8 +107,8 @@ Findings of the first review
        four fifths of the base edge but not of the reduced one, and they
        cannot move in the late change.
      - serious
-     - Both pin fields end at 151.1 um, under four fifths of the reduced
-       edge, in both outlines.
+     - Both pin fields end below 149.04 um, four fifths of the reduced
+       die edge, in both outlines.
      - floorplan check (``make floorplan-check``) on both outlines
      - passed
    * - R8

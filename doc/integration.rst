@@ -134,11 +134,11 @@ base outline with 70 rows removed along the north edge.
      - base
      - reduced
    * - die (um)
-     - 294.52 x 210.33
-     - 294.52 x 191.43
+     - 285.66 x 204.66
+     - 285.66 x 186.30
    * - core (um)
-     - 292.36 x 208.17
-     - 292.36 x 189.27
+     - 283.50 x 202.50
+     - 283.50 x 184.14
    * - utilization
      - 50%
      - 55%
