@@ -21,23 +21,8 @@ cannot_run() {
 for model in sim/fakeram_256x128.sv sim/fakeram7_256x256.sv tests/reset_x_tb.sv; do
   [ -f "$model" ] || cannot_run "no $model"
 done
-rm -rf "$work"
-mkdir -p "$work"
-
-scripts/cell_models.sh "$work/cells.v" || cannot_run "cell models"
-
-case "$design" in
-  *.odb)
-    netlist=$work/netlist.v
-    scripts/write_netlist.sh "$design" "$netlist" || cannot_run "write_verilog failed"
-    ;;
-  *.v)
-    netlist=$design
-    ;;
-  *)
-    cannot_run "$design is neither a netlist nor a database"
-    ;;
-esac
+source scripts/netlist_setup.sh
+prepare_netlist "$design"
 
 # the damaged copy has the upd_ready flop and one free map flop cut open
 if [ $damage = 1 ]; then
