@@ -31,7 +31,7 @@ The block is not signed off. The RTL, the testbench, the protocol models, the co
 
 The two surviving mutants and why no port shows them are described in the specification, section Verification. The locked limits file gives a planned size of 102,000 cells, twice the specification's 51,000; this stands in signoff/pending.
 
-CI (`make check`) took about 35 minutes on a clean clone at four threads, more than the 20 minutes aimed at, most of it synthesis and placement.
+CI (`make check`) took about 30 minutes on a clean clone at eight threads, more than the 20 minutes aimed at, most of it synthesis and placement.
 
 ## Building and testing
 
