@@ -42,7 +42,12 @@ if {$mode eq "shift"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing model is written with PORT_DRIVERS=0, because
+# write_timing_model counts a port's driving cell into every arc through
+# that port, and the top level adds its own driver.
+if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

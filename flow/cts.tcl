@@ -1,29 +1,8 @@
 set block [ord::get_db_block]
 
-# root buffer at the clock pin
-# The SDC drives the clock port with a BUFx2, which cannot drive the wire to
-# the tree's first buffers (114 ps at the slow corner): a BUFx24 beside the
-# pin takes that wire over.
-set clock_port [$block findBTerm clk]
-set port_net [$clock_port getNet]
-set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clkbuf_port]
-set root_net [odb::dbNet_create $block clknet_port]
-$root_net setSigType CLOCK
-$root_buffer setSourceType TIMING
-foreach load [$port_net getITerms] {
-  $load disconnect
-  $load connect $root_net
-}
-[$root_buffer findITerm A] connect $port_net
-[$root_buffer findITerm Y] connect $root_net
-set pin_box [$clock_port getBBox]
-set core [$block getCoreArea]
-$root_buffer setLocation [expr {[$pin_box xMin] - [[$root_buffer getMaster] getWidth] / 2}] [$core yMin]
-$root_buffer setPlacementStatus PLACED
-
 # ungated leaf buffers of the register tree
 set leaf_buffers {}
-set pending [list $port_net]
+set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -57,12 +36,14 @@ estimate_parasitics -placement
 # sram clocks onto the register tree
 # The north row has no ungated flops beside it: hung on a leaf net there, an
 # SRAM clock pin arrived 400 ps late, and fed like a leaf buffer 80 ps late.
-# Each SRAM instead gets a buffer at its pin, fed from the ungated tree net
-# within 110 um whose estimated arrival there (slow corner, about 0.4 ps a
-# micron of wire and 30 ps of buffer) comes closest to 30 ps ahead of the
-# registers' median. The read data then leaves early, since the read paths
-# bind. Taps of 200 um loaded the upper nets and made the ungated registers
-# 30 ps late.
+# Each SRAM instead gets a pair of buffers, one at a tap on the ungated tree
+# and one at its pin, from the tap within 160 um whose estimated arrival at
+# the pin (slow corner, about 50 ps for the two buffers and 0.25 ps a micron
+# of wire between them) comes closest to 30 ps ahead of the registers'
+# median. The read data then leaves early, since the read paths bind. A
+# single buffer at the pin loaded the tapped nets with up to 100 um of wire
+# and made the ungated registers 45 ps late, so the tap buffer takes that
+# wire.
 proc late_arrival {term} {
   set name [[$term getInst] getName]/[[$term getMTerm] getName]
   set pin [get_pins -quiet $name]
@@ -71,6 +52,96 @@ proc late_arrival {term} {
   }
   return [get_property $pin arrival_max_rise]
 }
+
+# balancing buffers
+# The builder delays the ungated registers, and the gates of small groups,
+# behind chains of buffers, and overshoots: the ungated median arrived 15 to
+# 65 ps after the gated one, and the free map's groups 50 ps after the rest.
+# A balancing buffer is taken out while the registers behind it arrive more
+# than half a buffer after the median of all registers, latest first.
+proc is_register {term} {
+  set master [[[$term getInst] getMaster] getName]
+  return [expr {[$term isInputSignal] && ([string match SDF* $master] || [string match *DFF* $master])}]
+}
+
+proc registers_behind {inst} {
+  set registers {}
+  set pending [list $inst]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set output [$current findITerm Y]
+    if {$output eq "NULL"} {
+      set output [$current findITerm GCLK]
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if {[is_register $term]} {
+        lappend registers $term
+      } elseif {[$term isInputSignal]} {
+        set master [[[$term getInst] getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+          lappend pending [$term getInst]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc median_arrival {terms} {
+  set arrivals [lsort -real [lmap term $terms {late_arrival $term}]]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+  set term [$inst findITerm CLK]
+  if {$term ne "NULL" && [is_register $term]} {
+    lappend registers $term
+  }
+}
+set removed 0
+while {1} {
+  set target [median_arrival $registers]
+  set worst ""
+  set worst_excess 12.0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set behind [registers_behind $inst]
+    if {[llength $behind] == 0} {
+      continue
+    }
+    set excess [expr {[median_arrival $behind] - $target}]
+    if {$excess > $worst_excess} {
+      set worst $inst
+      set worst_excess $excess
+    }
+  }
+  if {$worst eq ""} {
+    break
+  }
+  set input_net [[$worst findITerm A] getNet]
+  set output_net [[$worst findITerm Y] getNet]
+  foreach load [$output_net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $input_net
+    }
+  }
+  puts [format "removed %s, its registers %.1f ps after the median of %.1f ps" [$worst getName] \
+    $worst_excess $target]
+  odb::dbInst_destroy $worst
+  odb::dbNet_destroy $output_net
+  estimate_parasitics -placement
+  incr removed
+}
+puts "balancing buffers removed: $removed"
 
 set flop_arrivals {}
 foreach buffer $leaf_buffers {
@@ -83,7 +154,7 @@ foreach buffer $leaf_buffers {
 set flop_arrivals [lsort -real $flop_arrivals]
 set target [expr {[lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]] - 30.0}]
 set candidates {}
-foreach buffer [get_cells -filter "ref_name =~ BUF*" clkbuf_*clk_regs] {
+foreach buffer [get_cells -filter "ref_name =~ BUF*" clkbuf_*_regs] {
   set net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
   foreach term [$net getITerms] {
     if {[$term isInputSignal]} {
@@ -105,21 +176,31 @@ foreach entry $::sram_clock_pins {
   foreach candidate $candidates {
     lassign $candidate name x y arrival
     set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    if {$distance > 110.0} {
+    if {$distance > 160.0} {
       continue
     }
-    set estimate [expr {$arrival + 0.4 * $distance + 30.0}]
+    set estimate [expr {$arrival + 0.25 * $distance + 50.0}]
     if {abs($estimate - $target) < $best_error} {
       set best_error [expr {abs($estimate - $target)}]
-      set best [list $name $distance $estimate]
+      set best [list $name $x $y $distance $estimate]
     }
   }
-  lassign $best name distance estimate
+  lassign $best name tap_x tap_y distance estimate
+
+  set tap_buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_tap_$index]
+  set tap_net [odb::dbNet_create $block clknet_sram_tap_$index]
+  $tap_net setSigType CLOCK
+  $tap_buffer setSourceType TIMING
+  [$tap_buffer findITerm A] connect [$block findNet $name]
+  [$tap_buffer findITerm Y] connect $tap_net
+  $tap_buffer setLocation $tap_x $tap_y
+  $tap_buffer setPlacementStatus PLACED
+
   set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
   $buffer setSourceType TIMING
-  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
   set macro_box [$macro getBBox]
@@ -139,10 +220,152 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 
-# Setup is left to repair at global route. The failures after the tree
-# come from its skew, which sizing cannot mend, and repairing 5,400 of them
-# here took over half an hour.
-repair_timing_helper -hold
+# scan chains in order of clock arrival
+# Stitched by place alone, a chain steps between registers whose clocks
+# differ by up to 70 ps, and 6,000 shift paths then missed hold by up to
+# 90 ps. Each chain keeps its registers and ports, and now runs from the
+# latest clock to the earliest in steps of 15 ps, north and south in turn
+# within each step, so that no shift path launches much earlier than it
+# captures.
+proc chain_next {net} {
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "SI"} {
+      return $term
+    }
+    if {[string match BUF* $master]} {
+      set found [chain_next [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+proc chain_output_load {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return $bterm
+    }
+  }
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output_net [[$inst findITerm Y] getNet]
+      if {[chain_output_load $output_net] ne ""} {
+        return $term
+      }
+    }
+  }
+  return ""
+}
+
+set step_ps 15.0
+set old_nets {}
+set chain_file [open $::env(RESULTS_DIR)/scan_chains_final.tsv w]
+puts $chain_file "chain\tlength\tinverting\tfirst\tlast"
+for {set chain 0} {$chain < 8} {incr chain} {
+  set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set first_term [chain_next $input_net]
+  set input_net [$first_term getNet]
+  set flops {}
+  set term $first_term
+  while {$term ne ""} {
+    set flop [$term getInst]
+    lappend flops $flop
+    set last_net [[$flop findITerm QN] getNet]
+    set term [chain_next $last_net]
+  }
+  set output_load [chain_output_load $last_net]
+  if {$output_load eq ""} {
+    utl::error FLW 921 "chain $chain does not reach scan_out\[$chain\]"
+  }
+
+  set entries {}
+  foreach flop $flops {
+    set arrival [late_arrival [$flop findITerm CLK]]
+    lassign [[$flop findITerm CLK] getAvgXY] ok x y
+    set bucket [expr {int(-$arrival / $step_ps)}]
+    set along [expr {$bucket % 2 ? -$y : $y}]
+    lappend entries [list $flop $bucket $along]
+  }
+  set entries [lsort -integer -index 2 $entries]
+  set entries [lsort -integer -index 1 $entries]
+
+  # scan input buffer
+  # A scan input port that drives its first SI directly left a hold miss of
+  # 72 ps that repair never took up, so the port gets a buffer of its own.
+  if {[llength [$input_net getBTerms]] > 0} {
+    set port [lindex [$input_net getBTerms] 0]
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] \
+      "scan_in_buffer_$chain"]
+    set buffered_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$port_buffer findITerm A] connect $input_net
+    [$port_buffer findITerm Y] connect $buffered_net
+    lassign [$port getFirstPinLocation] ok port_x port_y
+    $port_buffer setLocation $port_x [expr {$port_y + 1000}]
+    $port_buffer setPlacementStatus PLACED
+    set input_net $buffered_net
+  }
+
+  set net $input_net
+  foreach entry $entries {
+    set flop [lindex $entry 0]
+    set scan_input [$flop findITerm SI]
+    lappend old_nets [$scan_input getNet]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  $output_load disconnect
+  $output_load connect $net
+  set first [[lindex $entries 0 0] getName]
+  set last [[lindex $entries end 0] getName]
+  puts $chain_file "$chain\t[llength $entries]\t[expr {[llength $entries] % 2}]\t$first\t$last"
+  puts "chain $chain: [llength $entries] registers reordered over [expr {[lindex $entries end 1] - [lindex $entries 0 1] + 1}] steps"
+}
+close $chain_file
+
+# buffers left without loads by the reordering
+set removed 0
+set old_nets [lsort -unique $old_nets]
+while {[llength $old_nets] > 0} {
+  set net [lindex $old_nets 0]
+  set old_nets [lrange $old_nets 1 end]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  if {[lsearch -exact $old_nets $input_net] < 0} {
+    lappend old_nets $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "buffers without loads removed: $removed"
+detailed_placement
+estimate_parasitics -placement
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# Setup is left to repair at global route, with its own parasitics. Hold
+# repair stops at 5% of the cells in buffers: past about 1,500 buffers it
+# added one buffer an iteration for thousands of iterations without any
+# gain, on endpoints already inside the 20 ps margin.
+repair_timing_helper -hold -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 global_connect

@@ -49,9 +49,11 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
   set parasitics "extracted ($::env(CLOCK_SPEF))"
 } else {
+  # clock nets are routed on M4 to M7, so their wires are estimated as M5
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires as M5"
 }
 
 proc arrivals {pins} {
