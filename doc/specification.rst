@@ -733,15 +733,22 @@ Scan is full. Each flop is on one of eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, balanced to within one flop. Flops are swapped for
 ``SDFH`` cells after synthesis and stitched in order of location by the
 project's own script, because the stock scan insertion does not work on
-ASAP7. ``SDFHx1`` has only an inverted output, so a chain may invert. In
-the RTL, ``scan_out`` is tied to zero. At about 5,000 flops (an estimate),
-each chain is about 630 flops long.
+ASAP7. Each chain takes one of eight strips of equal flop count, west to
+east. ``SDFHx1`` has only an inverted output, so a chain may invert. In
+the RTL, ``scan_out`` is tied to zero. The 6,276 scan flops give chains of
+784 and 785 flops.
+
+Once the clock tree is built, each chain keeps its flops and ports but is
+reordered from the latest clock arrival to the earliest, in steps of
+15 ps, so that no shift path launches much earlier than it captures. Each
+``scan_in`` port then drives its first flop through a buffer of its own.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind
 ``bookcache_clock_gate``, instantiated in the RTL on each register-tier
 entry, on each group of the free map and of the enable table, and on the
-write registers. The test enable of each gate is ``scan_en``, so all
-flops shift in shift mode.
+write registers. Before the clock tree is built, each becomes an
+``ICGx4_ASAP7_75t_SL`` placed at the middle of its registers. The test
+enable of each gate is ``scan_en``, so all flops shift in shift mode.
 
 Floorplan
 =========
@@ -885,10 +892,8 @@ carry only power.
 Clock tree
 ==========
 
-A single tree is rooted at the ``clk`` pin in the south edge. Its trunk
-runs north on M7 in the scheduler channel to the gap between the macro
-rows, and from there on M6 west and east to the channels and strips. The
-12 macro clock pins are sinks of the same tree and are balanced with the
+A single tree is rooted at the ``clk`` pin in the south edge. The 12
+macro clock pins are sinks of the same tree and are balanced with the
 flops. The insertion delay must be at most 350 ps and the skew at most
 80 ps over all sinks, macros included, to match the decoder and trigger
 blocks.
@@ -899,16 +904,38 @@ The farthest sinks are the flops in the north-east corner of the core,
 ``BUFx4`` stage driving about 12 fF takes about 50 ps at SS in the kit's
 tables, so the 350 ps cap allows about seven stages, clock gates included,
 from the pin to the farthest sink. The estimated insertion delay of 310 to
-350 ps therefore lies at the cap, which is why the trunk is designed
-rather than left to the tool's defaults. The macro clock pins sit near the
-top of each macro and closer to the root than the farthest flops, so they
-are delayed to match the flops.
+350 ps therefore lies at the cap.
 
-The trunk described above is not built yet. The first trees (run 07) were
-made by the flow's tree builder with the macro clock pins taken off and fed
-afterwards, and missed both limits, at 558 ps of insertion and 274 ps of
-skew at SS. The builder gives the 63 clock gates a tree of their own and
-balances the ungated registers against it coarsely.
+The tree is built in these steps (flow/pre_cts.tcl, the tree builder's
+settings in the Makefile, and flow/cts.tcl):
+
+#. A ``BUFx24_ASAP7_75t_SL`` is placed at the pin, because the port's
+   ``BUFx2`` driver cannot drive the wire to the first tree buffer. Each
+   clock gate becomes an ``ICGx4_ASAP7_75t_SL`` at the middle of its
+   registers. The SRAM clock pins are taken off.
+#. The tree builder makes a tree to the 63 clock gates, a tree under each
+   gate and a tree for the 1,091 ungated registers, from SLVT ``BUFx12``
+   and ``BUFx16f`` with leaf clusters of at most 20 um, and balances them
+   with delay buffers.
+#. Each delay buffer whose registers arrive more than 12 ps after the
+   median of all registers is taken out, latest first.
+#. Each SRAM clock pin is fed by two buffers, one at a tap of the ungated
+   tree and one at the pin, from the tap whose estimated arrival puts the
+   pin 30 ps ahead of the registers' median. The read paths, which bind,
+   gain the 30 ps.
+#. The scan chains are reordered by clock arrival (section Clocks, modes
+   and test), and hold is repaired.
+
+Clock nets are routed on M4 to M7. Before routing their wires are estimated
+as M5.
+
+The clock check (``scripts/clock_tree.sh``) times every register and macro
+clock pin at SS and at FF with the SDC's 5% derates. Insertion is the
+latest late arrival, and skew is the latest late arrival less the earliest
+early arrival, so the derates alone add about 30 ps to the skew. The tree
+of run 09 misses both limits at SS and the skew at FF. Its figures are in
+the run record, and the miss stands in the sign-off configuration's
+pending list.
 
 Power
 =====

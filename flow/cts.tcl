@@ -362,10 +362,12 @@ estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # Setup is left to repair at global route, with its own parasitics. Hold
-# repair stops at 5% of the cells in buffers: past about 1,500 buffers it
-# added one buffer an iteration for thousands of iterations without any
-# gain, on endpoints already inside the 20 ps margin.
-repair_timing_helper -hold -max_buffer_percent 5
+# repair stops at 5% of the cells in buffers (RSZ-0060, caught): past about
+# 1,500 buffers it added one buffer an iteration for thousands of iterations
+# without any gain, on endpoints already inside the 20 ps margin.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -36,7 +36,7 @@ set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 $root_buffer setLocation [expr {[$pin_box xMin] - [[$root_buffer getMaster] getWidth] / 2}] \
   [expr {[$core yMin] + 2 * $row_height}]
-$root_buffer setPlacementStatus FIRM
+$root_buffer setPlacementStatus PLACED
 
 # clock gates
 # A weak gate at the edge of its registers drove its own tree 100 ps late.

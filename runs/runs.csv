@@ -6,3 +6,5 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 05,TIER_ENTRIES 12,place,-0.0065,-0.128,0.004 (ideal),0 (GRT trial),,6624,46657,SLVT 2.3%; early sign-off sdc failed on port entries
 06,TIER_ENTRIES 12,place,-0.0052,-0.012,0.005 (ideal),0 (GRT trial of run 05),,6624,46658,scheduler RTL of 18:19 and scan budgets of 450 ps; SLVT 1.0%
 07,TIER_ENTRIES 12,cts (tree only),-0.293,-285.5,-0.104,0 (GRT trial),,6959,48020,clock tree check fails: 558/274 ps at SS and 455/250 ps at FF; 5396 setup and 6034 hold endpoints failing; hold repair stopped
+08,TIER_ENTRIES 12,cts trials (outside the flow),,,,,,,,registers' clock arrivals at SS 390-470 ps with the builder as in run 07 and 273-373 ps with root buffer and ICGx4 SLVT gates at their registers and 20 um clusters (placement estimates)
+09,TIER_ENTRIES 12,cts,-0.146,-126.5,-0.012 (20 ps margin),,,6944,50837,clock check 362/128 ps at SS and 270/100 ps at FF (derated); chains reordered by clock arrival; 2827 hold buffers; setup left to global route
