@@ -27,6 +27,8 @@ CHECK = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl CHECK_ODB=$(abspath $(2))
 RTL := $(wildcard $(RTL_DIR)/*.sv)
 SETTINGS := flow/config.mk flow/bookcache.sdc
 
+include flow/views.mk
+
 .PHONY: synth floorplan place cts global-route route eco final ci-flow check model signoff
 .PHONY: floorplan-check floorplan-check-fails flow-check-fails clean-flow
 
@@ -72,9 +74,11 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb flow/pre_cts.tcl flow/cts.tcl
 	cp $(RESULTS)/4_cts.odb $@
 
 # With parasitics from the global routes, the hold margin drops from the
-# 20 ps kept for the placement estimate to 8 ps.
+# 20 ps kept for the placement estimate to 8 ps. Setup repair takes the worst
+# 5% of the failing endpoints: over all 5,667 it passed 900 endpoints in
+# 35 minutes, the last 200 of them without gain.
 $(BUILD)/grt.odb: $(BUILD)/cts.odb
-	$(FLOW) do-5_1_grt HOLD_SLACK_MARGIN=8
+	$(FLOW) do-5_1_grt HOLD_SLACK_MARGIN=8 TNS_END_PERCENT=5
 	cp $(RESULTS)/5_1_grt.odb $@
 
 $(BUILD)/routed.odb: $(BUILD)/grt.odb
@@ -138,8 +142,6 @@ signoff: final
 # own checks of what the sign-off command does not measure
 .PHONY: reset-x reset-x-fails scan-shift scan-shift-fails slvt-share slvt-share-fails
 .PHONY: clock-tree clock-tree-fails own-checks own-checks-fails
-SLOW_SPEF ?=
-FAST_SPEF ?=
 
 reset-x: $(BUILD)/synth.v
 	scripts/reset_x_sim.sh $(BUILD)/synth.v
@@ -167,20 +169,19 @@ clock-tree: $(BUILD)/cts.odb
 clock-tree-fails: $(BUILD)/cts.odb
 	scripts/clock_tree.sh --damage $(BUILD)/cts.odb
 
-# after the sign-off command, on the final database
-own-checks: $(BUILD)/final.odb
+# after the sign-off command, on the final database, the clock check with
+# the parasitics of the hand-off views
+own-checks: $(BUILD)/final.odb $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
 	scripts/reset_x_sim.sh $(BUILD)/synth.v
 	scripts/reset_x_sim.sh $(BUILD)/final.odb
 	scripts/scan_shift_sim.sh $(BUILD)/final.odb $(BUILD)/scan_chains_final.tsv
 	scripts/vt_share.py $(BUILD)/final.odb
-	scripts/clock_tree.sh $(BUILD)/final.odb $(SLOW_SPEF) $(FAST_SPEF)
+	scripts/clock_tree.sh $(BUILD)/final.odb $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
 
 own-checks-fails: reset-x-fails scan-shift-fails slvt-share-fails clock-tree-fails
 
 clean-flow:
 	rm -rf $(FLOW_WORK) $(BUILD)
-
-include flow/views.mk
 
 # feed points of the static drop analysis, from the placed grid
 .PHONY: bumps
