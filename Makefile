@@ -81,8 +81,8 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb
 	$(FLOW) do-5_1_grt HOLD_SLACK_MARGIN=8 TNS_END_PERCENT=5
 	cp $(RESULTS)/5_1_grt.odb $@
 
-$(BUILD)/routed.odb: $(BUILD)/grt.odb
-	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(BUILD)/routed.odb: $(BUILD)/grt.odb flow/pre_route.tcl
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pre_route.tcl
 	cp $(RESULTS)/5_route.odb $@
 
 # repair round on the routed database

@@ -159,10 +159,10 @@ abstract.
 Hand-off views
 ==============
 
-These views are delivered for each outline. The Makefile builds the GDS
-of the base outline (``make final``) and its netlist. The LEF, Liberty and
-SPEF targets and the reduced outline are not written yet, and no view has
-been built, because the flow has not yet passed the clock tree.
+These views are delivered for each outline. ``make views`` writes them for
+the base outline from the final database into build/bookcache/views/, one
+openroad session for each step (scripts/write_views.tcl, flow/views.mk).
+The reduced outline is not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -176,15 +176,22 @@ been built, because the flow has not yet passed the clock tree.
      - a pin-accurate abstract with the signal pins, the M9 supply pins and
        the routing obstructions
    * - Liberty
-     - a timing model at each of SS, TT and FF, each written in a session
-       with one corner and from the SDC without the port drivers, so that
-       the top level does not count a driver twice
+     - a timing model at SS and one at FF (``bookcache_slow.lib``,
+       ``bookcache_fast.lib``), each written in a session with one corner
+       loaded and from the SDC without the port drivers
+       (``PORT_DRIVERS=0``), so that the top level does not count a driver
+       twice
    * - netlist
-     - the final scan-inserted Verilog netlist
+     - the final scan-inserted Verilog netlist, without and with supply pins
+       (``bookcache.v``, ``bookcache_pg.v``)
    * - SPEF
-     - parasitics extracted from the final layout, one file per corner
+     - parasitics extracted from the final layout by OpenRCX, one file per
+       corner. The kit has one extraction rules file, so both files hold
+       the same extraction.
    * - SDC
-     - the constraints of ``func`` and ``shift``
+     - the constraints of ``func`` (``scan_en`` held low) and ``shift``,
+       written by OpenSTA after the tree, with the port budgets as
+       reference pins
 
 The macros have a typical timing view only, so figures in the Liberty
 view that pass through a macro are estimates.

@@ -796,6 +796,12 @@ clock tree. The pins of both macro types are on their west side in R0, so
 a column that faces east is mirrored (MY). Each column faces a vertical
 channel, and columns that turn their backs to each other abut.
 
+Before detailed routing, a column whose pin edge lies within 200 nm inside
+the edge of one of the detailed router's 3.99 um work boxes is moved
+0.27 um into the gap in front of its pins, because access points on that
+edge left the router no path (run 10). This moves the leaf banks 0 and 1,
+whose pins end at x = 195.386 um, to 195.656 um.
+
 The macros leave 283.50 - 4 x 16.72 - 2 x 33.25 = 150.12 um of the width
 for the two strips and three channels. It is shared in proportion to the
 planned logic of each, in the ratio 4 : 18 : 10 : 16 : 3 from west to
@@ -867,9 +873,10 @@ the placed design of run 06.
      -
      - event register next to the east pins
 
-Each macro has a placement halo of 1.08 um. The hold delay of the macro
-inputs is placed next to their pins, so a strip 4.32 um wide in front of
-each macro's pin edge is kept at 40% placement density. The top word and
+Rows end 4.32 um to the east and west of each macro and 1.08 um to its
+north and south, so that the router can leave the pins. Cells up to
+1.08 um from the pins left the detailed router no path out of 23 SRAM pins
+(run 10). The top word and
 flags that travel with a packet cross the root and leaf clusters on M6,
 from register to register, on their way to the egress strip.
 

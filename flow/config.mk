@@ -47,7 +47,10 @@ export CORE_AREA = 1.08 1.08 284.58 203.58
 export REDUCED_STRIP_ROWS = 68
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
-export MACRO_ROWS_HALO_X = 1.08
+# Rows end 4.32 um beside each macro. With cells up to 1.08 um from the pins,
+# the detailed router found no path out of 23 SRAM pins (DRT-0255, run 10),
+# and a soft blockage in front of the pins left 824 cells there.
+export MACRO_ROWS_HALO_X = 4.32
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7

@@ -8,3 +8,5 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 07,TIER_ENTRIES 12,cts (tree only),-0.293,-285.5,-0.104,0 (GRT trial),,6959,48020,clock tree check fails: 558/274 ps at SS and 455/250 ps at FF; 5396 setup and 6034 hold endpoints failing; hold repair stopped
 08,TIER_ENTRIES 12,cts trials (outside the flow),,,,,,,,registers' clock arrivals at SS 390-470 ps with the builder as in run 07 and 273-373 ps with root buffer and ICGx4 SLVT gates at their registers and 20 um clusters (placement estimates)
 09,TIER_ENTRIES 12,cts,-0.146,-126.5,-0.012 (20 ps margin),,,6944,50837,clock check 362/128 ps at SS and 270/100 ps at FF (derated); chains reordered by clock arrival; 2827 hold buffers; setup left to global route
+10,TIER_ENTRIES 12,global route,-0.0147,-0.604,-0.0011,0,,7255,51549,repair over the worst 5% of 5667 setup endpoints; detailed route stopped twice on SRAM pin access (DRT-0255)
+11,TIER_ENTRIES 12,place,-0.0078,-0.159,,,,6393,46773,rows end 4.32 um beside each macro; floorplan check passes; not yet taken past placement
