@@ -85,13 +85,23 @@ $(BUILD)/routed.odb: $(BUILD)/grt.odb flow/pre_route.tcl
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pre_route.tcl
 	cp $(RESULTS)/5_route.odb $@
 
-# repair round on the routed database
+# repair round on the routed database, with its extracted parasitics:
+# slews, setup and hold, then new routes for the nets that changed
 $(BUILD)/eco.odb: $(BUILD)/routed.odb flow/eco.tcl
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(RESULTS)/5_eco.odb $@
 
-$(BUILD)/final.odb $(BUILD)/final.gds &: $(BUILD)/routed.odb flow/final.tcl
-	$(FLOW) do-finish
+# The final database comes from the repair round on the routed one, or
+# from the routed one itself with FINAL_FROM=routed.
+FINAL_FROM ?= eco
+$(BUILD)/final.odb $(BUILD)/final.gds &: $(BUILD)/$(FINAL_FROM).odb flow/final.tcl
+	if [ $(FINAL_FROM) = eco ]; then \
+		cp $(RESULTS)/5_eco.odb $(RESULTS)/6_1_fill.odb && \
+		cp $(RESULTS)/5_eco.sdc $(RESULTS)/6_1_fill.sdc && \
+		$(FLOW) do-6_final.sdc do-6_report; \
+	else \
+		$(FLOW) do-finish; \
+	fi
 	$(FLOW) do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds

@@ -741,7 +741,10 @@ the RTL, ``scan_out`` is tied to zero. The 6,276 scan flops give chains of
 Once the clock tree is built, each chain keeps its flops and ports but is
 reordered from the latest clock arrival to the earliest, in steps of
 15 ps, so that no shift path launches much earlier than it captures. Each
-``scan_in`` port then drives its first flop through a buffer of its own.
+``scan_in`` port then drives its first flop through a buffer of its own,
+and each ``scan_out`` port is driven from its last flop through a buffer
+of its own. The path from the old last flop to the port is never reused,
+since its buffers may also feed logic (run 12).
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind
 ``bookcache_clock_gate``, instantiated in the RTL on each register-tier
@@ -796,11 +799,20 @@ clock tree. The pins of both macro types are on their west side in R0, so
 a column that faces east is mirrored (MY). Each column faces a vertical
 channel, and columns that turn their backs to each other abut.
 
-Before detailed routing, a column whose pin edge lies within 200 nm inside
-the edge of one of the detailed router's 3.99 um work boxes is moved
-0.27 um into the gap in front of its pins, because access points on that
-edge left the router no path (run 10). This moves the leaf banks 0 and 1,
-whose pins end at x = 195.386 um, to 195.656 um.
+Before detailed routing, each macro whose pin stubs (M4, 24 nm wide, on
+its edge) have an M5 track within 8 nm of them is moved into the gap in
+front of its pins until the stubs lie midway between two M5 tracks, 12 nm
+from each. Where a track ran through the stubs, the router reached the
+pins by vias that overlap the macro's obstruction and found no path from
+some of them (runs 10 and 12). This moves the leaf banks 0 and 1 by 22 nm,
+the root banks 0 and 1 by 30 nm, the top banks 0 and 1 by 44 nm and the
+top banks 2 and 3 by -10 nm. Each macro then moves up until the middle of
+its stubs lies on an M4 track, as the macro placer does unless told to
+place exactly: the floorplan left the south row's stubs midway between two
+tracks and the north row's 12 nm off, and the router then left four nets
+into the macros unconnected after its first pass (run 12). The south row
+moves up 24 nm and the north row 12 nm. The floorplan itself is to take
+over both moves.
 
 The macros leave 283.50 - 4 x 16.72 - 2 x 33.25 = 150.12 um of the width
 for the two strips and three channels. It is shared in proportion to the
@@ -943,6 +955,18 @@ early arrival, so the derates alone add about 30 ps to the skew. The tree
 of run 09 misses both limits at SS and the skew at FF. Its figures are in
 the run record, and the miss stands in the sign-off configuration's
 pending list.
+
+Repair after routing
+====================
+
+Global-route parasitics read setup 60 ps better than the extracted
+layout (run 12). The flow therefore ends with a repair round on the
+routed database (flow/eco.tcl): the layout is extracted with the kit's
+rules, slews and loads are repaired, then setup and then hold (to a 5 ps
+margin, with at most 2% of the cells in buffers), with the nets that
+repair changes estimated from placement. Only new and resized cells move,
+and every net whose pins changed is routed again by the detailed router.
+The final database is built from the result.
 
 Power
 =====

@@ -247,27 +247,6 @@ proc chain_next {net} {
   return ""
 }
 
-proc chain_output_load {net} {
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return $bterm
-    }
-  }
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} {
-      continue
-    }
-    set inst [$term getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set output_net [[$inst findITerm Y] getNet]
-      if {[chain_output_load $output_net] ne ""} {
-        return $term
-      }
-    }
-  }
-  return ""
-}
-
 set step_ps 15.0
 set old_nets {}
 set chain_file [open $::env(RESULTS_DIR)/scan_chains_final.tsv w]
@@ -284,9 +263,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set last_net [[$flop findITerm QN] getNet]
     set term [chain_next $last_net]
   }
-  set output_load [chain_output_load $last_net]
-  if {$output_load eq ""} {
-    utl::error FLW 921 "chain $chain does not reach scan_out\[$chain\]"
+  set output_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$output_port eq "NULL" || [$output_port getNet] eq "NULL"} {
+    utl::error FLW 921 "chain $chain has no connected scan_out\[$chain\]"
   }
 
   set entries {}
@@ -325,8 +304,30 @@ for {set chain 0} {$chain < 8} {incr chain} {
     $scan_input connect $net
     set net [[$flop findITerm QN] getNet]
   }
-  $output_load disconnect
-  $output_load connect $net
+
+  # scan output buffer
+  # The old last register's QN net reached the port through buffers that
+  # also fed logic: reconnecting such a buffer to the new last register
+  # moved u_egress/evt_data[6]'s data input with it (run 12, found by
+  # sign-off's equiv). The port now gets a buffer of its own on the new last
+  # register, and the old path to it is left to the clean-up below.
+  # The old net keeps the port's name, which a written netlist would join
+  # to the port again: it is renamed.
+  set old_output_net [$output_port getNet]
+  $output_port disconnect
+  if {[$old_output_net getName] eq [$output_port getName]} {
+    $old_output_net rename "scan_out_old_$chain"
+  }
+  lappend old_nets $old_output_net
+  set output_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] \
+    "scan_out_buffer_$chain"]
+  set output_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$output_buffer findITerm A] connect $net
+  [$output_buffer findITerm Y] connect $output_net
+  $output_port connect $output_net
+  lassign [$output_port getFirstPinLocation] ok port_x port_y
+  $output_buffer setLocation $port_x [expr {$port_y + 1000}]
+  $output_buffer setPlacementStatus PLACED
   set first [[lindex $entries 0 0] getName]
   set last [[lindex $entries end 0] getName]
   puts $chain_file "$chain\t[llength $entries]\t[expr {[llength $entries] % 2}]\t$first\t$last"
