@@ -965,8 +965,10 @@ routed database (flow/eco.tcl): the layout is extracted with the kit's
 rules, slews and loads are repaired, then setup and then hold (to a 5 ps
 margin, with at most 2% of the cells in buffers), with the nets that
 repair changes estimated from placement. Only new and resized cells move,
-and every net whose pins changed is routed again by the detailed router.
-The final database is built from the result.
+and every signal net is routed again. With ``FINAL_FROM=eco`` the final
+database is built from the result; the round took run 12 from -103 to
++1 ps of setup, but crashed on run 13, so the default is still the routed
+database.
 
 Power
 =====

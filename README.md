@@ -4,34 +4,26 @@ BookCache is a tiered order-book engine block for an options market-data chip. I
 
 ![placed design](runs/placed_small.png)
 
-The picture is the placed design of run 06 (runs/05_placement.rst), scaled down from runs/placed.png with ImageMagick. No routed layout exists yet.
+The picture is the placed design of run 06 (runs/05_placement.rst), scaled down from runs/placed.png with ImageMagick. The routed layout of run 13 has no committed picture yet.
 
 ## Status
 
-The block is not signed off. The RTL, the testbench, the protocol models, the constraints and the flow through global routing are in place. The clock tree of run 09 is built by the flow and misses its insertion and skew targets by a smaller margin than before. Global routing of run 10 had no overflow and left setup 14.7 ps short at SS. Detailed routing stopped twice with no path out of some SRAM pins (DRT-0255). The rows now end 4.32 um beside each macro instead of 1.08 um, and that floorplan is not routed yet, so no routed layout, GDS or whole sign-off run exists yet, and the timing, power, drop, DRC and LVS targets have no sign-off figure. The reduced outline and the ECO stage are not built yet. Each open item stands in signoff/pending.
+The block is not signed off. RTL freeze is declared at commit 5a46657: later RTL changes need a reason from a report, a review finding or a failing test.
+
+Run 13 (commit 5a46657, runs/13_signoff.rst) is the first whole sign-off run of a correct routed layout and GDS. Its verdict is SIGNOFF FAIL on slack, clocks, electrical, ir and record only: equiv, rtl, gatesim, power, DRC, LVS, routing and the function checks pass. Each miss stands in signoff/pending. Run 12 (runs/12_first_signoff.rst) found one register broken by the scan reordering, now fixed. The repair round after routing closed setup on run 12's layout but crashed on run 13, and is not yet the default. The reduced outline is not built yet.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns, slack at least 0 | -14.7 ps worst, -0.60 ns total over 120 endpoints (global route, propagated clocks, global-route parasitics) | run 10 at commit 29563e8, runs/10_route.rst |
-| hold at SS and FF | slack at least 0 | -1.1 ps worst at FF (global route) | run 10 at commit 29563e8 |
-| scan shift clock | 100 MHz | not signed off (needs the routed layout) | open |
-| update-to-event latency | at most 7 cycles | 5 edges, every kind of packet including chains | bench `+test=latency`, commit 77c5ed0 |
-| spread throughput | at least 1.0 per cycle | 1.0 | bench `+test=spread`, commit 77c5ed0 |
-| mix throughput (20% refills or demotes) | at least 0.8 per cycle | 0.9586 | bench `+test=workload`, commit 77c5ed0 |
-| cells | about 51,000 | 44,118 synthesized, 46,658 placed, 51,549 after global route (TIER_ENTRIES 12, the largest legal value) | runs/02_synthesis.rst, runs 06 and 10 |
-| utilization, base and reduced outline | 50% and 55% | 50.6% and 55.6% | floorplan check, run 06 |
-| pins | west and east below four fifths of the reduced edge | highest pin edge at 147.05 um, under the line at 149.04 um (four fifths of the reduced die height) | floorplan check, run 06 |
-| full scan | eight chains balanced within one flop | 4 x 785 and 4 x 784 flops; every chain shifts clean, also after the reordering by clock arrival | `make scan-shift`, runs 06 and 09 |
-| SLVT share | at most 25% of cells | 1.0% placed | `make slvt-share`, run 06 |
-| unknown control outputs after reset | none | none; entry valid bits, enables and free map known | `make reset-x` on the synthesized netlist |
-| clock insertion and skew | at most 350 ps and 80 ps over every sink | not met: 362 ps and 128 ps at SS, 270 ps and 100 ps at FF, with the 5% derates (345 and 99 ps, 257 and 78 ps without) | `scripts/clock_tree.sh` on run 09 at commit 8716dd9 (placement estimates), runs/09_clock_tree.rst |
-| static IR drop | at most 3% per rail | not run | open |
-| coverage | 90% of lines and branches | 100% and 100% | signoff `coverage`, commit 77c5ed0 |
-| mutants | 85% of 30 and 70% of 20 | 30 of 30 and 18 of 20 | signoff `mutants`, commit 77c5ed0 |
-
-The two surviving mutants and why no port shows them are described in the specification, section Verification. The locked limits file gives a planned size of 102,000 cells, twice the specification's 51,000; this stands in signoff/pending. Sign-off's `equiv`, `structure` and `crossings` passed on the netlist of the clock tree of run 09, through a trial configuration that is not committed.
-
-CI (`make check`) took 29 minutes on a clean clone at six threads, more than the 20 minutes aimed at, most of it synthesis and placement.
+| core clock, setup at SS | 1.25 ns, slack at least 0 | -111 ps worst, -29.4 ns over 1,644 endpoints | signoff `slack`, run 13 |
+| hold at SS and FF | slack at least 0 | -6 ps at FF on 42 endpoints | signoff `slack`, run 13 |
+| static IR drop | at most 3% per rail | 3.01% VDD, 3.65% VSS | signoff `ir`, run 13 |
+| power | (figure) | 98.3 mW at SS on the workload | signoff `power`, run 13 |
+| DRC, LVS, routing | clean | pass | signoff, run 13 |
+| update-to-event latency | at most 7 cycles | 5 | bench, run 13 |
+| spread and mix throughput | 1.0 and 0.8 per cycle | 1.0 and 0.9586 | bench, run 13 |
+| clock insertion and skew | at most 350 ps and 80 ps | 395/160 ps at SS, 288/118 ps at FF (placement estimates) | `scripts/clock_tree.sh`, run 12/13 tree |
+| cells | about 51,000 | 52,165 routed, 7,081 um2 | run 13 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass | signoff, run 13 |
 
 ## Building and testing
 
