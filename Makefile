@@ -91,11 +91,9 @@ $(BUILD)/eco.odb: $(BUILD)/routed.odb flow/eco.tcl
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(RESULTS)/5_eco.odb $@
 
-# The final database comes from the routed one, or from the repair round
-# on it with FINAL_FROM=eco. The round took run 12 from -103 to +1 ps of
-# setup but crashed (segmentation fault) on run 13, so it is not the
-# default yet.
-FINAL_FROM ?= routed
+# The final database comes from the repair round, or from the routed
+# database with FINAL_FROM=routed.
+FINAL_FROM ?= eco
 $(BUILD)/final.odb $(BUILD)/final.gds &: $(BUILD)/$(FINAL_FROM).odb flow/final.tcl
 	if [ $(FINAL_FROM) = eco ]; then \
 		cp $(RESULTS)/5_eco.odb $(RESULTS)/6_1_fill.odb && \

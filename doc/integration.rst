@@ -109,9 +109,10 @@ Power
 
 The block has two supplies, ``VDD`` and ``VSS``, at 0.63 V at the SS
 corner. Its supply pins are its vertical M9 straps, 1.6 um wide, with VDD
-and VSS alternating so that each rail has a strap every 21.6 um. The block
-is analysed with the chip's bumps 50 um apart on each rail, each landing on
-a strap of its rail with a 16 um footprint, about 24 per rail. The chip
+and VSS alternating so that each rail has a strap every 10.8 um. The block
+is analysed with the chip's bumps 50 um apart on each rail, about 24 per
+rail, each a 16 um square that lands on the one or two straps of its rail
+beneath it. The chip
 must feed each rail at least that densely. The static drop inside the
 block is at most 3% of the supply on each rail, measured from the bumps
 with 4 mW for each ``fakeram_256x128`` and 7 mW for each

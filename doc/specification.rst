@@ -961,14 +961,21 @@ Repair after routing
 
 Global-route parasitics read setup 60 ps better than the extracted
 layout (run 12). The flow therefore ends with a repair round on the
-routed database (flow/eco.tcl): the layout is extracted with the kit's
-rules, slews and loads are repaired, then setup and then hold (to a 5 ps
-margin, with at most 2% of the cells in buffers), with the nets that
-repair changes estimated from placement. Only new and resized cells move,
-and every signal net is routed again. With ``FINAL_FROM=eco`` the final
-database is built from the result; the round took run 12 from -103 to
-+1 ps of setup, but crashed on run 13, so the default is still the routed
-database.
+routed database (flow/eco.tcl). The layout is extracted with the kit's
+rules. Every signal wire is then removed and the nets are routed globally
+afresh, since the resizer rebuffers along global routes and reports each
+cell it swaps to the global router (without global routes in the session
+the first swap crashed, run 13). The extracted parasitics stand for every
+net that repair leaves alone; the nets it changes are estimated from
+placement. Each register whose clock edge is slower than 45 ps gets a
+buffer of its own beside it. Slews are repaired with a 10% margin, then
+setup to a 15 ps margin and hold to an 8 ps margin, with at most 2% of
+the cells in hold buffers. Only new and resized cells move. Every net
+whose pins and cells stayed in place gets its guides from the routed
+database back, and the others take new global routes, before every
+signal net is routed in detail again. With fresh global routes for every
+net, run 13's layout read +10.7 ps after repair (estimated) and -69 ps
+once routed and extracted.
 
 Power
 =====
@@ -976,15 +983,19 @@ Power
 Standard cells take their supply from rails on M1 and M2 along each row.
 Straps on M5 (5.4 um pitch), M6 (10.8 um) and M7 (21.6 um) join the rails
 to a mesh of horizontal M8 and vertical M9 straps, 1.6 um wide, with VDD
-and VSS alternating so that each rail has a strap every 21.6 um on each
-layer. The M5 straps cross the macros and take their M4 supply pins. The
+and VSS alternating so that each rail has a strap every 10.8 um on each
+layer. At a 21.6 um pitch (run 13) the drop was 3.65%, of which M8 and
+M9 took about 2.1 points; their straps may be at most 2 um wide, so the
+pitch was halved. The M5 straps cross the macros and take their M4 supply pins. The
 M9 straps are the block's supply pins.
 
 Static IR drop must be at most 3% of the supply on each rail at SS, which
 is 18.9 mV at 0.63 V. The drop is computed with 4 mW for each
 ``fakeram_256x128`` and 7 mW for each ``fakeram7_256x256``. Each rail is
 fed at the chip's bumps, taken as 50 um apart on each rail with a 16 um
-footprint on an M9 strap of that rail, and not along the whole strap. A
+square footprint, and not along the whole strap. A bump feeds every M9
+strap of its rail whose centre lies under it (the nearest one if none
+does), over its 16 um length (scripts/bump_sources.tcl, ``make bumps``). A
 grid of 50 um puts about 24 bump sites on each rail in either outline. The
 macros alone draw 8 x 4 mW + 4 x 7 mW = 60 mW, or about 95 mA, which is
 about 4 mA for each bump site before the cells' own share. The 3% is the

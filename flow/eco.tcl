@@ -9,8 +9,53 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco_routed.spef
-# Placement estimates first, so that repair estimates the nets it changes
-# from placement; the extracted parasitics then replace them on every net.
+# routed guides and pins of every net
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lappend pins "[$inst getName]/[[$term getMTerm] getName] [$inst getLocation]"
+  }
+  return [lsort $pins]
+}
+set old_guides {}
+set old_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set old_guides [$net getName] $guides
+  dict set old_pins [$net getName] [net_pins $net]
+}
+
+# The resizer rebuffers along global routes and tells the global router of
+# each cell it swaps. In a session that has not routed globally, the first
+# swap stopped with a segmentation fault in the router's net callback
+# (run 13), and with global routes over the old wires the resizer found
+# nets whose routes missed pins (RSZ-0074). So every signal wire goes now,
+# the nets are routed globally afresh, and the extracted parasitics stand
+# for every net that repair leaves alone.
+remove_fillers
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $destroyed nets to route again"
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_routed.spef
@@ -24,27 +69,47 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Clock pins with slow edges
+# Sign-off holds a register's clock edge to 60 ps. In run 13 eight clock
+# pins had up to 79 ps: registers hung on the tree's branch nets, or at the
+# far end of a long leaf net. Each register whose clock edge is slower than
+# 45 ps at either corner gets a buffer of its own beside it (nine in run
+# 13's layout, which then read 8 to 10 ps there, estimated).
+set clock_buffer [lindex [get_lib_cells BUFx4f_ASAP7_75t_SL] 0]
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+  if {$slew > 45e-12} {
+    lappend slow_pins [list [get_full_name $pin] $slew]
+  }
+}
+set count 0
+foreach item $slow_pins {
+  lassign $item name slew
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  set term [sta::sta_to_db_pin $pin]
+  lassign [$term getAvgXY] ok x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $clock_buffer -net $net -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_clock_slew_$count -net_name eco_clock_slew_net_$count
+  puts "eco: clock pin $name at [format %.1f [expr {$slew * 1e12}]] ps gets eco_clock_slew_$count"
+  incr count
+}
+puts "eco: $count clock pins buffered"
+
 # repair round: slews and loads, setup, then hold
-# Repair with the global router in incremental mode stopped twice on
-# routes that a session read from the routed database does not hold
-# (RSZ-0074 and GRT-0703, run 12, at -40 ps of -103). With fresh global
-# routes for every net and the old wires kept, the detailed router found
-# 2.3 million violations and 9,768 nets open (DRT-0206). Repair therefore
-# runs without the global router, estimating the nets that it changes
-# from placement, and the round ends with a new global and detailed route
-# of every signal net. Hold is repaired to a 5 ps margin with at most 2%
-# of the cells in buffers: at the flow's 20 ps it found 4,701 endpoints
-# and added a buffer an iteration without gain.
-remove_fillers
-if {[catch {repair_design} message]} {
-  puts "eco: design repair stopped: $message"
-}
-if {[catch {repair_timing_helper -setup -repair_tns 20} message]} {
-  puts "eco: setup repair stopped: $message"
-}
-if {[catch {repair_timing_helper -hold -hold_margin 5 -max_buffer_percent 2} message]} {
-  puts "eco: hold repair stopped: $message"
-}
+# Sign-off found slews of 326 ps at the fast corner where the flow saw one
+# over 320 ps, so slews are repaired with a 10% margin. On run 13's layout
+# setup repair reached +0.1 ps (estimated) with no margin, which the new
+# routes can take back, so it keeps 15 ps. Hold is repaired to an 8 ps
+# margin with at most 2% of the cells in buffers: at the flow's 20 ps it
+# found 4,701 endpoints and added a buffer an iteration without gain.
+repair_design -slew_margin 10
+repair_timing_helper -setup -setup_margin 15 -repair_tns 100
+repair_timing_helper -hold -hold_margin 8 -max_buffer_percent 2
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -65,21 +130,39 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# every signal net routed again
-set destroyed 0
+# new global routes for the nets that changed
+# A net whose pins and cells stayed where they were gets its old guides
+# back, so that detailed routing lays it much as before and the extracted
+# parasitics that repair read still hold for it. Routed again on fresh
+# global routes, every net differed, and run 13's layout went from
+# +10.7 ps (estimated) to -69 ps (extracted).
+puts "eco: $changed cells new or resized"
+global_route -congestion_iterations 30 -verbose
+set kept 0
+set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  set name [$net getName]
+  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
+    incr rerouted
+    continue
   }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach old [dict get $old_guides $name] {
+    lassign $old layer via_layer x0 y0 x1 y1 congested jumper term
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+  incr kept
 }
-puts "eco: $changed cells new or resized, $destroyed nets to route again"
-source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 30 -verbose
+puts "eco: $kept nets keep their guides, $rerouted take new ones"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -verbose 1
 if {![design_is_routed]} {

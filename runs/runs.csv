@@ -12,3 +12,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 11,TIER_ENTRIES 12,place,-0.0078,-0.159,,,,6393,46773,rows end 4.32 um beside each macro; floorplan check passes; not yet taken past placement
 12,TIER_ENTRIES 12,final (routed; whole sign-off run),-0.103,-40.2,-0.027,0,0 (routing check),7091,52165,SIGNOFF FAIL: u_egress/evt_data[6] data input moved by the scan reorder (equiv; gatesim and power follow); clock 395/160 ps SS; macros moved onto M4 tracks before detailed route
 13,TIER_ENTRIES 12,final (routed; whole sign-off run),-0.111,-29.4,-0.006,0,0 (routing check),7081,52165,SIGNOFF FAIL on slack clocks electrical ir record only; equiv rtl gatesim power drc lvs routing pass; repair round crashed (segfault)
+14,TIER_ENTRIES 12,final (repair round; whole sign-off run),-0.073,-10.07,-0.005,0,0 (routing check),7140,52601,open on slack and electrical only; ir 1.66/2.52% with M8/M9 at 10.8 um pitch; clock slew 34 ps; clock check 378/149 ps SS

@@ -4,8 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # bumps of one rail stand on a 50 um grid, the other rail's grid offset by
-# 25 um in x and y; each bump sits on its rail's nearest M9 strap and feeds
-# it over its 16 um footprint, one point a micron
+# 25 um in x and y; each bump's 16 um square pad feeds every M9 strap of
+# its rail whose centre lies under the pad (the nearest strap if none
+# does), over the pad's length, one point a micron
 set bump_pitch 50.0
 set footprint 16.0
 set core [$block getCoreArea]
@@ -40,16 +41,25 @@ foreach {net_name offset} {VDD 0.0 VSS 25.0} {
   set points {}
   for {set bump_x [expr {$core_x0 + $offset + $bump_pitch / 2}]} {$bump_x < $core_x1} {set bump_x [expr {$bump_x + $bump_pitch}]} {
     set nearest [lindex $straps 0]
+    set covered {}
     foreach strap $straps {
       if {abs($strap - $bump_x) < abs($nearest - $bump_x)} {
         set nearest $strap
       }
+      if {abs($strap - $bump_x) <= $footprint / 2} {
+        lappend covered $strap
+      }
+    }
+    if {[llength $covered] == 0} {
+      set covered [list $nearest]
     }
     for {set bump_y [expr {$core_y0 + $offset + $bump_pitch / 2}]} {$bump_y < $core_y1} {set bump_y [expr {$bump_y + $bump_pitch}]} {
       for {set step 0} {$step <= $footprint} {incr step} {
         set y [expr {$bump_y - $footprint / 2 + $step}]
         if {$y > $core_y0 && $y < $core_y1} {
-          lappend points [format {["M9", %.3f, %.3f]} $nearest $y]
+          foreach strap $covered {
+            lappend points [format {["M9", %.3f, %.3f]} $strap $y]
+          }
         }
       }
     }
