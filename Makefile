@@ -120,8 +120,9 @@ $(BUILD)/routed.odb: $(BUILD)/grt.odb $(ROUTED_STAMP)
 	cp $(RESULTS)/5_route.odb $@
 
 # repair round on the routed database, with its extracted parasitics:
-# slews, setup and hold, then new routes for the nets that changed
-ECO_STAMP := $(call content_stamp,$(STAMPS)/eco.sha,flow/eco.tcl,$(call stamp_of,routed))
+# clock edges and skew, slews, setup and hold, then new routes for the nets
+# that changed
+ECO_STAMP := $(call content_stamp,$(STAMPS)/eco.sha,flow/eco.tcl flow/clock_skew.tcl,$(call stamp_of,routed))
 $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_STAMP)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(RESULTS)/5_eco.odb $@

@@ -1113,7 +1113,16 @@ the first swap crashed, run 13). The extracted parasitics stand for every
 net that repair leaves alone; the nets it changes are estimated from
 placement. Each clock gate or buffer of the tree that drives an edge
 slower than 50 ps is resized one step up its ladder, for at most three
-rounds, so that no cell is added behind the balanced tree. Slews are repaired with a 10% margin, then
+rounds, so that no cell is added behind the balanced tree. A skew round
+(flow/clock_skew.tcl) then times every register and macro clock pin at SS
+and at FF on the extracted parasitics, with the clock check's measure.
+While a corner's skew is over 72 ps, 8 ps under the limit for the new
+routes of the resized drivers, each sink whose late arrival is past the
+earliest early arrival plus 72 ps has one stage of its path sized up one
+step: its driver, or the nearest driver up the tree of an edge slower
+than 50 ps, since a sink's own driver behind a slow edge gains little.
+There are at most four rounds, and a round that does not lower the skew
+is undone. Slews are repaired with a 10% margin, then
 setup to a 30 ps margin and hold to an 8 ps margin, with at most 2% of
 the cells in hold buffers. Only new and resized cells move. Every net
 whose pins and cells stayed in place gets its guides from the routed

@@ -127,6 +127,10 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# the sinks' skew, with the clock drivers' new sizes
+source $::env(FLOW_DIR)/clock_skew.tcl
+clock_skew_round $block $db
+
 # A master swapped in the database leaves the resizer's parasitics out of
 # step with the timer, and repair_design then stops (EST-0104, run 15c).
 # The estimate is made afresh and the extracted parasitics read again.

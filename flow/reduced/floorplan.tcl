@@ -63,9 +63,14 @@ foreach inst [$block getInsts] {
 puts "rows removed: $rows, taps removed: $taps"
 
 # supply grid cut back
-# The strip is an even number of rows, so each rail keeps its net. Vertical
-# straps end as far under their last rail as before, a strip lower, and
-# every rail, horizontal strap and via above a net's new last rail goes.
+# The strip is an even number of rows, so each rail keeps its net. The
+# vertical straps of each layer that reached its top end now a strip lower,
+# and those that ended between the new and the old end stop at the new end.
+# Every rail, horizontal strap and via above a net's new last rail goes.
+# Cut by the strip's height alone, an M5 VSS strap in the 3 um row channel
+# between u_root_bank1 and u_root_bank3, which ended at 186.3 um just over
+# the macros, fell to 168.0 um and left the rails of 57 rows there without
+# VSS (PSM-0069 at the placement check, on run 15c's final database).
 set shapes_removed 0
 set straps_cut 0
 foreach name {VDD VSS} {
@@ -79,15 +84,27 @@ foreach name {VDD VSS} {
     }
   }
   set last_rail [expr {$top_rail - $strip}]
+  set strap_end {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getDY] > [$box getDX]} {
+        set layer [[$box getTechLayer] getName]
+        set top [expr {[$box yMax] - $strip}]
+        if {![dict exists $strap_end $layer] || [dict get $strap_end $layer] < $top} {
+          dict set strap_end $layer $top
+        }
+      }
+    }
+  }
 
   foreach swire [$net getSWires] {
     set keep {}
     foreach box [$swire getWires] {
       set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
       set vertical [expr {![$box isVia] && [$box getDY] > [$box getDX]}]
-      if {$vertical && [$box yMax] > $last_rail} {
-        lappend keep [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $strip}] \
-          [$box getWireShapeType]]
+      if {$vertical && [$box yMax] > [dict get $strap_end [[$box getTechLayer] getName]]} {
+        set end [dict get $strap_end [[$box getTechLayer] getName]]
+        lappend keep [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $end [$box getWireShapeType]]
         odb::dbSBox_destroy $box
         incr straps_cut
       } elseif {!$vertical && $center_y > $last_rail} {

@@ -1,0 +1,190 @@
+# Clock skew round on the routed database, sourced by flow/eco.tcl after the
+# clock drivers' edges are repaired and before the timing repair.
+#
+# The specification's skew is the latest late arrival less the earliest
+# early arrival of the rising edge, over the register and macro clock pins,
+# at one corner, with the SDC's derates. On run 15c's final database it read
+# 81.3 ps at the slow corner: one macro clock pin (u_top_bank2, 280.6 ps)
+# stood 7.6 ps behind every other sink, fed through a tap that the tree's
+# level trim had sized down on placement estimates.
+#
+# Each round measures every sink at both corners on the extracted
+# parasitics. Where a corner's skew is over the round's target, each sink
+# whose late arrival is past the earliest early arrival plus the target has
+# one stage of its path sized up one step of its ladder: its driver, or the
+# nearest driver up the tree of an edge slower than 50 ps. A driver at the
+# top of its ladder passes the step to the driver of its input. A round that does not lower
+# the worse corner's skew is undone, and the rounds end.
+
+# Target: 8 ps under the 80 ps limit, for the new routes of the resized
+# drivers' nets after detailed placement.
+set ::clock_skew_target_ps 72.0
+set ::clock_skew_rounds 4
+
+# {late early} at each corner of one clock pin, in ps. The timer holds one
+# path per corner at a pin: the slow corner's is the later of the two, for
+# late and early alike. On run 15c's final database this reads the figures
+# of the project's clock tree check (280.6 ps late and 240.3 ps early at
+# u_top_bank2's clock pin, slow corner).
+proc clock_pin_arrivals {pin} {
+  # the property brings the timer's arrivals up to the pin's level
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq ""} {
+    return {}
+  }
+  set result {}
+  foreach min_max {max min} {
+    set values {}
+    set iterator [$vertex path_iterator rise $min_max]
+    while {[$iterator has_next]} {
+      lappend values [expr {[[$iterator next] arrival] * 1e12}]
+    }
+    $iterator finish
+    if {[llength $values] == 0} {
+      return {}
+    }
+    set values [lsort -real $values]
+    dict set result $min_max slow [lindex $values end]
+    dict set result $min_max fast [lindex $values 0]
+  }
+  return $result
+}
+
+# sinks as {pin_name driver_name late_slow early_slow late_fast early_fast}
+proc clock_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set arrivals [clock_pin_arrivals $pin]
+    if {$arrivals eq ""} {
+      utl::error FLW 941 "clock skew round: no clock arrival at [get_full_name $pin]"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 942 "clock skew round: no driver for [get_full_name $pin]"
+    }
+    lappend sinks [list [get_full_name $pin] [[$driver getInst] getName] \
+      [dict get $arrivals max slow] [dict get $arrivals min slow] \
+      [dict get $arrivals max fast] [dict get $arrivals min fast]]
+  }
+  return $sinks
+}
+
+# {skew earliest latest} of one corner, index 2 (slow) or 4 (fast)
+proc clock_skew_of {sinks late_index} {
+  set early_index [expr {$late_index + 1}]
+  set earliest [lindex [lsort -real -index $early_index $sinks] 0 $early_index]
+  set latest [lindex [lsort -real -index $late_index $sinks] end $late_index]
+  return [list [expr {$latest - $earliest}] $earliest $latest]
+}
+
+proc clock_skew_report {label sinks} {
+  set worst 0.0
+  foreach {corner index} {slow 2 fast 4} {
+    lassign [clock_skew_of $sinks $index] skew earliest latest
+    puts [format "eco: clock skew %s, %s: earliest %.1f ps, latest %.1f ps, skew %.1f ps" \
+      $label $corner $earliest $latest $skew]
+    set worst [expr {max($worst, $skew)}]
+  }
+  return $worst
+}
+
+# the driver of an instance's clock input, or "" where there is none
+proc clock_parent {block name} {
+  set inst [$block findInst $name]
+  foreach input {A CLK} {
+    set term [$inst findITerm $input]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      return [[$driver getInst] getName]
+    }
+  }
+  return ""
+}
+
+# The stage to size up for a late sink: its driver, or the first driver up
+# the tree whose own input edge is sharp. On run 15c a late sink sat behind
+# a slow edge one stage up: u_top_bank2's buffer (46 ps out) took a 76 ps
+# edge from its tap, a BUFx5 with 12 loads, and the clock gate of
+# g_entry[7] (45 ps out) took an 86 ps edge from a BUFx2 tap. Sizing the
+# sink's own driver there gained 3 ps over four rounds.
+set ::clock_sharp_edge_ps 50.0
+proc clock_sizing_stage {block name} {
+  for {set hops 0} {$hops < 3} {incr hops} {
+    set inst [$block findInst $name]
+    set slew 0.0
+    foreach input {A CLK} {
+      if {[$inst findITerm $input] ne "NULL"} {
+        set pin [get_pins "$name/$input"]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        break
+      }
+    }
+    set parent [clock_parent $block $name]
+    if {$slew <= $::clock_sharp_edge_ps || $parent eq ""} {
+      return $name
+    }
+    set name $parent
+  }
+  return $name
+}
+
+proc clock_skew_round {block db} {
+  set sinks [clock_sinks]
+  set skew [clock_skew_report "before the round" $sinks]
+  for {set round 0} {$round < $::clock_skew_rounds && $skew > $::clock_skew_target_ps} {incr round} {
+    set late_drivers {}
+    foreach {corner index} {slow 2 fast 4} {
+      lassign [clock_skew_of $sinks $index] corner_skew earliest
+      if {$corner_skew <= $::clock_skew_target_ps} {
+        continue
+      }
+      foreach sink $sinks {
+        if {[lindex $sink $index] > $earliest + $::clock_skew_target_ps} {
+          dict set late_drivers [lindex $sink 1] 1
+        }
+      }
+    }
+    set swapped {}
+    set stages {}
+    foreach name [dict keys $late_drivers] {
+      dict set stages [clock_sizing_stage $block $name] 1
+    }
+    foreach name [dict keys $stages] {
+      # up the ladder, or to the driver's own driver at the top of it
+      for {set hops 0} {$hops < 3 && $name ne ""} {incr hops} {
+        set inst [$block findInst $name]
+        set old [[$inst getMaster] getName]
+        set new [next_size $old]
+        if {$new ne "" && [$db findMaster $new] ne "NULL"} {
+          if {![dict exists $swapped $name]} {
+            $inst swapMaster [$db findMaster $new]
+            dict set swapped $name $old
+          }
+          break
+        }
+        set name [clock_parent $block $name]
+      }
+    }
+    if {[dict size $swapped] == 0} {
+      puts "eco: clock skew round $round: no driver left to size up"
+      break
+    }
+    set new_sinks [clock_sinks]
+    set new_skew [clock_skew_report "after round $round ([dict size $swapped] drivers sized up)" $new_sinks]
+    if {$new_skew >= $skew} {
+      dict for {name old} $swapped {
+        [$block findInst $name] swapMaster [$db findMaster $old]
+      }
+      puts "eco: clock skew round $round undone, [format %.1f $new_skew] ps is no better"
+      break
+    }
+    set sinks $new_sinks
+    set skew $new_skew
+  }
+  puts [format "eco: clock skew %.1f ps after the rounds, target %.1f ps" $skew $::clock_skew_target_ps]
+}
