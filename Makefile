@@ -194,8 +194,10 @@ model:
 	$(MAKE) -C model
 
 # both outlines, the reduced one built from the base's final database
+# Each sign-off run writes its figures to runs/signoff.csv (--record), which
+# its record check then holds the committed table to.
 signoff: final reduced-final
-	signoff run $(CONFIG) --out build/signoff/$(DESIGN)
+	signoff run $(CONFIG) --record --out build/signoff/$(DESIGN)
 	$(MAKE) reduced-signoff
 	$(MAKE) -k own-checks reduced-checks accept
 

@@ -66,7 +66,7 @@ $(REDUCED_BUILD)/final.odb $(REDUCED_BUILD)/final.gds &: $(REDUCED_BUILD)/$(REDU
 # Its configuration names its files under $(build), the folder above BUILD.
 REDUCED_SIGNOFF_OUT ?= $(dir $(BUILD))signoff/$(DESIGN)_reduced
 reduced-signoff: $(REDUCED_BUILD)/final.odb $(REDUCED_BUILD)/final.gds $(BUILD)/synth.v
-	signoff run $(REDUCED_CONFIG) -D build=$(patsubst %/,%,$(dir $(BUILD))) --out $(REDUCED_SIGNOFF_OUT)
+	signoff run $(REDUCED_CONFIG) -D build=$(patsubst %/,%,$(dir $(BUILD))) --record --out $(REDUCED_SIGNOFF_OUT)
 	$(MAKE) -k reduced-checks
 
 # own checks on the reduced outline
