@@ -52,7 +52,7 @@ endef
 content_stamp = $(or $(shell $(stamp_script)),$(error cannot write the stamp $(1)))
 stamp_of = $(file <$(STAMPS)/$(1).sha)
 
-.PHONY: synth floorplan place cts global-route route eco final check model signoff
+.PHONY: synth floorplan place cts global-route route eco touchup final check model signoff
 .PHONY: ci-function ci-flow ci-early floorplan-check floorplan-check-fails flow-check-fails
 .PHONY: clean-flow adopt-build
 
@@ -63,6 +63,7 @@ cts: $(BUILD)/cts.odb
 global-route: $(BUILD)/grt.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
+touchup: $(BUILD)/touchup.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # stages
@@ -127,15 +128,24 @@ $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_STAMP)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(RESULTS)/5_eco.odb $@
 
-# The final database comes from the repair round, or from the routed
-# database with FINAL_FROM=routed.
-FINAL_FROM ?= eco
+# touch-up: slews and loads repaired on the repair round's extracted routes,
+# and detailed routes for the changed nets only
+TOUCHUP_STAMP := $(call content_stamp,$(STAMPS)/touchup.sha, \
+	flow/touchup_extract.tcl flow/touchup.tcl flow/guides.tcl,$(call stamp_of,eco))
+$(BUILD)/touchup.odb: $(BUILD)/eco.odb $(TOUCHUP_STAMP)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/touchup_extract.tcl RUN_LOG_NAME_STEM=5_touchup_extract
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_touchup
+	cp $(RESULTS)/5_touchup.odb $@
+
+# The final database comes from the touch-up, or from the repair round with
+# FINAL_FROM=eco, or from the routed database with FINAL_FROM=routed.
+FINAL_FROM ?= touchup
 FINAL_STAMP := $(call content_stamp,$(STAMPS)/final.sha,flow/final.tcl, \
 	$(call stamp_of,$(FINAL_FROM)) $(FINAL_FROM))
 $(BUILD)/final.odb $(BUILD)/final.gds &: $(BUILD)/$(FINAL_FROM).odb $(FINAL_STAMP)
-	if [ $(FINAL_FROM) = eco ]; then \
-		cp $(RESULTS)/5_eco.odb $(RESULTS)/6_1_fill.odb && \
-		cp $(RESULTS)/5_eco.sdc $(RESULTS)/6_1_fill.sdc && \
+	if [ $(FINAL_FROM) != routed ]; then \
+		cp $(RESULTS)/5_$(FINAL_FROM).odb $(RESULTS)/6_1_fill.odb && \
+		cp $(RESULTS)/5_$(FINAL_FROM).sdc $(RESULTS)/6_1_fill.sdc && \
 		$(FLOW) do-6_final.sdc do-6_report; \
 	else \
 		$(FLOW) do-finish; \

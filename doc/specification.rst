@@ -1131,6 +1131,15 @@ signal net is routed in detail again. With fresh global routes for every
 net, run 13's layout read +10.7 ps after repair (estimated) and -69 ps
 once routed and extracted.
 
+The repair round repairs the nets it changes on the placement estimate. A
+touch-up stage (flow/touchup.tcl) therefore extracts the repair round's
+own routes and repairs slews and loads once more, with the same 10%
+margin. Only new cells move, the nets whose pins changed are routed
+globally and in detail, and every other net keeps its wire and its
+guides. In the release run the clock rounds had sized up clock gates on a
+47-load scan-enable net, whose routes then read 0.3456 ns of slew at SS;
+the touch-up buffered it with four cells.
+
 Power
 =====
 

@@ -1,0 +1,7 @@
+# Parasitics of the repair round's routes for flow/touchup.tcl, extracted in
+# a session of their own. Extracted in the touch-up's own session, the
+# wires it kept then read as 1.5 million violations to the detailed router.
+read_db $::env(RESULTS_DIR)/5_eco.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_touchup_routed.spef
