@@ -136,9 +136,9 @@ Findings of the first review
      - minor
      - Each comes from a flop next to its pin, cleared synchronously by
        ``port_reset``.
-     - sign-off ``clocks`` and ``sdc``
-     - open: the whole sign-off run has not
-       finished yet
+     - sign-off ``clocks`` and ``sdc`` (run 16: port skew 23.6 ps at SS,
+       0 of 289 port registers over)
+     - passed
    * - R11
      - The stage list registered the event twice, so it could first be
        sampled 6 edges after the transfer, and 7 with a one-cycle hold.
@@ -367,8 +367,10 @@ have a test or a run.
      - own clock check on the tree database (run 15c: 289/74 ps at SS,
        208/69 ps at FF, placement estimates) and on the final layout.
        Routed, the cluster drivers' edges read up to 108 ps (run 15b), so
-       the repair round resizes them
-     - open
+       the repair round resizes them. Run 16's final layout (release run,
+       views' SPEF): insertion 278.5 ps and skew 73.1 ps at SS, 189.5 ps
+       and 55.8 ps at FF
+     - passed
    * - A5
      - The 30 ps macro clock advance leaves about 7 ps of the skew budget
        and costs the paths into the macros 30 ps.
@@ -378,8 +380,12 @@ have a test or a run.
      - own clock check over every sink, setup report of paths into the
        macros. Run 15c: sign-off setup +11.7 ps, its worst path ends at a
        root bank's write data. The clock check reads 81.3 ps of skew at
-       SS, 1.3 ps over, with a macro clock pin latest
-     - open
+       SS, 1.3 ps over, with a macro clock pin latest. The repair round's
+       skew round sizes up the taps behind late sinks (runs/15d_clock_skew_round.rst).
+       Run 16: skew 73.1 ps at SS and 55.8 ps at FF over every sink,
+       macros included; sign-off setup +22.9 ps at SS, its worst path
+       from a leaf bank's read data
+     - passed
    * - A6
      - Repair after routing aims at 15 ps on estimates that read 60 to
        80 ps optimistic, so the extracted slack stays negative.

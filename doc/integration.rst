@@ -157,7 +157,7 @@ edge has no signal pins. Both outlines share one macro placement.
 The reduced outline is an ECO on the base's final database, which stays
 as it is. The die and core are cut back, the rows, taps and supply grid
 above the new core edge are removed, and the cells that stood in the
-strip (796 in run 14's layout) are legalized into the top rows of the
+strip (796 in run 14's layout, 14 in run 16's) are legalized into the top rows of the
 reduced core while every other cell stays put. Nets with wires in the
 strip are routed again. The netlist keeps every connection of the base,
 so the scan chains and their table are the base's. Nothing inside the
@@ -214,12 +214,13 @@ same files.
 The macros have a typical timing view only, so figures in the Liberty
 view that pass through a macro are estimates.
 
-The reduced views of run R1 were written by ``make views`` from the
-reduced final database and checked by ``make pins`` and ``make accept``.
-On that database sign-off ran equivalence, frozen, placement, grid,
-macros, routing, the timing checks, power and drop, and the own clock,
-scan shift, reset and SLVT checks ran. DRC, LVS, gate simulation and the
-bench groups were not run on it.
+The views of both outlines of run 16 (runs/16_release.rst, commit
+607db88) were written by ``make views`` from the final databases of that
+run. On those databases the sign-off command ran every check of both
+configurations (base: SIGNOFF PASS; reduced: every check but the VSS
+drop, 3.04%), the own clock, scan shift, reset and SLVT checks ran on
+both, and ``make pins`` and ``make accept`` ran on the views. The
+SDC files were not checked by a tool of their own.
 
 Top-level acceptance
 ====================
@@ -254,9 +255,7 @@ antennas across the block's edge, the supply connection at the bumps or
 timing of the chip's own paths. The port figures rest on the Liberty
 model and on the typical-only SRAM views, so they are estimates.
 
-The figures below come from the reduced run R1, whose final database was
-built from run 14's final database by the reduced flow (the routed
-database, without the repair round).
+The figures below come from run 16's reduced abstract (commit 607db88).
 
 .. list-table::
    :header-rows: 1
@@ -270,36 +269,41 @@ database, without the repair round).
      - hold slack FF (ps)
    * - ``upd_valid``
      - 450
-     - 441.3
-     - 539.8
-     - 199.2
-     - 196.8
+     - 500.4
+     - 554.3
+     - 167.1
+     - 165.9
    * - ``upd_data``
      - 450
-     - 540.2
-     - 607.5
-     - 195.2
-     - 191.9
+     - 445.5
+     - 554.2
+     - 89.1
+     - 126.4
    * - ``upd_ready``
      - 450
-     - 641.9
-     - 800.1
-     - 219.9
-     - 70.5
+     - 537.7
+     - 730.7
+     - 257.9
+     - 72.8
    * - ``evt_valid``
      - 550
-     - 541.4
-     - 688.5
-     - 221.5
-     - 81.4
+     - 535.6
+     - 680.7
+     - 165.7
+     - 22.0
    * - ``evt_data``
      - 550
-     - 423.3
-     - 651.0
-     - 180.4
-     - 47.6
+     - 464.2
+     - 657.0
+     - 121.8
+     - **-10.1**
 
-The reduced abstract of run R1 passes every part of the check, with the
-230 signal pins equal to the base abstract's, no shape above the north
-edge and all 230 boundary pins reached by global routes without
-overflow.
+Run 16's reduced abstract fails the check on one item: ``evt_data[83]``
+reaches its pin 2.1 ps before the model's clock-tree arc at FF, against
+8 ps of hold uncertainty. The 230 signal pins equal the base abstract's,
+no shape lies above the north edge, and all 230 boundary pins are
+reached by global routes without overflow. Sign-off, which times the
+ports against the mean arrival of the port registers, reads +27.3 ps of
+output hold at FF. The item is open in signoff/pending
+(``accept_evt_data_hold``). Run R1 (run 14's layout) passed every part of
+the check, with +47.6 ps on ``evt_data`` at FF.

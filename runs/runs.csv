@@ -20,3 +20,7 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 15a,TIER_ENTRIES 12 (entry data select),global route,0.0001,0.0,,0,,,52142,run 14 column order with the fixed-depth tree (276/72 ps SS and 195/66 ps FF estimated); stopped before detailed routing by the macro track check (FLW-0903)
 15b,TIER_ENTRIES 12 (entry data select),detailed route,-0.0377,-1.59,-0.0005,0,0 (detailed route),,52112,new column order; tree with two columns read 310/92 ps SS and 226/86 ps FF estimated; routed clock edges up to 108 ps; repair round stopped on its clock-edge rule
 15c,TIER_ENTRIES 12 (entry data select),final (repair round; whole sign-off run),0.0117,0.0,0.0033,0,0 (routing check),6870,,sign-off passes every check on its figures (slack and electrical failed only on stale pending rows); ir 1.64/2.98%; clock check 280.6/81.3 ps SS and 184.2/55.5 ps FF extracted
+15d,TIER_ENTRIES 12 (entry data select),final (repair round with the clock skew round; 15c's routed database),0.0171,0.0,,0,0 (detailed route),,,flow report +17.12 ps; skew round 80.5 to 71.4 ps; own clock check 269.1/69.5 ps SS and 183.4/56.1 ps FF extracted; sign-off not run
+15r,TIER_ENTRIES 12 (entry data select),reduced outline from 15c's final database (sign-off run),0.0135,0.0,,0,0 (detailed route),,,flow report +13.54 ps; sign-off fails ir (VSS 3.04%) and record (no row); frozen and equiv pass; first attempt stopped on PSM-0069 (strap cut)
+16,TIER_ENTRIES 12 (entry data select),final (release run from an empty build; touch-up; whole sign-off run),0.0229,0.0,0.0072,0,0 (routing check),6874.5,,SIGNOFF PASS; skew round 86.4 to 76.4 ps estimated; touch-up buffered 3 scan-enable nets; own checks pass (clock 278.5/73.1 ps SS and 189.5/55.8 ps FF); ir 1.64/2.98%
+16r,TIER_ENTRIES 12 (entry data select),reduced outline from run 16's final database (whole sign-off run),0.0210,0.0,0.0054,0,0 (routing check),6874.5,,SIGNOFF FAIL on ir alone (VSS 3.04%); frozen 0 changes; equiv pass
