@@ -228,6 +228,14 @@ Liberty files had been written already by the own checks and
 ``make accept``. A search for ``/opt`` and ``source`` in the SDC files
 found none.
 
+After the pending row ``bookcache_reduced:ir:drop/VSS`` was committed
+(commit 1c1ffc2), the reduced configuration was signed off once more on
+the same databases, without ``--record``::
+
+    SIGNOFF OPEN bookcache_reduced (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, levels, faults
+
+Its ``record`` check passed against the committed runs/signoff.csv.
+
 Verdict
 =======
 

@@ -12,6 +12,8 @@ The base outline `bookcache` is signed off: run 16, the release run, ends in SIG
 
 Run 16 (runs/16_release.rst) was built in a fresh clone whose build/ folder was empty, by `make route` at commit 9356265 and three `make signoff` invocations at commits f888479, 3ab4c2d and 607db88, since the flow gained the clock skew round, the recording of figures and the touch-up stage while it ran. Stages are keyed on their inputs' contents, so each invocation redid only the stages whose inputs had changed. Every figure below is from run 16 at commit 607db88, and runs/signoff.csv holds both outlines' figures from it.
 
+With that row committed, the reduced configuration's sign-off reads SIGNOFF OPEN (29 passed, open: ir) on the same databases.
+
 Open, each in signoff/pending with its cause:
 
 - `bookcache_reduced:ir:drop/VSS`: 3.04% (19.1 mV) at u_root_bank0's supply point. The reduced die holds three rows of VSS feed points against four in the base (the fourth lies in the neighbour's strip), and the narrow root banks take their supply through three 0.12 um M5 straps each. The base reads 2.98% at the same point. The fix belongs in the grid over the narrow macros, which both outlines share; it needs a new base run, and has not been tried.
