@@ -236,6 +236,10 @@ the same databases, without ``--record``::
 
 Its ``record`` check passed against the committed runs/signoff.csv.
 
+At commit 3fb9621, ``make -n signoff`` in the same clone lists only the
+sign-off commands, the own checks and ``make accept``: no flow stage is
+out of date, so the databases above are those of the committed files.
+
 Verdict
 =======
 

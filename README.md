@@ -45,7 +45,7 @@ Known weaknesses, not misses:
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass | pass | signoff |
 | pins, top-level acceptance | equal pins; reduced abstract accepted | 230 signal and 2 supply pins equal in both outlines | outline and routes from outside the slot pass; **`evt_data` hold at FF -10.1 ps through the Liberty model (miss)** | `make pins`, `make accept` |
 
-CI (`make check`) took 31 min 56 s on a clean clone at commit f888479 beside the release run, 21 min 12 s at commit e1584b2 under lighter load.
+CI (`make check`) passed in 28 min 42 s on a clean clone at commit 607db88 beside the release run's checks (31 min 56 s at commit f888479, 21 min 12 s at commit e1584b2 under lighter load).
 
 ## Building and testing
 
