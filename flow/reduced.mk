@@ -105,12 +105,16 @@ ACCEPT = $(REDUCED_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/accept.tcl RUN_LOG_NAM
 	ACCEPT_FAST_LIB=$(abspath $(REDUCED_VIEWS_DIR)/$(DESIGN)_fast.lib)
 ACCEPT_VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(addprefix $(REDUCED_VIEWS_DIR)/$(DESIGN),.lef _slow.lib _fast.lib)
 
+# one corner a session, since two loaded mix the models' clock tree arcs
 accept: $(ACCEPT_VIEWS)
-	$(call ACCEPT,)
+	status=0; \
+	$(call ACCEPT,_slow) ACCEPT_CORNER=slow || status=1; \
+	$(call ACCEPT,_fast) ACCEPT_CORNER=fast || status=1; \
+	exit $$status
 
 # an abstract with upd_valid one track higher and an obstruction over the north edge
 accept-fails: $(ACCEPT_VIEWS)
-	if $(call ACCEPT,_damaged) ACCEPT_DAMAGE=1; then \
+	if $(call ACCEPT,_damaged) ACCEPT_CORNER=fast ACCEPT_DAMAGE=1; then \
 		echo "acceptance passed a damaged abstract"; exit 1; \
 	else \
 		echo "acceptance failed the damaged abstract, as it must"; \

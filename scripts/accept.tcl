@@ -92,14 +92,16 @@ write_text $work/bookcache_slot.v $verilog
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 read_lef $lef
-define_corners slow fast
-foreach corner {slow fast} {
-  set upper [string toupper $corner]
-  foreach file $::env(${upper}_LIB_FILES) {
-    read_liberty -corner $corner $file
-  }
-  read_liberty -corner $corner $::env(ACCEPT_${upper}_LIB)
+# One corner a session. With both loaded, the fast analysis took the slow
+# model's clock tree arc (203.5 ps against the fast model's 134.8), and
+# evt_data read a hold miss of 10.1 ps at FF that the fast model does not
+# have (runs/17_reduced_grid.rst).
+set corner $::env(ACCEPT_CORNER)
+set upper [string toupper $corner]
+foreach file $::env(${upper}_LIB_FILES) {
+  read_liberty $file
 }
+read_liberty $::env(ACCEPT_${upper}_LIB)
 read_verilog $work/bookcache_slot.v
 link_design bookcache_slot
 
@@ -135,24 +137,22 @@ foreach {port direction budget} $budgets {
 puts [format "%-10s %-6s %6s %10s %10s" port corner budget "setup ps" "hold ps"]
 foreach {port direction budget} $budgets {
   set side [expr {$direction eq "input" ? "-from" : "-to"}]
-  foreach corner {slow fast} {
-    set slacks {}
-    foreach path_delay {max min} {
-      set paths [find_timing_paths $side [get_ports $port*] -path_delay $path_delay -corner $corner]
-      if {[llength $paths] == 0} {
-        lappend failures "$port has no $path_delay path at $corner"
-        lappend slacks NaN
-        continue
-      }
-      lappend slacks [get_property [lindex $paths 0] slack]
-      report_checks $side [get_ports $port*] -path_delay $path_delay -corner $corner -format full_clock_expanded \
-        > $work/${port}_${corner}_$path_delay.rpt
+  set slacks {}
+  foreach path_delay {max min} {
+    set paths [find_timing_paths $side [get_ports $port*] -path_delay $path_delay]
+    if {[llength $paths] == 0} {
+      lappend failures "$port has no $path_delay path at $corner"
+      lappend slacks NaN
+      continue
     }
-    lassign $slacks setup hold
-    puts [format "%-10s %-6s %6d %10.1f %10.1f" $port $corner $budget $setup $hold]
-    expect {$setup >= 0} [format "%s misses its %d ps budget at %s by %.1f ps (setup)" $port $budget $corner [expr {-$setup}]]
-    expect {$hold >= 0} [format "%s misses hold at %s by %.1f ps" $port $corner [expr {-$hold}]]
+    lappend slacks [get_property [lindex $paths 0] slack]
+    report_checks $side [get_ports $port*] -path_delay $path_delay -format full_clock_expanded \
+      > $work/${port}_${corner}_$path_delay.rpt
   }
+  lassign $slacks setup hold
+  puts [format "%-10s %-6s %6d %10.1f %10.1f" $port $corner $budget $setup $hold]
+  expect {$setup >= 0} [format "%s misses its %d ps budget at %s by %.1f ps (setup)" $port $budget $corner [expr {-$setup}]]
+  expect {$hold >= 0} [format "%s misses hold at %s by %.1f ps" $port $corner [expr {-$hold}]]
 }
 
 # floorplan of the slot
