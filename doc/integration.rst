@@ -118,7 +118,9 @@ block is at most 3% of the supply on each rail, measured from the bumps
 with 4 mW for each ``fakeram_256x128`` and 7 mW for each
 ``fakeram7_256x256``. The chip's own drop up to the bumps adds to that and
 must fit the chip's share of the budget. The block uses M8 and M9 for its
-power mesh only.
+power mesh only. In the reduced outline, which keeps three rows of VSS
+bumps against the base's four, the M8 and M9 straps are 2.0 um wide, and
+the M9 supply pins keep the base's 1.6 um shapes inside them.
 
 Outlines
 ========
@@ -245,7 +247,10 @@ base and reduced LEF and the reduced Liberty, and fails on any of these:
 
 With an ideal clock, OpenSTA takes the model's clock tree arcs out of its
 arcs, so the port delays count from the port registers' clock, as the
-budgets above do. ``make accept-fails`` runs the same check on a copy of
+budgets above do. Each corner is timed in an openroad session of its own.
+With both models loaded, the fast analysis took the slow model's clock
+tree arc (203.5 ps against 134.8 ps on run 16's abstract) and showed a
+hold miss of 10.1 ps on ``evt_data`` that the fast model does not have. ``make accept-fails`` runs the same check on a copy of
 the abstract with ``upd_valid`` one M4 track higher and an M7 obstruction
 raised over the north edge, and passes only if the check fails.
 

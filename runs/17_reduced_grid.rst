@@ -99,3 +99,45 @@ The slow figures did not change. ``make accept-fails`` still fails the
 damaged abstract (upd_valid one track higher, an M7 obstruction over the
 north edge). The pending row for the evt_data hold is removed, since the
 miss came from the check and not from the abstract.
+
+Reduced flow on run 16's base
+=============================
+
+The reduced stages ran again with the wider straps on a copy of run 16's
+build folder (commit a94fef1's reduced scripts, base stages unchanged):
+86 M8 and M9 straps widened, 14 cells moved from the strip, 59 nets routed
+again, detailed route 10, 4, 0 violations. ``signoff run
+signoff/bookcache_reduced.toml`` then failed only on the pending row that
+commit a94fef1 removes::
+
+    FAIL  ir           2 of 3 items passed, 508 s
+            fail pending/drop/VSS: nothing fails under the pending row bookcache_reduced:ir:drop/VSS: remove the row
+    drop/VSS : 2.7173 % (at most 3), 17.1 mV at u_top_store/u_root_bank0/u_macro (21.256, 43.008)
+    drop/VDD : 1.5721 % (at most 3), 9.9 mV at clkbuf_branch_4 (36.018, 184.95)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - run 16
+     - this run
+   * - VSS drop, VDD drop
+     - 3.04%, 1.65%
+     - 2.72%, 1.57%
+   * - setup at SS, hold at FF
+     - +21.0 ps, +5.4 ps
+     - +21.5 ps, +5.5 ps
+   * - clock tree at SS, FF (own check)
+     - 278.5/73.5 ps, 193.0/59.4 ps
+     - 279.2/73.7 ps, 193.4/59.2 ps
+   * - frozen, grid, DRC, LVS, routing
+     - pass
+     - pass
+   * - ``make accept``, evt_data hold at FF
+     - -10.1 ps (both corners in one session)
+     - +58.6 ps (one corner a session)
+
+The own checks (four-state reset, scan shift, SLVT share, clock tree),
+``make pins`` and ``make accept`` passed on this layout. The release run
+from an empty build at commit a94fef1 followed (run 18).
