@@ -1152,6 +1152,13 @@ M9 took about 2.1 points; their straps may be at most 2 um wide, so the
 pitch was halved. The M5 straps cross the macros and take their M4 supply pins. The
 M9 straps are the block's supply pins.
 
+The reduced outline keeps three rows of VSS bumps against the base's four,
+since the fourth row falls in the neighbour's strip. Its M8 and M9 straps
+are widened to 2.0 um after the cut, which needs no new signal routes, and
+its M9 supply pins keep the base's 1.6 um shapes. On run 16's layout this
+took the reduced outline's VSS drop at u_root_bank0 from 3.04% to 2.72%
+(runs/17_reduced_grid.rst).
+
 Static IR drop must be at most 3% of the supply on each rail at SS, which
 is 18.9 mV at 0.63 V. The drop is computed with 4 mW for each
 ``fakeram_256x128`` and 7 mW for each ``fakeram7_256x256``. Each rail is
