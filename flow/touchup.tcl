@@ -65,31 +65,61 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Only new and resized cells may move.
-set changed 0
+set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    incr changed
+    lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "touchup: $changed cells new or resized"
+puts "touchup: [llength $changed] cells new or resized"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# wires of the nets whose pins changed go; the others keep wire and guides
+# nets beside the changed cells
+# In run 18 the detailed router rerouted the pin of an untouched net next to
+# a new buffer inside the net's old guides and left it unconnected
+# (DRT-0206 on u_scheduler/_01186_). Every net with a pin on a cell within
+# 2 um of a changed cell is therefore routed again from new guides, clock
+# nets aside, whose routes the tree's timing rests on.
+set margin [ord::microns_to_dbu 2.0]
+set beside {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+      continue
+    }
+    foreach term [$other getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set beside [$net getName] 1
+      }
+    }
+  }
+}
+puts "touchup: [dict size $beside] nets on cells beside the changed ones"
+
+# wires of the nets whose pins changed or that lie beside a changed cell go;
+# the others keep wire and guides
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
+  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net] || [dict exists $beside $name]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
