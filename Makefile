@@ -206,10 +206,14 @@ model:
 # both outlines, the reduced one built from the base's final database
 # Each sign-off run writes its figures to runs/signoff.csv (--record), which
 # its record check then holds the committed table to.
+# A failing outline does not stop the other or the own checks, so that one
+# run gives every verdict; the target fails if any of them failed.
 signoff: final reduced-final
-	signoff run $(CONFIG) --record --out build/signoff/$(DESIGN)
-	$(MAKE) reduced-signoff
-	$(MAKE) -k own-checks reduced-checks accept
+	status=0; \
+	signoff run $(CONFIG) --record --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) reduced-signoff || status=1; \
+	$(MAKE) -k own-checks reduced-checks accept || status=1; \
+	exit $$status
 
 # own checks of what the sign-off command does not measure
 .PHONY: reset-x reset-x-fails scan-shift scan-shift-fails slvt-share slvt-share-fails

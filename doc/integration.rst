@@ -216,13 +216,13 @@ same files.
 The macros have a typical timing view only, so figures in the Liberty
 view that pass through a macro are estimates.
 
-The views of both outlines of run 16 (runs/16_release.rst, commit
-607db88) were written by ``make views`` from the final databases of that
-run. On those databases the sign-off command ran every check of both
-configurations (base: SIGNOFF PASS; reduced: every check but the VSS
-drop, 3.04%), the own clock, scan shift, reset and SLVT checks ran on
-both, and ``make pins`` and ``make accept`` ran on the views. The
-SDC files were not checked by a tool of their own.
+The views of both outlines of run 18 (runs/18_release.rst, commit
+7abb708) were written by ``make signoff`` and ``make views`` from the
+final databases of that run. On those databases the sign-off command ran
+every check of both configurations (both fail ``electrical`` alone, on two
+scan-enable pins at 0.3202 ns), the own clock, scan shift, reset and SLVT
+checks ran on both, and ``make pins`` and ``make accept`` ran on the
+views. The SDC files were not checked by a tool of their own.
 
 Top-level acceptance
 ====================
@@ -260,7 +260,8 @@ antennas across the block's edge, the supply connection at the bumps or
 timing of the chip's own paths. The port figures rest on the Liberty
 model and on the typical-only SRAM views, so they are estimates.
 
-The figures below come from run 16's reduced abstract (commit 607db88).
+The figures below come from run 18's reduced abstract (commit 7abb708),
+one corner a session.
 
 .. list-table::
    :header-rows: 1
@@ -274,41 +275,37 @@ The figures below come from run 16's reduced abstract (commit 607db88).
      - hold slack FF (ps)
    * - ``upd_valid``
      - 450
-     - 500.4
-     - 554.3
-     - 167.1
-     - 165.9
+     - 501.8
+     - 621.6
+     - 165.0
+     - 93.9
    * - ``upd_data``
      - 450
-     - 445.5
-     - 554.2
-     - 89.1
-     - 126.4
+     - 443.2
+     - 620.4
+     - 86.0
+     - 54.2
    * - ``upd_ready``
      - 450
-     - 537.7
-     - 730.7
+     - 536.3
+     - 659.2
      - 257.9
-     - 72.8
+     - 140.5
    * - ``evt_valid``
      - 550
-     - 535.6
-     - 680.7
-     - 165.7
-     - 22.0
+     - 531.9
+     - 608.1
+     - 167.9
+     - 90.8
    * - ``evt_data``
      - 550
-     - 464.2
-     - 657.0
-     - 121.8
-     - **-10.1**
+     - 460.4
+     - 584.4
+     - 127.3
+     - 60.4
 
-Run 16's reduced abstract fails the check on one item: ``evt_data[83]``
-reaches its pin 2.1 ps before the model's clock-tree arc at FF, against
-8 ps of hold uncertainty. The 230 signal pins equal the base abstract's,
-no shape lies above the north edge, and all 230 boundary pins are
-reached by global routes without overflow. Sign-off, which times the
-ports against the mean arrival of the port registers, reads +27.3 ps of
-output hold at FF. The item is open in signoff/pending
-(``accept_evt_data_hold``). Run R1 (run 14's layout) passed every part of
-the check, with +47.6 ps on ``evt_data`` at FF.
+Run 18's reduced abstract passes every part of the check. The 230 signal
+pins equal the base abstract's, no shape lies above the north edge, and
+all 230 boundary pins are reached by global routes without overflow.
+Run 16's abstract, timed with both corners in one session, had read
+-10.1 ps of hold on ``evt_data`` at FF (runs/17_reduced_grid.rst).

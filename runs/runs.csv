@@ -25,3 +25,5 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 16,TIER_ENTRIES 12 (entry data select),final (release run from an empty build; touch-up; whole sign-off run),0.0229,0.0,0.0072,0,0 (routing check),6874.5,,SIGNOFF PASS; skew round 86.4 to 76.4 ps estimated; touch-up buffered 3 scan-enable nets; own checks pass (clock 278.5/73.1 ps SS and 189.5/55.8 ps FF); ir 1.64/2.98%
 16r,TIER_ENTRIES 12 (entry data select),reduced outline from run 16's final database (whole sign-off run),0.0210,0.0,0.0054,0,0 (routing check),6874.5,,SIGNOFF FAIL on ir alone (VSS 3.04%); frozen 0 changes; equiv pass
 17r,TIER_ENTRIES 12 (entry data select),reduced outline with 2.0 um M8 and M9 straps on a copy of run 16's build (whole sign-off run),0.0215,0.0,0.0055,0,0 (routing check),6874.5,,every check passes (failed only the pending row that a94fef1 removes); ir 1.57/2.72%; make accept passes with one corner a session (evt_data FF hold +58.6 ps)
+18,TIER_ENTRIES 12 (entry data select),final (release run from an empty build; touch-up after DRT-0206 fix; whole sign-off run),0.0067,0.0,0.0078,0,0 (routing check),6873.3,,SIGNOFF FAIL on electrical alone (2 scan-enable pins 0.3202 ns at SS); detailed route 602664 um against run 16's 602599 from equal global routes; first touch-up stopped on DRT-0206; ir 1.64/2.98%
+18r,TIER_ENTRIES 12 (entry data select),reduced outline with 2.0 um M8 and M9 straps from run 18's final database (whole sign-off run),0.0073,0.0,0.0036,0,0 (routing check),6873.3,,SIGNOFF FAIL on electrical alone (the base's 2 pins); ir 1.58/2.72%; frozen 0 changes

@@ -8,44 +8,48 @@ The picture is the placement view of run 16's final layout (runs/16_release.rst,
 
 ## Status
 
-The base outline `bookcache` is signed off: run 16, the release run, ends in SIGNOFF PASS, and the own checks pass on its final database. The reduced outline `bookcache_reduced` is not signed off: its sign-off run fails one item, the static drop on VSS (3.04%, limit 3%), and `make accept` fails on one port's hold at FF. Its own checks pass. Release 1.0 is not marked, since the reduced outline and its acceptance have open items that have not yet had three attempts. RTL freeze is declared at commit 5a46657; the one later RTL change (commit 6f92327, the entry data select) gives run 14's setup report as its reason.
+Neither outline is signed off by the latest release run, and release 1.0 is not marked.
 
-Run 16 (runs/16_release.rst) was built in a fresh clone whose build/ folder was empty, by `make route` at commit 9356265 and three `make signoff` invocations at commits f888479, 3ab4c2d and 607db88, since the flow gained the clock skew round, the recording of figures and the touch-up stage while it ran. Stages are keyed on their inputs' contents, so each invocation redid only the stages whose inputs had changed. Every figure below is from run 16 at commit 607db88, and runs/signoff.csv holds both outlines' figures from it.
+Run 18 (runs/18_release.rst) is the release run from an empty build/ in a fresh clone. It started as one `make signoff` at commit a94fef1, which stopped at the touch-up's detailed route (DRT-0206 on an untouched net beside a new buffer). After the touch-up fix, a second `make signoff` at commit 7abb708 redid the touch-up and every later stage. The base sign-off then failed, which stopped that make before the reduced sign-off, so `make reduced-signoff` and the own checks ran as a third and fourth command at the same commit. The Makefile now runs both outlines and the checks even when one fails. Every figure below is from run 18 at commit 7abb708 unless another run is named, and runs/signoff.csv holds both outlines' figures from it.
 
-With that row committed, the reduced configuration's sign-off reads SIGNOFF OPEN (29 passed, open: ir) on the same databases.
+Both outlines fail one check: `electrical`, on two scan-enable pins of the leaf bank clock gates at 0.3202 ns of slew at SS, against 0.32. Every other check of both configurations passes. The touch-up repaired slews on the repair round's extracted routes. To avoid the DRT-0206 stop, it then routed every net on a cell beside its changed cells again, the 71-pin scan-enable branch among them, and it did not extract and repair after that. A second extraction and repair after the reroute, or keeping high-fanout nets out of that set, is the fix; it has not been tried.
+
+Run 16 (commit 607db88, four make invocations) gave SIGNOFF PASS for the base outline with every own check passing. Its reduced outline failed the VSS drop (3.04%). That miss is fixed in run 18: the reduced outline's M8 and M9 straps are 2.0 um wide (run 17, VSS 2.72%), and `make accept` now times each corner in a session of its own. Its FF hold miss on `evt_data` (-10.1 ps) came from the check, which had applied the slow model's clock tree arc at FF (runs/17_reduced_grid.rst).
+
+RTL freeze is declared at commit 5a46657; the one later RTL change (commit 6f92327, the entry data select) gives run 14's setup report as its reason.
 
 Open, each in signoff/pending with its cause:
 
-- `bookcache_reduced:ir:drop/VSS`: 3.04% (19.1 mV) at u_root_bank0's supply point. The reduced die holds three rows of VSS feed points against four in the base (the fourth lies in the neighbour's strip), and the narrow root banks take their supply through three 0.12 um M5 straps each. The base reads 2.98% at the same point. The fix belongs in the grid over the narrow macros, which both outlines share; it needs a new base run, and has not been tried.
-- `accept_evt_data_hold`: `make accept` times the reduced Liberty model in a top level with an ideal clock, and `evt_data[83]` reaches its pin 2.1 ps before the model's clock-tree arc at FF, which misses the 8 ps hold uncertainty by 10.1 ps. The earliest port register is an egress register (u_egress/deep_event_q[128], 143 ps at FF against a port-register mean of 163 ps, sign-off `clocks`); evt_data[83]'s own arrival was not read. Sign-off, which times the ports against the mean port-register arrival, reads +27.3 ps of output hold at FF. The fix is to tap the egress port registers at the mean, or to add hold delay on the event outputs; neither has been tried. The figure rests on the Liberty model and the typical-only SRAM views, so it is an estimate.
-- `chain_mix_rate` (review finding A1): 0.3747 updates per cycle on books held at 36 levels with chains; running chains beside the pipeline would change the architecture after the RTL freeze.
+- `bookcache:electrical:slew/func/SS` and `slew/shift/SS`, and the same two rows for `bookcache_reduced`: 0.3202 ns on u_leaf/u_clock_gate/u_icg_2/SE and 0.3200 ns on u_icg/SE (limit 0.32), as above. These are the first attempt's figures.
+- `chain_mix_rate` (review finding A1): 0.3747 updates per cycle on books held at 36 levels with chains. The specification's throughput target is set on the stated mix, which measures 0.9586. Running chains beside the pipeline would change the architecture after the RTL freeze, and no attempt has been made.
 
 Known weaknesses, not misses:
 
-- The repair round's clock skew round reached 76.4 ps in run 16 (estimated), over its own 72 ps target; the own check reads 73.1 ps on the final layout. A form that tries one move at a time and also slows the earliest taps read 71.0 ps on the same database outside the flow, and is not in the flow (runs/16_release.rst).
+- Detailed routing does not repeat at a fixed thread count. Run 18's routes, from global routes equal to run 16's, came out 65 um longer, and the repair round then read -31.2 ps before repair where run 16 read -33.8 ps.
+- The repair round's clock skew round reached 73.6 ps in run 18 (estimated), over its own 72 ps target. A form that tries one move at a time and also slows the earliest taps read 71.0 ps on run 16's database outside the flow, and is not in the flow.
 - Hold repair after the clock tree stops at its 5% buffer cap (2,866 hold buffers in run 16); the repair round and global route finish the hold repair.
 - flow/eco.tcl keeps its own copies of the guide save and restore and of the cell locking that flow/guides.tcl and flow/touchup.tcl now hold, since changing it redoes the repair round.
 - The latency test's eviction helper may not evict (doc/design_review.rst).
 
 | target | limit | base `bookcache` | reduced `bookcache_reduced` | source |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.25 ns, slack at least 0 | +22.9 ps | +21.0 ps | signoff `slack` |
-| hold at SS and FF | slack at least 0 | +18.9 ps at SS, +7.2 ps at FF | +18.9 ps at SS, +5.4 ps at FF | signoff `slack` |
-| slew, capacitance | at most 0.32 ns, 23.04 fF | 0.2873 ns, 11.6 fF | 0.2873 ns, 11.6 fF | signoff `electrical` |
-| clock slew, port skew | 60 ps, 62.5 ps | 38.4 ps, 23.6 ps | 38.4 ps, 24.0 ps | signoff `clocks` |
-| static IR drop | at most 3% per rail | 1.64% VDD, 2.98% VSS | 1.65% VDD, **3.04% VSS (miss)** | signoff `ir` |
-| power | (figure) | 97.04 mW at SS on the workload | 97.04 mW | signoff `power` |
+| core clock, setup at SS | 1.25 ns, slack at least 0 | +6.7 ps | +7.3 ps | signoff `slack` |
+| hold at SS and FF | slack at least 0 | +18.1 ps at SS, +7.8 ps at FF | +18.1 ps at SS, +3.6 ps at FF | signoff `slack` |
+| slew, capacitance | at most 0.32 ns, 23.04 fF | **0.3202 ns (miss, 2 pins)**, 12.8 fF | **0.3202 ns (miss, 2 pins)**, 12.7 fF | signoff `electrical` |
+| clock slew, port skew | 60 ps, 62.5 ps | 38.9 ps, 23.6 ps | 38.9 ps, 25.0 ps | signoff `clocks` |
+| static IR drop | at most 3% per rail | 1.64% VDD, 2.98% VSS | 1.58% VDD, 2.72% VSS | signoff `ir` |
+| power | (figure) | 97.03 mW at SS on the workload | 97.03 mW | signoff `power` |
 | equivalence, DRC, LVS, routing | pass, clean | pass | pass; frozen netlist: 0 changes | signoff |
 | update-to-event latency | at most 7 cycles | 5 | 5 | bench |
 | spread and mix throughput | 1.0 and 0.8 per cycle | 1.0 and 0.9586; 0.3747 on full books with chains | the same | bench |
-| clock insertion and skew | at most 350 ps and 80 ps | 278.5/73.1 ps at SS, 189.5/55.8 ps at FF (extracted) | 278.5/73.5 ps at SS, 193.0/59.4 ps at FF (extracted) | `scripts/clock_tree.sh` |
-| scan shift, four-state reset, SLVT share | pass, pass, at most 25% | pass, pass, 6.72% | pass, pass, 6.72%; utilization 56.5% (reported) | own checks on the final netlist |
+| clock insertion and skew | at most 350 ps and 80 ps | 275.6/72.0 ps at SS, 187.4/54.8 ps at FF (extracted) | 274.6/71.7 ps at SS, 193.3/60.1 ps at FF (extracted) | `scripts/clock_tree.sh` |
+| scan shift, four-state reset, SLVT share | pass, pass, at most 25% | pass, pass, 6.78% | pass, pass, 6.78%; utilization 56.5% (reported) | own checks on the final netlist |
 | die area | at most 58,500 um2 (reduced: 53,219) | 58,463 um2 (285.66 by 204.66 um) | 53,218 um2 (285.66 by 186.30 um) | signoff `goals` |
-| cells | about 51,000 | 45,179 synthesized, 6,874.5 um2 of standard cells | the same netlist | signoff |
+| cells | about 51,000 | 45,179 synthesized, 6,873.3 um2 of standard cells | the same netlist | signoff |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass | pass | signoff |
-| pins, top-level acceptance | equal pins; reduced abstract accepted | 230 signal and 2 supply pins equal in both outlines | outline and routes from outside the slot pass; **`evt_data` hold at FF -10.1 ps through the Liberty model (miss)** | `make pins`, `make accept` |
+| pins, top-level acceptance | equal pins; reduced abstract accepted | 230 signal and 2 supply pins equal in both outlines | accepted: outline, routes from outside the slot and port budgets at SS and FF (`evt_data` hold +60.4 ps at FF through the Liberty model, an estimate) | `make pins`, `make accept` |
 
-CI (`make check`) passed in 28 min 42 s on a clean clone at commit 607db88 beside the release run's checks (31 min 56 s at commit f888479, 21 min 12 s at commit e1584b2 under lighter load).
+CI (`make check`) passed in 28 min 45 s on a clean clone at commit 7dbf535 beside run 18 (28 min 42 s at commit 607db88, 21 min 12 s at commit e1584b2 under lighter load).
 
 ## Building and testing
 
