@@ -86,8 +86,10 @@ foreach inst $locked {
 # In run 18 the detailed router rerouted the pin of an untouched net next to
 # a new buffer inside the net's old guides and left it unconnected
 # (DRT-0206 on u_scheduler/_01186_). Every net with a pin on a cell within
-# 2 um of a changed cell is therefore routed again from new guides, clock
-# nets aside, whose routes the tree's timing rests on.
+# 2 um of a changed cell is therefore routed again from new guides. Clock
+# nets, whose routes the tree's timing rests on, and nets of more than eight
+# pins stay: rerouted after the repair, a 71-pin scan-enable branch read
+# 0.3202 ns of slew at SS against 0.32 in run 18.
 set margin [ord::microns_to_dbu 2.0]
 set beside {}
 foreach inst $changed {
@@ -103,7 +105,7 @@ foreach inst $changed {
     }
     foreach term [$other getITerms] {
       set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [llength [$net getITerms]] <= 8} {
         dict set beside [$net getName] 1
       }
     }

@@ -173,3 +173,26 @@ views' SPEF::
 Every own check and the acceptance pass on both outlines. Neither outline
 is signed off, on the two scan-enable pins alone, and release 1.0 is not
 marked.
+
+Touch-up fix after the run
+==========================
+
+flow/touchup.tcl now leaves nets of more than eight pins out of the
+neighbour set, as it leaves clock nets. The touch-up and final stages ran
+again on a copy of run 18's build folder (the repair round's database
+unchanged)::
+
+    touchup: 2 cells new or resized
+    touchup: 306 nets on cells beside the changed ones
+    touchup: 53916 nets keep their wires, 328 are routed again
+    [INFO DRT-0199]   Number of violations = 1554.   (then 58, 27, 0)
+
+``signoff run signoff/bookcache.toml --only electrical`` on that final
+database::
+
+    slew/func/SS : 0 pins over; worst u_scheduler/_06610_/A 0.2812 ns (at most 0.32)
+    capacitance/func/SS : 0 pins over; worst u_leaf/_06646_/Y 12.8 fF (at most 23.04)
+
+The check failed only on the four pending rows, under which nothing
+failed. No other check ran on this database, and the reduced outline was
+not built from it. The rows stay until a whole run shows the fix.
