@@ -12,7 +12,7 @@ Neither outline is signed off by the latest release run, and release 1.0 is not 
 
 Run 18 (runs/18_release.rst) is the release run from an empty build/ in a fresh clone. It started as one `make signoff` at commit a94fef1, which stopped at the touch-up's detailed route (DRT-0206 on an untouched net beside a new buffer). After the touch-up fix, a second `make signoff` at commit 7abb708 redid the touch-up and every later stage. The base sign-off then failed, which stopped that make before the reduced sign-off, so `make reduced-signoff` and the own checks ran as a third and fourth command at the same commit. The Makefile now runs both outlines and the checks even when one fails. Every figure below is from run 18 at commit 7abb708 unless another run is named, and runs/signoff.csv holds both outlines' figures from it.
 
-Both outlines fail one check: `electrical`, on two scan-enable pins of the leaf bank clock gates at 0.3202 ns of slew at SS, against 0.32. Every other check of both configurations passes. The touch-up repaired slews on the repair round's extracted routes. To avoid the DRT-0206 stop, it then routed every net on a cell beside its changed cells again, the 71-pin scan-enable branch among them, and it did not extract and repair after that. A second extraction and repair after the reroute, or keeping high-fanout nets out of that set, is the fix; it has not been tried.
+Both outlines fail one check: `electrical`, on two scan-enable pins of the leaf bank clock gates at 0.3202 ns of slew at SS, against 0.32. Every other check of both configurations passes. The touch-up repaired slews on the repair round's extracted routes. To avoid the DRT-0206 stop, it then routed every net on a cell beside its changed cells again, the 71-pin scan-enable branch among them, and it did not extract and repair after that. The touch-up now keeps nets of more than eight pins out of that set (commit a213a0a). On a copy of run 18's build, the touch-up then routed clean and sign-off's `electrical` check alone read 0.2812 ns worst slew at SS; no whole run has shown it yet, so the pending rows stay. `make views` built all ten views of both outlines from run 18's final databases.
 
 Run 16 (commit 607db88, four make invocations) gave SIGNOFF PASS for the base outline with every own check passing. Its reduced outline failed the VSS drop (3.04%). That miss is fixed in run 18: the reduced outline's M8 and M9 straps are 2.0 um wide (run 17, VSS 2.72%), and `make accept` now times each corner in a session of its own. Its FF hold miss on `evt_data` (-10.1 ps) came from the check, which had applied the slow model's clock tree arc at FF (runs/17_reduced_grid.rst).
 
@@ -20,7 +20,7 @@ RTL freeze is declared at commit 5a46657; the one later RTL change (commit 6f923
 
 Open, each in signoff/pending with its cause:
 
-- `bookcache:electrical:slew/func/SS` and `slew/shift/SS`, and the same two rows for `bookcache_reduced`: 0.3202 ns on u_leaf/u_clock_gate/u_icg_2/SE and 0.3200 ns on u_icg/SE (limit 0.32), as above. These are the first attempt's figures.
+- `bookcache:electrical:slew/func/SS` and `slew/shift/SS`, and the same two rows for `bookcache_reduced`: 0.3202 ns on u_leaf/u_clock_gate/u_icg_2/SE and 0.3200 ns on u_icg/SE (limit 0.32), as above, with the fix of commit a213a0a tried by the electrical check alone.
 - `chain_mix_rate` (review finding A1): 0.3747 updates per cycle on books held at 36 levels with chains. The specification's throughput target is set on the stated mix, which measures 0.9586. Running chains beside the pipeline would change the architecture after the RTL freeze, and no attempt has been made.
 
 Known weaknesses, not misses:
