@@ -128,13 +128,42 @@ $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_STAMP)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(RESULTS)/5_eco.odb $@
 
-# touch-up: slews and loads repaired on the repair round's extracted routes,
-# and detailed routes for the changed nets only
+# touch-up: up to three rounds on the repair round's routes, each extracted
+# afresh, which repair slews, loads, setup and hold and route again the
+# changed nets and their neighbours (flow/touchup.tcl). A round that finds
+# no violation at the limits, or changes nothing, ends them, and its input
+# is the touch-up's database; the third round's output is taken unchecked.
+# A try that stops on DRT-1231 (a pin without access point) is made again
+# with that pin's net routed again too, twice at most.
 TOUCHUP_STAMP := $(call content_stamp,$(STAMPS)/touchup.sha, \
 	flow/touchup_extract.tcl flow/touchup.tcl flow/guides.tcl,$(call stamp_of,eco))
 $(BUILD)/touchup.odb: $(BUILD)/eco.odb $(TOUCHUP_STAMP)
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/touchup_extract.tcl RUN_LOG_NAME_STEM=5_touchup_extract
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_touchup
+	rm -f $(RESULTS)/5_touchup.odb $(RESULTS)/5_touchup_[0-9]*
+	cp $(RESULTS)/5_eco.odb $(RESULTS)/5_touchup_0.odb
+	set -e; round=1; \
+	while true; do \
+		in=$(RESULTS)/5_touchup_$$((round - 1)); out=$(RESULTS)/5_touchup_$$round; \
+		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/touchup_extract.tcl RUN_LOG_NAME_STEM=5_touchup_extract_$$round \
+			TOUCHUP_IN=$$in.odb TOUCHUP_SPEF=$$in.spef; \
+		try=1; \
+		until $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_touchup_$$round \
+			TOUCHUP_ROUND=$$round TOUCHUP_IN=$$in.odb TOUCHUP_SPEF=$$in.spef TOUCHUP_OUT=$$out.odb \
+			TOUCHUP_STATUS=$$out.status TOUCHUP_PINS=$$out.pins; do \
+			pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_touchup_$$round.log); \
+			if [ -z "$$pin" ] || [ $$try -ge 3 ]; then exit 1; fi; \
+			echo "touchup: round $$round, try $$try stopped on DRT-1231 at $$pin; trying again"; \
+			cp $(LOGS)/5_touchup_$$round.log $(LOGS)/5_touchup_$${round}_try$$try.log; \
+			echo "$$pin" >> $$out.pins; try=$$((try + 1)); \
+		done; \
+		status=$$(cat $$out.status); \
+		echo "touchup: round $$round: $$status"; \
+		case "$$status" in clean|unchanged) cp $$in.odb $(RESULTS)/5_touchup.odb; break;; esac; \
+		if [ $$round -eq 3 ]; then \
+			echo "touchup: three rounds changed the design; the third round's routes are not checked"; \
+			cp $$out.odb $(RESULTS)/5_touchup.odb; break; \
+		fi; \
+		round=$$((round + 1)); \
+	done
 	cp $(RESULTS)/5_touchup.odb $@
 
 # The final database comes from the touch-up, or from the repair round with

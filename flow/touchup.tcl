@@ -1,6 +1,16 @@
-# Touch-up on the routed database of the repair round: slews and loads
-# repaired on the parasitics extracted from the repair round's own routes,
-# then detailed routes for the nets that changed only.
+# Touch-up round on a routed database: slews, loads, setup and hold
+# repaired on the parasitics extracted from the database's own routes, then
+# detailed routes for the nets that changed and for the nets beside them.
+# The Makefile runs up to three rounds, each on the last round's output with
+# its own extraction (flow/touchup_extract.tcl), until a round finds no
+# violation at the limits or changes nothing. Its inputs:
+#   TOUCHUP_ROUND   the round, from 1
+#   TOUCHUP_IN      the routed database, with its parasitics in TOUCHUP_SPEF
+#   TOUCHUP_OUT     the database this round writes if it changes anything
+#   TOUCHUP_STATUS  a file this round writes: "clean", "unchanged" or
+#                   "changed N"
+#   TOUCHUP_PINS    optional: pins ("instance/pin") whose nets are routed
+#                   again too, after DRT-1231 named them in a failed try
 #
 # The repair round repairs each net it has changed on the placement
 # estimate. In the release run (commit 3ab4c2d) the clock rounds sized up
@@ -8,6 +18,8 @@
 # net that was estimated, not extracted: routed, 15 of those pins read up to
 # 0.3456 ns of slew at SS against 0.32 (sign-off electrical). On the
 # extracted parasitics repair_design found the nets and buffered them.
+# In run 19 the repair round's routes read -15.2 ps of setup once extracted,
+# against +28.0 ps estimated, so the rounds repair setup and hold as well.
 #
 # Without global routes in the session the resizer does not call the global
 # router, which crashed in run 13 when a swap came after a partial setup.
@@ -17,11 +29,23 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_DIR)/guides.tcl
-read_db $::env(RESULTS_DIR)/5_eco.odb
+set round $::env(TOUCHUP_ROUND)
+read_db $::env(TOUCHUP_IN)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(BOOKCACHE_SDC)
 set_propagated_clock [all_clocks]
+# the constraints that the final stage takes, written before the touch-up's
+# own setting below
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_touchup.sdc
+# The flow's constraints leave scan_en free, so that shift paths get hold
+# repair, and so they time paths from scan_en to the clock gates' SE pins.
+# Sign-off holds scan_en by case analysis in both modes (0 in func, 1 in
+# shift), so no path it times starts at scan_en; in run 19 those paths read
+# -15.4 ps once extracted. The touch-up judges and repairs only the paths
+# that sign-off times, so the paths from scan_en are left out here. The
+# scan-enable nets' slews are still judged and repaired.
+set_false_path -from [get_ports scan_en]
 # Fillers go before the parasitics are set up: removed between the estimate
 # and the repair, they left the resizer's parasitics out of step
 # (EST-0104).
@@ -31,12 +55,31 @@ remove_fillers
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_touchup_routed.spef
+  read_spef -corner $corner $::env(TOUCHUP_SPEF)
 }
-puts "touchup: before repair"
+puts "touchup: round $round, before repair"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# A later round ends the touch-up if the routes it reads break no limit.
+# sta::max_*_violation_count count pins over each limit at every corner.
+proc write_status {text} {
+  set file [open $::env(TOUCHUP_STATUS) w]
+  puts $file $text
+  close $file
+  puts "touchup: round $::round $text"
+}
+set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+puts "touchup: round $round reads $drv_count pins over a limit, setup [format %.1f [expr {$setup_slack * 1e12}]] ps,\
+  hold [format %.1f [expr {$hold_slack * 1e12}]] ps"
+if {$round > 1 && $drv_count == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
+  write_status clean
+  exit 0
+}
 
 # pins of each net and master of each cell before the repair
 proc net_pins {net} {
@@ -58,7 +101,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Slews keep the repair round's 10% margin. Setup and hold keep small
+# margins only: the unchanged nets' parasitics are extracted, and each
+# repaired cell brings the nets beside it into the new routes.
 repair_design -slew_margin 10
+if {$setup_slack < 5e-12} {
+  repair_timing_helper -setup -setup_margin 5 -repair_tns 100
+}
+if {$hold_slack < 5e-12} {
+  repair_timing_helper -hold -hold_margin 5 -max_buffer_percent 1
+}
 puts "touchup: after repair"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 1
@@ -77,6 +129,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "touchup: [llength $changed] cells new or resized"
+if {[llength $changed] == 0} {
+  write_status unchanged
+  exit 0
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -85,13 +141,21 @@ foreach inst $locked {
 # nets beside the changed cells
 # In run 18 the detailed router rerouted the pin of an untouched net next to
 # a new buffer inside the net's old guides and left it unconnected
-# (DRT-0206 on u_scheduler/_01186_). Every net with a pin on a cell within
-# 2 um of a changed cell is therefore routed again from new guides. Clock
-# nets, whose routes the tree's timing rests on, and nets of more than eight
-# pins stay: rerouted after the repair, a 71-pin scan-enable branch read
-# 0.3202 ns of slew at SS against 0.32 in run 18.
+# (DRT-0206 on u_scheduler/_01186_). In run 19, with nets of more than
+# eight pins kept out of this set, it found no access point for a
+# scan-enable pin beside a new buffer (DRT-1231). Every net with a pin on a
+# cell within 2 um of a changed cell is therefore routed again from new
+# guides, clock nets aside, whose routes the tree's timing rests on. A
+# rerouted net can read a higher slew than before (run 18: a 71-pin
+# scan-enable branch, 0.3202 ns at SS against 0.32); the next round's
+# extraction and repair catch that.
 set margin [ord::microns_to_dbu 2.0]
 set beside {}
+proc add_net {net} {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+    dict set ::beside [$net getName] 1
+  }
+}
 foreach inst $changed {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $margin}]
@@ -104,12 +168,28 @@ foreach inst $changed {
       continue
     }
     foreach term [$other getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [llength [$net getITerms]] <= 8} {
-        dict set beside [$net getName] 1
-      }
+      add_net [$term getNet]
     }
   }
+}
+# pins named by DRT-1231 in a failed try of this round
+if {[info exists ::env(TOUCHUP_PINS)] && [file exists $::env(TOUCHUP_PINS)]} {
+  set file [open $::env(TOUCHUP_PINS)]
+  foreach name [split [string trim [read $file]] "\n"] {
+    # The router's message escapes the brackets that the database's names
+    # hold as they are.
+    set inst_name [file dirname $name]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm [file tail $name]] eq "NULL"} {
+      utl::error FLW 962 "touchup: no pin $name, which DRT-1231 named"
+    }
+    add_net [[$inst findITerm [file tail $name]] getNet]
+    puts "touchup: the net of $name is routed again (DRT-1231 in an earlier try)"
+  }
+  close $file
 }
 puts "touchup: [dict size $beside] nets on cells beside the changed ones"
 
@@ -144,5 +224,5 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $::env(RESULTS_DIR)/5_touchup.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_touchup.sdc
+write_db $::env(TOUCHUP_OUT)
+write_status "changed [llength $changed]"
