@@ -63,15 +63,17 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # A later round ends the touch-up if the routes it reads break no limit.
-# sta::max_*_violation_count count pins over each limit at every corner.
+# sta::max_slew_violation_count and sta::max_capacitance_violation_count
+# count pins over each limit at every corner. The constraints set no fanout
+# limit, and sta::max_fanout_violation_count stopped this session with a
+# segmentation fault in run 19.
 proc write_status {text} {
   set file [open $::env(TOUCHUP_STATUS) w]
   puts $file $text
   close $file
   puts "touchup: round $::round $text"
 }
-set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
+set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts "touchup: round $round reads $drv_count pins over a limit, setup [format %.1f [expr {$setup_slack * 1e12}]] ps,\
