@@ -105,13 +105,17 @@ foreach inst [$block getInsts] {
 
 # Slews keep the repair round's 10% margin. Setup and hold keep small
 # margins only: the unchanged nets' parasitics are extracted, and each
-# repaired cell brings the nets beside it into the new routes.
+# repaired cell brings the nets beside it into the new routes. Setup is
+# repaired by sizing, Vt and pin swaps only: in run 19's second round a
+# rebuffering move called the global router, which holds no routes in this
+# session, and stopped it with a segmentation fault.
 repair_design -slew_margin 10
 if {$setup_slack < 5e-12} {
-  repair_timing_helper -setup -setup_margin 5 -repair_tns 100
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
 }
 if {$hold_slack < 5e-12} {
-  repair_timing_helper -hold -hold_margin 5 -max_buffer_percent 1
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
 }
 puts "touchup: after repair"
 report_check_types -max_slew -max_capacitance -violators
