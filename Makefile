@@ -129,8 +129,8 @@ $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_STAMP)
 	cp $(RESULTS)/5_eco.odb $@
 
 # touch-up: up to three rounds on the repair round's routes, each extracted
-# afresh, which repair slews, loads, setup and hold and route again the
-# changed nets and their neighbours (flow/touchup.tcl). A round that finds
+# afresh, which repair slews and loads (the first also setup and hold) and
+# route again the changed nets and their neighbours (flow/touchup.tcl). A round that finds
 # no violation at the limits, or changes nothing, ends them, and its input
 # is the touch-up's database; the third round's output is taken unchecked.
 # A try that stops on DRT-1231 (a pin without access point) is made again

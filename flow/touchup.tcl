@@ -1,5 +1,6 @@
-# Touch-up round on a routed database: slews, loads, setup and hold
-# repaired on the parasitics extracted from the database's own routes, then
+# Touch-up round on a routed database: slews and loads (and in the first
+# round setup and hold) repaired on the parasitics extracted from the
+# database's own routes, then
 # detailed routes for the nets that changed and for the nets beside them.
 # The Makefile runs up to three rounds, each on the last round's output with
 # its own extraction (flow/touchup_extract.tcl), until a round finds no
@@ -103,19 +104,29 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Slews keep the repair round's 10% margin. Setup and hold keep small
-# margins only: the unchanged nets' parasitics are extracted, and each
-# repaired cell brings the nets beside it into the new routes. Setup is
-# repaired by sizing, Vt and pin swaps only: in run 19's second round a
-# rebuffering move called the global router, which holds no routes in this
-# session, and stopped it with a segmentation fault.
+# Slews keep the repair round's 10% margin. Setup and hold are repaired in
+# the first round only, to small margins: the unchanged nets' parasitics
+# are extracted, and each repaired cell brings the nets beside it into the
+# new routes. In run 19 the first round's setup repair to 5 ps was undone by
+# those reroutes on another endpoint (-0.3 ps in the second round's
+# extraction), so setup keeps 10 ps. Setup is repaired by sizing, Vt and pin
+# swaps only: a rebuffering move called the global router, which holds no
+# routes in this session, and stopped it with a segmentation fault. In a
+# later round even a Vt swap stopped the session in the global router's
+# callback (GRouteDbCbk::instItermsDirty, run 19's second round), so later
+# rounds repair slews and loads only, and a setup or hold miss that they
+# read is left to sign-off to judge.
 repair_design -slew_margin 10
-if {$setup_slack < 5e-12} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+if {$round == 1 && $setup_slack < 10e-12} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
 }
-if {$hold_slack < 5e-12} {
+if {$round == 1 && $hold_slack < 5e-12} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
+}
+if {$round > 1 && ($setup_slack < 0 || $hold_slack < 0)} {
+  puts "touchup: round $round leaves setup [format %.1f [expr {$setup_slack * 1e12}]] ps and hold\
+    [format %.1f [expr {$hold_slack * 1e12}]] ps as they are"
 }
 puts "touchup: after repair"
 report_check_types -max_slew -max_capacitance -violators
