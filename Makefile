@@ -52,7 +52,7 @@ endef
 content_stamp = $(or $(shell $(stamp_script)),$(error cannot write the stamp $(1)))
 stamp_of = $(file <$(STAMPS)/$(1).sha)
 
-.PHONY: synth floorplan place cts global-route route eco touchup final check model signoff
+.PHONY: synth floorplan place cts global-route route eco touchup vtswap final check model signoff
 .PHONY: ci-function ci-flow ci-early floorplan-check floorplan-check-fails flow-check-fails
 .PHONY: clean-flow adopt-build
 
@@ -64,6 +64,7 @@ global-route: $(BUILD)/grt.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 touchup: $(BUILD)/touchup.odb
+vtswap: $(BUILD)/vtswap.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # stages
@@ -166,9 +167,22 @@ $(BUILD)/touchup.odb: $(BUILD)/eco.odb $(TOUCHUP_STAMP)
 	done
 	cp $(RESULTS)/5_touchup.odb $@
 
-# The final database comes from the touch-up, or from the repair round with
-# FINAL_FROM=eco, or from the routed database with FINAL_FROM=routed.
-FINAL_FROM ?= touchup
+# setup ECO by Vt swaps on the touch-up's routes, extracted afresh: cells of
+# the same outline and pins, so nothing is placed or routed again
+# (flow/vt_swap.tcl)
+VTSWAP_STAMP := $(call content_stamp,$(STAMPS)/vtswap.sha, \
+	flow/touchup_extract.tcl flow/vt_swap.tcl,$(call stamp_of,touchup))
+$(BUILD)/vtswap.odb: $(BUILD)/touchup.odb $(VTSWAP_STAMP)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/touchup_extract.tcl RUN_LOG_NAME_STEM=5_vtswap_extract \
+		TOUCHUP_IN=$(RESULTS)/5_touchup.odb TOUCHUP_SPEF=$(RESULTS)/5_touchup.spef
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_vtswap \
+		VTSWAP_IN=$(RESULTS)/5_touchup.odb VTSWAP_SPEF=$(RESULTS)/5_touchup.spef VTSWAP_OUT=$(RESULTS)/5_vtswap.odb
+	cp $(RESULTS)/5_vtswap.odb $@
+
+# The final database comes from the Vt swaps after the touch-up, or from the
+# touch-up with FINAL_FROM=touchup, the repair round with FINAL_FROM=eco, or
+# the routed database with FINAL_FROM=routed.
+FINAL_FROM ?= vtswap
 FINAL_STAMP := $(call content_stamp,$(STAMPS)/final.sha,flow/final.tcl, \
 	$(call stamp_of,$(FINAL_FROM)) $(FINAL_FROM))
 $(BUILD)/final.odb $(BUILD)/final.gds &: $(BUILD)/$(FINAL_FROM).odb $(FINAL_STAMP)
