@@ -1132,13 +1132,29 @@ net, run 13's layout read +10.7 ps after repair (estimated) and -69 ps
 once routed and extracted.
 
 The repair round repairs the nets it changes on the placement estimate. A
-touch-up stage (flow/touchup.tcl) therefore extracts the repair round's
-own routes and repairs slews and loads once more, with the same 10%
-margin. Only new cells move, the nets whose pins changed are routed
-globally and in detail, and every other net keeps its wire and its
-guides. In the release run the clock rounds had sized up clock gates on a
-47-load scan-enable net, whose routes then read 0.3456 ns of slew at SS;
-the touch-up buffered it with four cells.
+touch-up stage (flow/touchup.tcl) therefore works in rounds on extracted
+routes. Each round extracts its input afresh and times it without the
+paths from scan_en, which sign-off holds constant in both modes. The first
+round repairs slews and loads with the same 10% margin, setup to 10 ps by
+sizing and swaps, and hold to 5 ps. Only new and resized cells move, and
+the nets whose pins changed, with every net on a cell within 2 um of a
+changed cell (clock nets aside), are routed globally and in detail again;
+every other net keeps its wire and its guides. A try that the detailed
+router stops on a pin without access point (DRT-1231) is made again with
+that pin's net routed again too. A later round that reads no slew or load
+miss ends the touch-up; one that does repairs them and routes again, for
+three rounds at most. In the release run of commit 3ab4c2d the clock
+rounds had sized up clock gates on a 47-load scan-enable net, whose routes
+then read 0.3456 ns of slew at SS; the touch-up buffered it with four
+cells.
+
+The touch-up's reroutes can cost setup on paths they cross: in run 19 a
+path to u_top_bank2 went from +21.9 ps to -0.3 ps. A last stage
+(flow/vt_swap.tcl) reads the touch-up's routes, extracted afresh, and
+swaps the worst path's combinational cells from L or R to SL, one path at
+a time, until setup reads 3 ps, with hold kept at 5 ps or at its present
+slack if that is lower. The kit's Vt flavours of a cell share its outline
+and pins, so nothing is placed or routed again.
 
 Power
 =====
