@@ -216,13 +216,13 @@ same files.
 The macros have a typical timing view only, so figures in the Liberty
 view that pass through a macro are estimates.
 
-The views of both outlines of run 18 (runs/18_release.rst, commit
-7abb708) were written by ``make signoff`` and ``make views`` from the
+The views of both outlines of run 19 (runs/19_release.rst, commit
+efb2f1d) were written by ``make signoff`` and ``make views`` from the
 final databases of that run. On those databases the sign-off command ran
-every check of both configurations (both fail ``electrical`` alone, on two
-scan-enable pins at 0.3202 ns), the own clock, scan shift, reset and SLVT
-checks ran on both, and ``make pins`` and ``make accept`` ran on the
-views. The SDC files were not checked by a tool of their own.
+every check of both configurations (SIGNOFF PASS for both), the own
+clock, scan shift, reset and SLVT checks ran on both, and ``make pins``
+and ``make accept`` ran on the views. The SDC files were not checked by a
+tool of their own.
 
 Top-level acceptance
 ====================
@@ -260,7 +260,7 @@ antennas across the block's edge, the supply connection at the bumps or
 timing of the chip's own paths. The port figures rest on the Liberty
 model and on the typical-only SRAM views, so they are estimates.
 
-The figures below come from run 18's reduced abstract (commit 7abb708),
+The figures below come from run 19's reduced abstract (commit efb2f1d),
 one corner a session.
 
 .. list-table::
@@ -275,36 +275,36 @@ one corner a session.
      - hold slack FF (ps)
    * - ``upd_valid``
      - 450
-     - 501.8
-     - 621.6
-     - 165.0
-     - 93.9
+     - 498.9
+     - 620.9
+     - 168.3
+     - 96.2
    * - ``upd_data``
      - 450
-     - 443.2
-     - 620.4
-     - 86.0
-     - 54.2
+     - 480.9
+     - 639.6
+     - 83.1
+     - 53.2
    * - ``upd_ready``
      - 450
-     - 536.3
-     - 659.2
-     - 257.9
-     - 140.5
+     - 536.9
+     - 659.5
+     - 256.8
+     - 141.3
    * - ``evt_valid``
      - 550
-     - 531.9
-     - 608.1
-     - 167.9
-     - 90.8
+     - 532.8
+     - 609.2
+     - 166.5
+     - 90.9
    * - ``evt_data``
      - 550
-     - 460.4
-     - 584.4
-     - 127.3
-     - 60.4
+     - 460.8
+     - 585.1
+     - 123.0
+     - 59.2
 
-Run 18's reduced abstract passes every part of the check. The 230 signal
+Run 19's reduced abstract passes every part of the check. The 230 signal
 pins equal the base abstract's, no shape lies above the north edge, and
 all 230 boundary pins are reached by global routes without overflow.
 Run 16's abstract, timed with both corners in one session, had read

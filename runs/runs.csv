@@ -27,3 +27,5 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 17r,TIER_ENTRIES 12 (entry data select),reduced outline with 2.0 um M8 and M9 straps on a copy of run 16's build (whole sign-off run),0.0215,0.0,0.0055,0,0 (routing check),6874.5,,every check passes (failed only the pending row that a94fef1 removes); ir 1.57/2.72%; make accept passes with one corner a session (evt_data FF hold +58.6 ps)
 18,TIER_ENTRIES 12 (entry data select),final (release run from an empty build; touch-up after DRT-0206 fix; whole sign-off run),0.0067,0.0,0.0078,0,0 (routing check),6873.3,,SIGNOFF FAIL on electrical alone (2 scan-enable pins 0.3202 ns at SS); detailed route 602664 um against run 16's 602599 from equal global routes; first touch-up stopped on DRT-0206; ir 1.64/2.98%
 18r,TIER_ENTRIES 12 (entry data select),reduced outline with 2.0 um M8 and M9 straps from run 18's final database (whole sign-off run),0.0073,0.0,0.0036,0,0 (routing check),6873.3,,SIGNOFF FAIL on electrical alone (the base's 2 pins); ir 1.58/2.72%; frozen 0 changes
+19,TIER_ENTRIES 12 (entry data select),final (release run from an empty build; six make invocations; touch-up in rounds; Vt-swap stage; whole sign-off run),0.0152,0.0,0.0076,0,0 (routing check),6873.1,,SIGNOFF PASS; touch-up stopped on DRT-1231 then three segmentation faults before the round form held; touch-up read -0.3 ps and 18 Vt swaps took it to +15.2 ps; own checks pass (clock 275.2/71.7 ps SS and 188.5/57.4 ps FF); ir 1.64/2.98%
+19r,TIER_ENTRIES 12 (entry data select),reduced outline with 2.0 um M8 and M9 straps from run 19's final database (whole sign-off run),0.0150,0.0,0.0043,0,0 (routing check),6873.1,,SIGNOFF PASS; frozen 0 changes; ir 1.58/2.72%; own checks pass (clock 273.9/71.2 ps SS and 192.9/61.1 ps FF); make pins and make accept pass (evt_data FF hold +59.2 ps)
