@@ -6,7 +6,7 @@ BookCache is a tiered order-book engine block for an options market-data chip. I
 
 The picture is the placement view of run 19's final layout (runs/19_release.rst, commit efb2f1d), from the flow's final report, scaled down with ImageMagick: root banks, top banks with the register tier between them, and leaf banks, west to east; the empty strip along the north edge is the one the reduced outline gives up. runs/placed_small.png is the placed design of run 06.
 
-Release 1.0 is tagged `v1.0`, on the commit that records run 19.
+Release 1.0 is not marked yet: both outlines pass sign-off in run 19, but over six `make signoff` invocations in one clone, and the release waits for one uninterrupted `make signoff` from an empty build/.
 
 ## Status
 
@@ -14,7 +14,7 @@ Both outlines are signed off: run 19 gives SIGNOFF PASS for `bookcache` and for 
 
 Run 19 (runs/19_release.rst) is the release run, in a fresh clone whose build/ started empty. It took six `make signoff` invocations in that clone. The first, at commit 0f0312f, built every stage up to the repair round and stopped in the touch-up's detailed route (DRT-1231, a pin without access point, on a scan-enable net that commit a213a0a had kept out of the reroute). The touch-up was then rebuilt in rounds, each on freshly extracted routes, with a retry on DRT-1231. Three segmentation faults in OpenROAD (a fanout count, a rebuffering move and a Vt swap in a second round) came between. A last stage (flow/vt_swap.tcl) swaps cells of the worst paths to SLVT on the routed database, since the touch-up's reroutes had taken setup from +21.9 ps to -0.3 ps on one path. The sixth invocation, at commit efb2f1d, kept the fifth's touch-up and built the Vt swaps (18 cells, setup +15.2 ps), final, the reduced outline, both sign-offs, the own checks and `make accept`, and exited 0. Every figure below is from run 19 at commit efb2f1d, and runs/signoff.csv holds both outlines' figures from it.
 
-Issue 10 asks for one `make signoff` from an empty build/. Run 19's figures come from one build folder and one commit's flow for every stage from the touch-up on. The stages before it were built by the first invocation at commit 0f0312f, whose scripts for those stages equal commit efb2f1d's. No single uninterrupted invocation has given SIGNOFF PASS.
+The release asks for one `make signoff` from an empty build/. Run 19's figures come from one build folder and one commit's flow for every stage from the touch-up on. The stages before it were built by the first invocation at commit 0f0312f, whose scripts for those stages equal commit efb2f1d's. No single uninterrupted invocation has given SIGNOFF PASS.
 
 RTL freeze is declared at commit 5a46657; the one later RTL change (commit 6f92327, the entry data select) gives run 14's setup report as its reason.
 
@@ -49,7 +49,7 @@ Known weaknesses, not misses:
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass | pass | signoff |
 | pins, top-level acceptance | equal pins; reduced abstract accepted | 230 signal and 2 supply pins equal in both outlines | accepted: outline, routes from outside the slot and port budgets at SS and FF (`evt_data` hold +59.2 ps at FF through the Liberty model, an estimate) | `make pins`, `make accept` |
 
-CI (`make check`) passed in CITIME on a clean clone at commit CICOMMIT beside the run's views (26 min 32 s at commit 0f0312f beside run 19's first invocation).
+CI (`make check`) passed in 22 min 5 s on a clean clone at commit efb2f1d, the commit of run 19's sign-off (26 min 32 s at commit 0f0312f beside run 19's first invocation).
 
 ## Building and testing
 
