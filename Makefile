@@ -313,3 +313,8 @@ adopt-build:
 .PHONY: bumps
 bumps: $(BUILD)/placed.odb
 	DB=$(BUILD)/placed.odb OUT=signoff/bookcache_bumps.toml openroad -exit -no_splash -threads 1 scripts/bump_sources.tcl
+
+# the README's picture, from the final report's placement view
+.PHONY: picture
+picture: $(BUILD)/final.odb
+	convert $(REPORTS)/final_placement.webp.png -resize 1000x731 -colors 64 runs/routed_small.png

@@ -216,8 +216,8 @@ same files.
 The macros have a typical timing view only, so figures in the Liberty
 view that pass through a macro are estimates.
 
-The views of both outlines of run 19 (runs/19_release.rst, commit
-efb2f1d) were written by ``make signoff`` and ``make views`` from the
+The views of both outlines of run 20 (runs/20_release.rst, commit
+ca0daaa) were written by ``make signoff`` and ``make views`` from the
 final databases of that run. On those databases the sign-off command ran
 every check of both configurations (SIGNOFF PASS for both), the own
 clock, scan shift, reset and SLVT checks ran on both, and ``make pins``
@@ -260,7 +260,7 @@ antennas across the block's edge, the supply connection at the bumps or
 timing of the chip's own paths. The port figures rest on the Liberty
 model and on the typical-only SRAM views, so they are estimates.
 
-The figures below come from run 19's reduced abstract (commit efb2f1d),
+The figures below come from run 20's reduced abstract (commit ca0daaa),
 one corner a session.
 
 .. list-table::
@@ -275,36 +275,36 @@ one corner a session.
      - hold slack FF (ps)
    * - ``upd_valid``
      - 450
-     - 498.9
-     - 620.9
-     - 168.3
-     - 96.2
+     - 499.5
+     - 621.5
+     - 165.8
+     - 88.8
    * - ``upd_data``
      - 450
-     - 480.9
-     - 639.6
-     - 83.1
-     - 53.2
+     - 429.0
+     - 610.5
+     - 89.2
+     - 51.1
    * - ``upd_ready``
      - 450
-     - 536.9
-     - 659.5
-     - 256.8
-     - 141.3
+     - 535.3
+     - 652.7
+     - 258.9
+     - 141.9
    * - ``evt_valid``
      - 550
-     - 532.8
-     - 609.2
-     - 166.5
-     - 90.9
+     - 533.4
+     - 603.1
+     - 167.1
+     - 90.8
    * - ``evt_data``
      - 550
-     - 460.8
-     - 585.1
-     - 123.0
-     - 59.2
+     - 461.6
+     - 579.1
+     - 126.0
+     - 60.0
 
-Run 19's reduced abstract passes every part of the check. The 230 signal
+Run 20's reduced abstract passes every part of the check. The 230 signal
 pins equal the base abstract's, no shape lies above the north edge, and
 all 230 boundary pins are reached by global routes without overflow.
 Run 16's abstract, timed with both corners in one session, had read

@@ -29,3 +29,5 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 18r,TIER_ENTRIES 12 (entry data select),reduced outline with 2.0 um M8 and M9 straps from run 18's final database (whole sign-off run),0.0073,0.0,0.0036,0,0 (routing check),6873.3,,SIGNOFF FAIL on electrical alone (the base's 2 pins); ir 1.58/2.72%; frozen 0 changes
 19,TIER_ENTRIES 12 (entry data select),final (release run from an empty build; six make invocations; touch-up in rounds; Vt-swap stage; whole sign-off run),0.0152,0.0,0.0076,0,0 (routing check),6873.1,,SIGNOFF PASS; touch-up stopped on DRT-1231 then three segmentation faults before the round form held; touch-up read -0.3 ps and 18 Vt swaps took it to +15.2 ps; own checks pass (clock 275.2/71.7 ps SS and 188.5/57.4 ps FF); ir 1.64/2.98%
 19r,TIER_ENTRIES 12 (entry data select),reduced outline with 2.0 um M8 and M9 straps from run 19's final database (whole sign-off run),0.0150,0.0,0.0043,0,0 (routing check),6873.1,,SIGNOFF PASS; frozen 0 changes; ir 1.58/2.72%; own checks pass (clock 273.9/71.2 ps SS and 192.9/61.1 ps FF); make pins and make accept pass (evt_data FF hold +59.2 ps)
+20,TIER_ENTRIES 12 (entry data select),final (release run from an empty build; one make signoff at ca0daaa; whole sign-off run),0.0093,0.0,0.0075,0,0 (routing check),6874.3,,SIGNOFF PASS; detailed route 602621 um; touch-up retry on DRT-1231 then -16.1 ps after reroutes and 12 Vt swaps to +9.3 ps; own checks pass (clock 276.9/71.7 ps SS and 187.6/54.2 ps FF); ir 1.64/2.98%; 2 h 49 min
+20r,TIER_ENTRIES 12 (entry data select),reduced outline with 2.0 um M8 and M9 straps from run 20's final database (whole sign-off run),0.0095,0.0,0.0075,0,0 (routing check),6874.3,,SIGNOFF PASS; frozen 0 changes; ir 1.56/2.72%; own checks pass (clock 277.4/72.7 ps SS and 188.8/54.8 ps FF); make pins and make accept pass (evt_data FF hold +60.0 ps)

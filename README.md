@@ -4,17 +4,15 @@ BookCache is a tiered order-book engine block for an options market-data chip. I
 
 ![routed design](runs/routed_small.png)
 
-The picture is the placement view of run 19's final layout (runs/19_release.rst, commit efb2f1d), from the flow's final report, scaled down with ImageMagick: root banks, top banks with the register tier between them, and leaf banks, west to east; the empty strip along the north edge is the one the reduced outline gives up. runs/placed_small.png is the placed design of run 06.
+The picture is the placement view of run 20's final layout (runs/20_release.rst, commit ca0daaa), from the flow's final report, scaled down by `make picture`: root banks, top banks with the register tier between them, and leaf banks, west to east; the empty strip along the north edge is the one the reduced outline gives up. runs/placed_small.png is the placed design of run 06.
 
-Release 1.0 is not marked yet: both outlines pass sign-off in run 19, but over six `make signoff` invocations in one clone, and the release waits for one uninterrupted `make signoff` from an empty build/.
+Release 1.0 is tagged `v1.0`. The tag marks the commit that records run 20. Its RTL, tests, constraints and flow scripts equal those of commit ca0daaa, at which run 20 was made, and it adds the run's record, the documents' figures and the `make picture` target.
 
 ## Status
 
-Both outlines are signed off: run 19 gives SIGNOFF PASS for `bookcache` and for `bookcache_reduced`, every own check passes on both, `make pins` and `make accept` pass, and `make views` built the hand-off views of both.
+Both outlines are signed off: run 20 gives SIGNOFF PASS for `bookcache` and for `bookcache_reduced`, every own check passes on both, `make pins` and `make accept` pass, and `make views` built the hand-off views of both.
 
-Run 19 (runs/19_release.rst) is the release run, in a fresh clone whose build/ started empty. It took six `make signoff` invocations in that clone. The first, at commit 0f0312f, built every stage up to the repair round and stopped in the touch-up's detailed route (DRT-1231, a pin without access point, on a scan-enable net that commit a213a0a had kept out of the reroute). The touch-up was then rebuilt in rounds, each on freshly extracted routes, with a retry on DRT-1231. Three segmentation faults in OpenROAD (a fanout count, a rebuffering move and a Vt swap in a second round) came between. A last stage (flow/vt_swap.tcl) swaps cells of the worst paths to SLVT on the routed database, since the touch-up's reroutes had taken setup from +21.9 ps to -0.3 ps on one path. The sixth invocation, at commit efb2f1d, kept the fifth's touch-up and built the Vt swaps (18 cells, setup +15.2 ps), final, the reduced outline, both sign-offs, the own checks and `make accept`, and exited 0. Every figure below is from run 19 at commit efb2f1d, and runs/signoff.csv holds both outlines' figures from it.
-
-The release asks for one `make signoff` from an empty build/. Run 19's figures come from one build folder and one commit's flow for every stage from the touch-up on. The stages before it were built by the first invocation at commit 0f0312f, whose scripts for those stages equal commit efb2f1d's. No single uninterrupted invocation has given SIGNOFF PASS.
+Run 20 (runs/20_release.rst) is the release run. One `make signoff` at commit ca0daaa, in a fresh clone whose build/ started empty, built both outlines from synthesis, signed both off, ran the own checks and `make accept`, and exited 0 after 2 h 49 min on eight threads; `make views` followed in the same clone. Every figure below is from run 20, and runs/signoff.csv holds both outlines' figures from it. Run 19 (runs/19_release.rst) had reached the same verdicts over six invocations while the touch-up was rebuilt in rounds and the Vt-swap stage added.
 
 RTL freeze is declared at commit 5a46657; the one later RTL change (commit 6f92327, the entry data select) gives run 14's setup report as its reason.
 
@@ -24,32 +22,33 @@ Open, in signoff/pending with its cause:
 
 Known weaknesses, not misses:
 
-- Detailed routing does not repeat at a fixed thread count. Run 19's detailed route, from global routes equal to runs 16 and 18, gave 602,624 um of wire (run 18: 602,664 um), so a new run may meet other touch-up faults.
-- A second touch-up round repairs slews and loads only: in run 19 a resizer swap in that round stopped in the global router's callback. A setup miss left by the reroutes falls to the Vt-swap stage, and a hold miss would fall to no stage.
-- The repair round's clock skew round reached 75.8 ps in run 19 (estimated), over its own 72 ps target; the extracted check reads 71.7 ps at SS.
+- Detailed routing does not repeat at a fixed thread count. Runs 19 and 20 gave 602,624 and 602,621 um of wire from equal global routes, so a new run may meet other touch-up faults.
+- The touch-up's reroutes of the nets beside its changed cells cost setup: -16.1 ps after three changed cells in run 20 (+9.5 ps before), -0.3 ps in run 19. The Vt-swap stage takes it back (12 cells to SLVT in run 20, +9.3 ps), but a larger loss could exceed what swaps give.
+- A second touch-up round repairs slews and loads only: in run 19 a resizer swap in that round stopped in the global router's callback. A hold miss left by the reroutes would fall to no stage.
+- The repair round's clock skew round reached 73.8 ps in run 20 (estimated), over its own 72 ps target; the extracted check reads 71.7 ps at SS, 8.3 ps under the limit.
 - Hold repair after the clock tree stops at its 5% buffer cap; the repair round and global route finish the hold repair.
 - flow/eco.tcl keeps its own copies of the guide save and restore and of the cell locking that flow/guides.tcl and flow/touchup.tcl hold, and flow/vt_swap.tcl repeats the touch-up's opening, since changing either would redo its stage.
 - The latency test's eviction helper may not evict (doc/design_review.rst).
 
 | target | limit | base `bookcache` | reduced `bookcache_reduced` | source |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.25 ns, slack at least 0 | +15.2 ps | +15.0 ps | signoff `slack` |
-| hold at SS and FF | slack at least 0 | +21.9 ps at SS, +7.6 ps at FF | +21.9 ps at SS, +4.3 ps at FF | signoff `slack` |
-| slew, capacitance | at most 0.32 ns, 23.04 fF | 0.2857 ns, 12.65 fF | 0.2866 ns, 12.59 fF | signoff `electrical` |
-| clock slew, port skew | 60 ps, 62.5 ps | 38.9 ps, 23.2 ps | 39.0 ps, 24.8 ps | signoff `clocks` |
-| static IR drop | at most 3% per rail | 1.64% VDD, 2.98% VSS | 1.58% VDD, 2.72% VSS | signoff `ir` |
-| power | (figure) | 97.03 mW at SS on the workload | 97.03 mW | signoff `power` |
+| core clock, setup at SS | 1.25 ns, slack at least 0 | +9.3 ps | +9.5 ps | signoff `slack` |
+| hold at SS and FF | slack at least 0 | +19.8 ps at SS, +7.5 ps at FF | +19.9 ps at SS, +7.5 ps at FF | signoff `slack` |
+| slew, capacitance (worst corner) | at most 0.32 ns, 23.04 fF | 0.2803 ns at SS, 12.29 fF at FF | 0.2802 ns at SS, 12.29 fF at FF | signoff `electrical` |
+| clock slew, port skew | 60 ps, 62.5 ps | 39.0 ps, 22.4 ps | 39.0 ps, 23.6 ps | signoff `clocks` |
+| static IR drop | at most 3% per rail | 1.64% VDD, 2.98% VSS | 1.56% VDD, 2.72% VSS | signoff `ir` |
+| power | (figure) | 97.03 mW at SS on the workload | 97.04 mW | signoff `power` |
 | equivalence, DRC, LVS, routing | pass, clean | pass | pass; frozen netlist: 0 changes | signoff |
 | update-to-event latency | at most 7 cycles | 5 | 5 | bench |
 | spread and mix throughput | 1.0 and 0.8 per cycle | 1.0 and 0.9586; 0.3747 on full books with chains | the same | bench |
-| clock insertion and skew | at most 350 ps and 80 ps | 275.2/71.7 ps at SS, 188.5/57.4 ps at FF (extracted) | 273.9/71.2 ps at SS, 192.9/61.1 ps at FF (extracted) | `scripts/clock_tree.sh` |
-| scan shift, four-state reset, SLVT share | pass, pass, at most 25% | pass, pass, 6.64% | pass, pass, 6.64%; utilization 56.5% (reported) | own checks on the final netlist |
+| clock insertion and skew | at most 350 ps and 80 ps | 276.9/71.7 ps at SS, 187.6/54.2 ps at FF (extracted) | 277.4/72.7 ps at SS, 188.8/54.8 ps at FF (extracted) | `scripts/clock_tree.sh` |
+| scan shift, four-state reset, SLVT share | pass, pass, at most 25% | pass, pass, 6.74% | pass, pass, 6.74%; utilization 56.5% (reported) | own checks on the final netlist |
 | die area | at most 58,500 um2 (reduced: 53,219) | 58,463 um2 (285.66 by 204.66 um) | 53,218 um2 (285.66 by 186.30 um) | signoff `goals` |
-| cells | about 51,000 | 45,179 synthesized, 6,873.1 um2 of standard cells | the same netlist | signoff |
+| cells | about 51,000 | 45,179 synthesized, 6,874.3 um2 of standard cells | the same netlist | signoff |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass | pass | signoff |
-| pins, top-level acceptance | equal pins; reduced abstract accepted | 230 signal and 2 supply pins equal in both outlines | accepted: outline, routes from outside the slot and port budgets at SS and FF (`evt_data` hold +59.2 ps at FF through the Liberty model, an estimate) | `make pins`, `make accept` |
+| pins, top-level acceptance | equal pins; reduced abstract accepted | 230 signal and 2 supply pins equal in both outlines | accepted: outline, routes from outside the slot and port budgets at SS and FF (`evt_data` hold +60.0 ps at FF through the Liberty model, an estimate) | `make pins`, `make accept` |
 
-CI (`make check`) passed in 22 min 5 s on a clean clone at commit efb2f1d, the commit of run 19's sign-off (26 min 32 s at commit 0f0312f beside run 19's first invocation).
+CI (`make check`) passed in 21 min 32 s on a clean clone at commit ca0daaa, beside run 20, with six threads.
 
 ## Building and testing
 
@@ -68,12 +67,13 @@ It runs `signoff run signoff/bookcache.toml --only lock,design,bench,coverage,mu
 | `make bumps` | the static drop analysis's feed points, written from the placed grid |
 | `make views` | the hand-off views of both outlines (LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, GDS) from their final databases |
 | `make clock-tree` | insertion and skew over every clock sink at SS and FF |
+| `make picture` | the README's picture (runs/routed_small.png), scaled from the final report's placement view with ImageMagick |
 
 build/ is meant to be a link to a cache folder; it is never committed. Each flow stage waits on a stamp of its inputs' contents (build/bookcache/stamps), not on their dates, so a checkout laid anew over a kept build folder redoes nothing, and a changed input redoes its stage and those after it. `make adopt-build` takes a build folder made before the stamps as current.
 
 ## Tools
 
-The machine's `signoff` command is the project's sign-off; only SIGNOFF PASS is signed off. The flow uses OpenROAD-flow-scripts with the ASAP7 platform as installed ($FLOW_HOME), OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, ImageMagick for the scaled picture, and rumur for `make model` (installed by that target from Debian's packages if missing).
+The machine's `signoff` command is the project's sign-off; only SIGNOFF PASS is signed off. The flow uses OpenROAD-flow-scripts with the ASAP7 platform as installed ($FLOW_HOME), OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, ImageMagick for `make picture`, and rumur for `make model` (installed by that target from Debian's packages if missing).
 
 ## Documents
 
