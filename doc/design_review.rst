@@ -436,11 +436,28 @@ have a test or a run.
 Weaknesses found while writing these tests
 ==========================================
 
-The helper task ``evict_entries``, which the latency test uses for its
-cases after an eviction, sends modifies of absent prices. Those leave the
-entries clean, and the victim choice takes the lowest clean entry, so the
-same few entries are reused and a book held in a higher entry may stay
-resident. The latency test's eviction cases may therefore not evict. This
-was found by reading the victim choice and was not confirmed in
-simulation. The new eviction burst of ``+test=same_book`` does evict, by
-changing the top word of each book it loads.
+The helper task ``evict_entries`` serves the three cases of the latency
+test after an eviction and the read-back of chained book pairs in the deep
+test. It sent modifies of absent prices to 24 other books. Those leave the
+entries clean, so whether the book under test was evicted rested on the
+RTL's victim order (empty entries first, then the lowest clean entry),
+which the specification leaves free. ``+test=latency`` and ``+test=deep``
+were simulated with the register tier's tags read through the hierarchy
+in a copy of the testbench. The book under test was evicted in every call
+(books 61, 63 and 65 in the latency test, and all 16 calls in the deep
+test), because each had been loaded into entries 0 to 2, which the
+modifies kept reusing. Entries 3 to 11 were not reused once they held a
+book, so a book under test held there would have stayed resident.
+
+The helper now lets every entry become clean, then sends back-to-back
+updates that change the top word of 12 books on the bank of the book
+under test, and one more behind them, as the eviction burst of
+``+test=same_book`` does. The last miss can wait for a write-back only
+when every entry holds a dirty burst book, so the testbench fails the run
+when its event comes after 5 edges or fewer. In the copy with the probe
+it came after 6 edges in all 19 calls, and the book under test was absent
+from the tags after each. With the old modifies in front of the same check, the latency
+and deep runs failed at their first call (book 61 at edge 2716, book 180
+at edge 11689). A burst one book short also failed, and the probe showed
+book 61 still in entry 2 while the last miss was in lookup. Every latency
+case still measures 5 edges after the change.

@@ -466,12 +466,12 @@ module bookcache_tb;
 
   // runs
 
-  // one update on each of ENTRIES books of one bank, each changing its top word
+  // one update on each of count books of one bank, each changing its top word
   // the entries stay dirty through the burst because lookup reads their bank in every cycle, which keeps their
   // write-backs off, so every miss takes another entry and the older entries are all evicted
-  task automatic dirty_burst(int bank);
-    for (int i = 0; i < ENTRIES; i++) begin
-      int book = 4 * (160 + i) + bank;
+  task automatic dirty_burst(int bank, int first = 160, int count = ENTRIES);
+    for (int i = 0; i < count; i++) begin
+      int book = 4 * (first + i) + bank;
       if (model.depth(book) > 0)
         send(update(2, book, best_price(book), 0), 0);
       else
@@ -768,10 +768,27 @@ module bookcache_tb;
       slow.push_back($sformatf("%s: %0d", what, last_latency));
   endtask
 
-  // the book's entry is pushed out by misses on more books than the register tier can hold
-  task automatic evict_entries();
-    for (int i = 0; i < 24; i++)
-      send(update(1, 700 + i, 1, 1));
+  // the miss behind a dirty burst waits for a write-back only once every entry holds a burst book, so a book that
+  // was clean when the burst began is gone, whichever victims were taken
+  // the burst books rotate through six groups, because a burst that met its own books still resident would hit
+  int evict_round = 0;
+
+  task automatic evict_entries(int book);
+    int bank = book % 4;
+    int first = 160 + (ENTRIES + 1) * (evict_round % 6);
+    evict_round++;
+
+    // every entry clean
+    drain();
+    idle(2 * ENTRIES);
+
+    dirty_burst(bank, first, ENTRIES + 1);
+    if (history_edge[$] != history_edge[$ - ENTRIES] + ENTRIES)
+      fail("bench setup: eviction burst did not transfer at consecutive edges");
+    drain(0);
+    if (last_latency <= LATENCY)
+      fail($sformatf("book %0d may still be resident: miss %0d on bank %0d after %0d dirty misses took a victim at once %s",
+                     book, ENTRIES + 1, bank, ENTRIES, "(Pipeline, Write-back and victims)"));
   endtask
 
   function automatic string evicted(bit evict);
@@ -785,7 +802,7 @@ module bookcache_tb;
     build_chain_book(book, 50000, 2, hole);
     expect_fills(book, hole < 0 ? 8888 : 8888 - 10 ** (3 - hole), "full book");
     if (evict)
-      evict_entries();
+      evict_entries(book);
   endtask
 
   task automatic run_latency();
@@ -1143,9 +1160,9 @@ module bookcache_tb;
       send(update(1, second, price_at(second, 4 + 8), quantity()), 0);
       send(update(2, first, price_at(first, 4 + 7), 0), $urandom_range(1));
       send(update(2, second, price_at(second, 4 + 16), 0), 0);
-      evict_entries();
+      evict_entries(first);
       read_back(first);
-      evict_entries();
+      evict_entries(second);
       read_back(second);
     end
 

@@ -14,6 +14,8 @@ Both outlines are signed off: run 20 gives SIGNOFF PASS for `bookcache` and for 
 
 Run 20 (runs/20_release.rst) is the release run. One `make signoff` at commit ca0daaa, in a fresh clone whose build/ started empty, built both outlines from synthesis, signed both off, ran the own checks and `make accept`, and exited 0 after 2 h 49 min on eight threads; `make views` followed in the same clone. Every figure below is from run 20, and runs/signoff.csv holds both outlines' figures from it. Run 19 (runs/19_release.rst) had reached the same verdicts over six invocations while the touch-up was rebuilt in rounds and the Vt-swap stage added.
 
+After the tag, the testbench's eviction helper was changed to prove its eviction through the ports (the design review's weaknesses section). It touches no RTL, constraint or flow file, so run 20's layout and figures stand; CI runs the bench on it.
+
 RTL freeze is declared at commit 5a46657; the one later RTL change (commit 6f92327, the entry data select) gives run 14's setup report as its reason.
 
 Open, in signoff/pending with its cause:
@@ -28,7 +30,6 @@ Known weaknesses, not misses:
 - The repair round's clock skew round reached 73.8 ps in run 20 (estimated), over its own 72 ps target; the extracted check reads 71.7 ps at SS, 8.3 ps under the limit.
 - Hold repair after the clock tree stops at its 5% buffer cap; the repair round and global route finish the hold repair.
 - flow/eco.tcl keeps its own copies of the guide save and restore and of the cell locking that flow/guides.tcl and flow/touchup.tcl hold, and flow/vt_swap.tcl repeats the touch-up's opening, since changing either would redo its stage.
-- The latency test's eviction helper may not evict (doc/design_review.rst).
 
 | target | limit | base `bookcache` | reduced `bookcache_reduced` | source |
 |---|---|---|---|---|
