@@ -160,6 +160,19 @@ Against run 19, setup lost about 6 ps on both outlines, the touch-up's
 reroutes costing more this time, and the reduced outline's hold at FF
 rose from +4.3 to +7.5 ps.
 
+Release bars
+============
+
+After the run, ``signoff run --release`` was run on the same build folder
+for both configurations, each with its own output folder and four cores,
+with the run's figures in runs/signoff.csv::
+
+    SIGNOFF PASS bookcache: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bookcache_reduced: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The one more check that passed in each is ``record``, which compares the
+figures with runs/signoff.csv.
+
 Not checked
 ===========
 

@@ -12,7 +12,7 @@ Release 1.0 is tagged `v1.0`. The tag marks the commit that records run 20. Its 
 
 Both outlines are signed off: run 20 gives SIGNOFF PASS for `bookcache` and for `bookcache_reduced`, every own check passes on both, `make pins` and `make accept` pass, and `make views` built the hand-off views of both.
 
-Run 20 (runs/20_release.rst) is the release run. One `make signoff` at commit ca0daaa, in a fresh clone whose build/ started empty, built both outlines from synthesis, signed both off, ran the own checks and `make accept`, and exited 0 after 2 h 49 min on eight threads; `make views` followed in the same clone. Every figure below is from run 20, and runs/signoff.csv holds both outlines' figures from it. Run 19 (runs/19_release.rst) had reached the same verdicts over six invocations while the touch-up was rebuilt in rounds and the Vt-swap stage added.
+Run 20 (runs/20_release.rst) is the release run. One `make signoff` at commit ca0daaa, in a fresh clone whose build/ started empty, built both outlines from synthesis, signed both off, ran the own checks and `make accept`, and exited 0 after 2 h 49 min on eight threads; `make views` followed in the same clone. Every figure below is from run 20, and runs/signoff.csv holds both outlines' figures from it. `signoff run --release` on run 20's build, with those figures recorded, also gives SIGNOFF PASS for both. Run 19 (runs/19_release.rst) had reached the same verdicts over six invocations while the touch-up was rebuilt in rounds and the Vt-swap stage added.
 
 After the tag, the testbench's eviction helper was changed to prove its eviction through the ports (the design review's weaknesses section). It touches no RTL, constraint or flow file, so run 20's layout and figures stand; CI runs the bench on it.
 
@@ -49,7 +49,7 @@ Known weaknesses, not misses:
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass | pass | signoff |
 | pins, top-level acceptance | equal pins; reduced abstract accepted | 230 signal and 2 supply pins equal in both outlines | accepted: outline, routes from outside the slot and port budgets at SS and FF (`evt_data` hold +60.0 ps at FF through the Liberty model, an estimate) | `make pins`, `make accept` |
 
-CI (`make check`) passed in 21 min 32 s on a clean clone at commit ca0daaa, beside run 20, with six threads.
+CI (`make check`) passed in 21 min 32 s on a clean clone at commit ca0daaa, beside run 20, and in 22 min 28 s at commit 56b7897 with the changed eviction helper, each with six threads.
 
 ## Building and testing
 
