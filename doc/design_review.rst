@@ -330,7 +330,10 @@ have a test or a run.
        with a trim of the worst level or a new bottom level. It measured
        0.3747 updates per cycle, with 998 three-hop chains in 5,000
        packets (about 8.4 cycles lost per chain). The case stands as a
-       listed miss in signoff/pending
+       listed miss in signoff/pending. Two RTL changes tried after release 1.0
+       reached 0.5384 (reading ahead on each hop) and 0.5768 (a chain
+       engine beside deep) at the bench, short of 0.8, and are not in
+       the design (runs/21_chain_attempts.rst)
      - open, fails
    * - A2
      - A split whose new block lies in the full leaf's bank leaves two

@@ -31,3 +31,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 19r,TIER_ENTRIES 12 (entry data select),reduced outline with 2.0 um M8 and M9 straps from run 19's final database (whole sign-off run),0.0150,0.0,0.0043,0,0 (routing check),6873.1,,SIGNOFF PASS; frozen 0 changes; ir 1.58/2.72%; own checks pass (clock 273.9/71.2 ps SS and 192.9/61.1 ps FF); make pins and make accept pass (evt_data FF hold +59.2 ps)
 20,TIER_ENTRIES 12 (entry data select),final (release run from an empty build; one make signoff at ca0daaa; whole sign-off run),0.0093,0.0,0.0075,0,0 (routing check),6874.3,,SIGNOFF PASS; detailed route 602621 um; touch-up retry on DRT-1231 then -16.1 ps after reroutes and 12 Vt swaps to +9.3 ps; own checks pass (clock 276.9/71.7 ps SS and 187.6/54.2 ps FF); ir 1.64/2.98%; 2 h 49 min
 20r,TIER_ENTRIES 12 (entry data select),reduced outline with 2.0 um M8 and M9 straps from run 20's final database (whole sign-off run),0.0095,0.0,0.0075,0,0 (routing check),6874.3,,SIGNOFF PASS; frozen 0 changes; ir 1.56/2.72%; own checks pass (clock 277.4/72.7 ps SS and 188.8/54.8 ps FF); make pins and make accept pass (evt_data FF hold +60.0 ps)
+21,chain attempts (read ahead; chain engine beside deep),bench and synthesis only (scratch clones of 44068f1; patches in runs/chain_attempts),,,,,,,46863 / 48666 synthesized,chain_mix_rate 0.3747 to 0.5384 (read ahead) and 0.5768 (chain engine); mix 0.9586 spread 1 latency 5 in both; bench 15 of 15; not placed or routed; not in the design

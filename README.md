@@ -20,7 +20,7 @@ RTL freeze is declared at commit 5a46657; the one later RTL change (commit 6f923
 
 Open, in signoff/pending with its cause:
 
-- `chain_mix_rate` (review finding A1): 0.3747 updates per cycle on books held at 36 levels with chains. The specification's throughput target is set on the stated mix, which measures 0.9586. Running chains beside the pipeline would change the architecture after the RTL freeze, and no attempt has been made.
+- `chain_mix_rate` (review finding A1): 0.3747 updates per cycle on books held at 36 levels with chains. The specification's throughput target is set on the stated mix, which measures 0.9586. Two RTL attempts after the release, kept as patches and measured by the bench only (runs/21_chain_attempts.rst), reached 0.5384 by reading ahead on each hop and 0.5768 with a chain engine beside deep, short of 0.8; neither is in the design, since both change the bank arbitration after the RTL freeze.
 
 Known weaknesses, not misses:
 
