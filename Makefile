@@ -91,8 +91,14 @@ PLACED_STAMP := $(call content_stamp,$(STAMPS)/placed.sha, \
 $(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(PLACED_STAMP)
 	$(FLOW) do-place
 	cp $(RESULTS)/scan_chains.tsv $(BUILD)/scan_chains.tsv
-	$(call CHECK,check_flow,$(RESULTS)/3_place.odb,place)
 	cp $(RESULTS)/3_place.odb $@
+
+# The flow check of the placed design runs beside the checks of CI. The
+# clock tree waits for it, but not for its date, so that a build folder kept
+# under a new checkout redoes nothing.
+$(BUILD)/placed.checked: $(BUILD)/placed.odb
+	$(call CHECK,check_flow,$(BUILD)/placed.odb,place)
+	touch $@
 
 # The tree is built whole in flow/pre_cts.tcl. Given only the root net, the
 # tree builder finds it buffered (CTS-0105) and adds nothing.
@@ -100,7 +106,7 @@ CTS_ARGS := -clk_nets clknet_port -apply_ndr none
 
 CTS_STAMP := $(call content_stamp,$(STAMPS)/cts.sha,flow/pre_cts.tcl flow/cts.tcl, \
 	$(call stamp_of,placed) $(CTS_ARGS))
-$(BUILD)/cts.odb: $(BUILD)/placed.odb $(CTS_STAMP)
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(CTS_STAMP) | $(BUILD)/placed.checked
 	$(FLOW) do-cts PRE_CTS_TCL=$(CURDIR)/flow/pre_cts.tcl CTS_ARGS='$(CTS_ARGS)'
 	cp $(RESULTS)/4_1_cts_tree.odb $(BUILD)/cts_tree.odb
 	cp $(RESULTS)/scan_chains_final.tsv $(BUILD)/scan_chains_final.tsv
@@ -214,14 +220,13 @@ floorplan-check-fails: $(BUILD)/placed.odb
 
 # the flow checks on the placed design with a macro's ground cut, and with a
 # constraint that matches nothing
-flow-check-fails: $(BUILD)/placed.odb
-	for damage in supply constraint; do \
-		if $(call CHECK,check_flow,$(BUILD)/placed.odb,damaged_$$damage) CHECK_DAMAGE=$$damage; then \
-			echo "flow check passed a copy damaged by $$damage"; exit 1; \
-		else \
-			echo "flow check failed the copy damaged by $$damage, as it must"; \
-		fi; \
-	done
+flow-check-fails: flow-check-fails-supply flow-check-fails-constraint
+flow-check-fails-%: $(BUILD)/placed.odb
+	if $(call CHECK,check_flow,$(BUILD)/placed.odb,damaged_$*) CHECK_DAMAGE=$*; then \
+		echo "flow check passed a copy damaged by $*"; exit 1; \
+	else \
+		echo "flow check failed the copy damaged by $*, as it must"; \
+	fi
 
 # checks of CI
 SIGNOFF_JOBS ?= 6
@@ -231,16 +236,18 @@ ci-function:
 ci-early: $(BUILD)/placed.odb
 	signoff run $(CONFIG) --early $(BUILD)/placed.odb
 
-ci-flow: ci-early floorplan-check
+ci-flow: ci-early floorplan-check $(BUILD)/placed.checked
 
 # The function checks run beside the flow and its checks. Every branch goes on
 # after another fails, so that each failure reaches the log, and make check
 # still fails.
+# CI skips the flow's metric reports, which change no database.
 CHECK_JOBS ?= 10
-CHECKS := ci-function ci-flow floorplan-check-fails flow-check-fails \
+CHECKS := ci-function ci-flow floorplan-check-fails flow-check-fails-supply flow-check-fails-constraint \
 	reset-x scan-shift slvt-share reset-x-fails scan-shift-fails slvt-share-fails
 check:
-	$(MAKE) --jobs=$(CHECK_JOBS) --keep-going --output-sync=target --no-print-directory $(CHECKS)
+	$(MAKE) --jobs=$(CHECK_JOBS) --keep-going --output-sync=target --no-print-directory \
+		SKIP_REPORT_METRICS=1 $(CHECKS)
 
 model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }

@@ -6,7 +6,13 @@ BookCache is a tiered order-book engine block for an options market-data chip. I
 
 The picture is the placement view of run 20's final layout (runs/20_release.rst, commit ca0daaa), from the flow's final report, scaled down by `make picture`: root banks, top banks with the register tier between them, and leaf banks, west to east; the empty strip along the north edge is the one the reduced outline gives up. runs/placed_small.png is the placed design of run 06.
 
-Release 1.0 is tagged `v1.0`. The tag marks the commit that records run 20. Its RTL, tests, constraints and flow scripts equal those of commit ca0daaa, at which run 20 was made, and it adds the run's record, the documents' figures and the `make picture` target.
+## Releases
+
+A release is the commit that records its release run. Its RTL, tests, constraints and flow scripts equal those of the commit at which the run was made.
+
+| release | commit | made at | run | `bookcache` | `bookcache_reduced` |
+|---|---|---|---|---|---|
+| 1.0 | 4af8fcf | ca0daaa | 20 (runs/20_release.rst) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 
 ## Status
 
