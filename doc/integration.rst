@@ -108,19 +108,17 @@ Power
 =====
 
 The block has two supplies, ``VDD`` and ``VSS``, at 0.63 V at the SS
-corner. Its supply pins are its vertical M9 straps, 1.6 um wide, with VDD
+corner. Its supply pins are its vertical M9 straps, 2.0 um wide, with VDD
 and VSS alternating so that each rail has a strap every 10.8 um. The block
-is analysed with the chip's bumps 50 um apart on each rail, about 24 per
-rail, each a 16 um square that lands on the one or two straps of its rail
-beneath it. The chip
-must feed each rail at least that densely. The static drop inside the
-block is at most 3% of the supply on each rail, measured from the bumps
-with 4 mW for each ``fakeram_256x128`` and 7 mW for each
-``fakeram7_256x256``. The chip's own drop up to the bumps adds to that and
-must fit the chip's share of the budget. The block uses M8 and M9 for its
-power mesh only. In the reduced outline, which keeps three rows of VSS
-bumps against the base's four, the M8 and M9 straps are 2.0 um wide, and
-the M9 supply pins keep the base's 1.6 um shapes inside them.
+is analysed with the chip's bumps 50 um apart on each rail, 24 for VDD and
+20 for VSS (15 in the reduced outline), each a 16 um square that lands on
+the one or two straps of its rail beneath it. The chip must feed each rail
+at least that densely. The static drop inside the block is at most 3% of
+the supply on each rail, measured from the bumps with 4 mW for each
+``fakeram_256x128`` and 7 mW for each ``fakeram7_256x256``. The chip's own
+drop up to the bumps adds to that and must fit the chip's share of the
+budget. The block uses M8 and M9 for its power mesh only, and both
+outlines have the same straps and supply pins.
 
 Outlines
 ========

@@ -1161,19 +1161,48 @@ Power
 
 Standard cells take their supply from rails on M1 and M2 along each row.
 Straps on M5 (5.4 um pitch), M6 (10.8 um) and M7 (21.6 um) join the rails
-to a mesh of horizontal M8 and vertical M9 straps, 1.6 um wide, with VDD
+to a mesh of horizontal M8 and vertical M9 straps, 2.0 um wide, with VDD
 and VSS alternating so that each rail has a strap every 10.8 um on each
-layer. At a 21.6 um pitch (run 13) the drop was 3.65%, of which M8 and
-M9 took about 2.1 points; their straps may be at most 2 um wide, so the
-pitch was halved. The M5 straps cross the macros and take their M4 supply pins. The
-M9 straps are the block's supply pins.
+layer. At a 21.6 um pitch (run 13) the drop was 3.65%, of which M8 and M9
+took about 2.1 points, so the pitch was halved and the straps were later
+widened to the kit's maximum width of 2.0 um. The M5 straps cross the
+macros and take their M4 supply pins. The M9 straps are the block's supply
+pins.
+
+VSS is the worse rail. Its bumps stand 25 um east and north of the VDD
+bumps, so the first column of VSS bumps is at x = 51 um, 20 to 37 um east
+of u_root_bank0 and u_root_bank1, and the south macro row has one row of
+VSS bumps over it (y = 51 um) against two of VDD (y = 26 and 76 um). The
+five VSS columns feed 7 M9 straps against 9 for the six VDD columns, and
+the fourth VSS row is cut short by the north edge, so VSS is fed at 434
+points against 612 for VDD. The worst VSS point is u_root_bank0, and the
+current of the south-west corner reaches its bumps along M8.
 
 The reduced outline keeps three rows of VSS bumps against the base's four,
-since the fourth row falls in the neighbour's strip. Its M8 and M9 straps
-are widened to 2.0 um after the cut, which needs no new signal routes, and
-its M9 supply pins keep the base's 1.6 um shapes. On run 16's layout this
-took the reduced outline's VSS drop at u_root_bank0 from 3.04% to 2.72%
-(runs/17_reduced_grid.rst).
+since the fourth row falls in the neighbour's strip. It keeps the base's
+straps and pins, cut back at its north edge. Measured on copies of run
+20's final databases with the supply grid built again, the 2.0 um straps
+give the following drops against the 1.6 um straps of the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - outline
+     - VSS drop
+     - VDD drop
+   * - base, 1.6 um straps (run 20)
+     - 2.98%
+     - 1.64%
+   * - base, 2.0 um straps
+     - 2.59%
+     - 1.40%
+   * - reduced, straps widened after the cut (run 20)
+     - 2.72%
+     - 1.56%
+   * - reduced, 2.0 um straps
+     - 2.63%
+     - 1.53%
 
 Static IR drop must be at most 3% of the supply on each rail at SS, which
 is 18.9 mV at 0.63 V. The drop is computed with 4 mW for each
@@ -1182,7 +1211,8 @@ fed at the chip's bumps, taken as 50 um apart on each rail with a 16 um
 square footprint, and not along the whole strap. A bump feeds every M9
 strap of its rail whose centre lies under it (the nearest one if none
 does), over its 16 um length (scripts/bump_sources.tcl, ``make bumps``). A
-grid of 50 um puts about 24 bump sites on each rail in either outline. The
+grid of 50 um puts 24 VDD bump sites on either outline, and 20 VSS sites on
+the base (the last row cut short) and 15 on the reduced outline. The
 macros alone draw 8 x 4 mW + 4 x 7 mW = 60 mW, or about 95 mA, which is
 about 4 mA for each bump site before the cells' own share. The 3% is the
 block's share of the chip's drop budget, and the drop from the bumps to the

@@ -15,10 +15,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 2.7
 # M8 and M9 carry the most current to the bumps: at a 21.6 um pitch they
-# took 2.1 of run 13's 3.65% drop (each set near zero resistance in turn).
-# Their straps may be at most 2 um wide, so the pitch is halved instead.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 5.4
+# took 2.1 of run 13's 3.65% drop (each set near zero resistance in turn),
+# so the pitch is halved and the straps are 2.0 um wide, the kit's maximum.
+# VSS is the worse rail, because its bumps lie 25 um east and north of the
+# VDD bumps and none stands over the root banks in the west.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -136,49 +136,6 @@ foreach name {VDD VSS} {
 }
 puts "supply grid: $straps_cut straps cut, $shapes_removed rails, straps and vias removed"
 
-# M8 and M9 straps widened
-# The reduced die keeps three rows of VSS bumps against the base's four, so
-# the straps that carry current to the bumps go from 1.6 um to 2.0 um, the
-# widest that the grid allows. On run 16's reduced database this took the
-# VSS drop at u_top_store/u_root_bank0 from 3.04% to 2.72% (runs/17_reduced_grid.rst).
-# The block's supply pins keep their shapes, so that both outlines offer the
-# top level the same pins. No signal is routed above M7.
-set strap_width [ord::microns_to_dbu 2.0]
-set widened 0
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    set wide {}
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ni {M8 M9}} {
-        continue
-      }
-      set x0 [$box xMin]
-      set y0 [$box yMin]
-      set x1 [$box xMax]
-      set y1 [$box yMax]
-      if {[$box getDY] > [$box getDX]} {
-        set center [expr {($x0 + $x1) / 2}]
-        set x0 [expr {$center - $strap_width / 2}]
-        set x1 [expr {$center + $strap_width / 2}]
-      } else {
-        set center [expr {($y0 + $y1) / 2}]
-        set y0 [expr {$center - $strap_width / 2}]
-        set y1 [expr {$center + $strap_width / 2}]
-      }
-      if {$x0 < [$die xMin] || $x1 > [$die xMax] || $y0 < [$die yMin] || $y1 > $die_top} {
-        utl::error FLW 953 "a widened [[$box getTechLayer] getName] strap of $name leaves the die"
-      }
-      lappend wide [list [$box getTechLayer] $x0 $y0 $x1 $y1 [$box getWireShapeType]]
-      odb::dbSBox_destroy $box
-    }
-    foreach entry $wide {
-      odb::dbSBox_create $swire {*}$entry
-      incr widened
-    }
-  }
-}
-puts "supply grid: $widened M8 and M9 straps widened to 2.0 um"
-
 # signal wires over the strip
 # Every net with a wire above the reduced core is routed again.
 set decoder [odb::dbWireDecoder]
