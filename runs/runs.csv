@@ -32,3 +32,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 20,TIER_ENTRIES 12 (entry data select),final (release run from an empty build; one make signoff at ca0daaa; whole sign-off run),0.0093,0.0,0.0075,0,0 (routing check),6874.3,,SIGNOFF PASS; detailed route 602621 um; touch-up retry on DRT-1231 then -16.1 ps after reroutes and 12 Vt swaps to +9.3 ps; own checks pass (clock 276.9/71.7 ps SS and 187.6/54.2 ps FF); ir 1.64/2.98%; 2 h 49 min
 20r,TIER_ENTRIES 12 (entry data select),reduced outline with 2.0 um M8 and M9 straps from run 20's final database (whole sign-off run),0.0095,0.0,0.0075,0,0 (routing check),6874.3,,SIGNOFF PASS; frozen 0 changes; ir 1.56/2.72%; own checks pass (clock 277.4/72.7 ps SS and 188.8/54.8 ps FF); make pins and make accept pass (evt_data FF hold +60.0 ps)
 21,chain attempts (read ahead; chain engine beside deep),bench and synthesis only (scratch clones of 44068f1; patches in runs/chain_attempts),,,,,,,46863 / 48666 synthesized,chain_mix_rate 0.3747 to 0.5384 (read ahead) and 0.5768 (chain engine); mix 0.9586 spread 1 latency 5 in both; bench 15 of 15; not placed or routed; not in the design
+22,TIER_ENTRIES 12 (entry data select),supply grid on copies of run 20 final databases (signoff --only ir and drc); base floorplan and placement with the new grid,,,,,,,,VSS 2.98 to 2.59% base and 2.72 to 2.63% reduced with 2.0 um M8 and M9 straps; VDD 1.64 to 1.40% and 1.56 to 1.53%; drc passes on both copies; floorplan check passes (50.7% and 55.8%); not routed
