@@ -143,7 +143,7 @@ $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_STAMP)
 # A try that stops on DRT-1231 (a pin without access point) is made again
 # with that pin's net routed again too, twice at most.
 TOUCHUP_STAMP := $(call content_stamp,$(STAMPS)/touchup.sha, \
-	flow/touchup_extract.tcl flow/touchup.tcl flow/guides.tcl,$(call stamp_of,eco))
+	flow/touchup_extract.tcl flow/touchup.tcl flow/eco_steps.tcl,$(call stamp_of,eco))
 $(BUILD)/touchup.odb: $(BUILD)/eco.odb $(TOUCHUP_STAMP)
 	rm -f $(RESULTS)/5_touchup.odb $(RESULTS)/5_touchup_[0-9]*
 	cp $(RESULTS)/5_eco.odb $(RESULTS)/5_touchup_0.odb
@@ -177,7 +177,7 @@ $(BUILD)/touchup.odb: $(BUILD)/eco.odb $(TOUCHUP_STAMP)
 # the same outline and pins, so nothing is placed or routed again
 # (flow/vt_swap.tcl)
 VTSWAP_STAMP := $(call content_stamp,$(STAMPS)/vtswap.sha, \
-	flow/touchup_extract.tcl flow/vt_swap.tcl,$(call stamp_of,touchup))
+	flow/touchup_extract.tcl flow/vt_swap.tcl flow/eco_steps.tcl,$(call stamp_of,touchup))
 $(BUILD)/vtswap.odb: $(BUILD)/touchup.odb $(VTSWAP_STAMP)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/touchup_extract.tcl RUN_LOG_NAME_STEM=5_vtswap_extract \
 		TOUCHUP_IN=$(RESULTS)/5_touchup.odb TOUCHUP_SPEF=$(RESULTS)/5_touchup.spef

@@ -35,7 +35,7 @@ $(REDUCED_BUILD)/placed.odb: $(REDUCED_BUILD)/floorplan.odb $(REDUCED_PLACED_STA
 	$(call CHECK,check_flow,$(REDUCED_RESULTS)/3_place.odb,reduced_place)
 	cp $(REDUCED_RESULTS)/3_place.odb $@
 
-REDUCED_ROUTED_STAMP := $(call content_stamp,$(REDUCED_STAMPS)/routed.sha,flow/reduced/route.tcl flow/guides.tcl, \
+REDUCED_ROUTED_STAMP := $(call content_stamp,$(REDUCED_STAMPS)/routed.sha,flow/reduced/route.tcl flow/eco_steps.tcl, \
 	$(file <$(REDUCED_STAMPS)/placed.sha))
 $(REDUCED_BUILD)/routed.odb: $(REDUCED_BUILD)/placed.odb $(REDUCED_ROUTED_STAMP)
 	$(call REDUCED_STEP,route)

@@ -26,38 +26,18 @@
 # router, which crashed in run 13 when a swap came after a partial setup.
 # So the libraries are read here without the flow's loader, and global
 # routing starts only after repair, for the nets whose pins changed.
-source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source $::env(FLOW_DIR)/guides.tcl
+source $::env(FLOW_DIR)/eco_steps.tcl
 set round $::env(TOUCHUP_ROUND)
-read_db $::env(TOUCHUP_IN)
+open_routed $::env(TOUCHUP_IN) $::env(RESULTS_DIR)/5_touchup.sdc
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-source $::env(BOOKCACHE_SDC)
-set_propagated_clock [all_clocks]
-# the constraints that the final stage takes, written before the touch-up's
-# own setting below
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_touchup.sdc
-# The flow's constraints leave scan_en free, so that shift paths get hold
-# repair, and so they time paths from scan_en to the clock gates' SE pins.
-# Sign-off holds scan_en by case analysis in both modes (0 in func, 1 in
-# shift), so no path it times starts at scan_en; in run 19 those paths read
-# -15.4 ps once extracted. The touch-up judges and repairs only the paths
-# that sign-off times, so the paths from scan_en are left out here. The
-# scan-enable nets' slews are still judged and repaired.
-set_false_path -from [get_ports scan_en]
+
 # Fillers go before the parasitics are set up: removed between the estimate
 # and the repair, they left the resizer's parasitics out of step
 # (EST-0104).
 remove_fillers
 
 # parasitics extracted by flow/touchup_extract.tcl
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(TOUCHUP_SPEF)
-}
+read_parasitics $::env(TOUCHUP_SPEF)
 puts "touchup: round $round, before repair"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 1
@@ -85,24 +65,8 @@ if {$round > 1 && $drv_count == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
 }
 
 # pins of each net and master of each cell before the repair
-proc net_pins {net} {
-  set pins {}
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    lappend pins "[$inst getName]/[[$term getMTerm] getName] [$inst getLocation]"
-  }
-  return [lsort $pins]
-}
-set old_pins {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set old_pins [$net getName] [net_pins $net]
-  }
-}
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set old_pins [all_net_pins $block]
+set before [cell_masters $block]
 
 # Slews keep the repair round's 10% margin. Setup and hold are repaired in
 # the first round only, to small margins: the unchanged nets' parasitics
@@ -115,7 +79,7 @@ foreach inst [$block getInsts] {
 # later round even a Vt swap stopped the session in the global router's
 # callback (GRouteDbCbk::instItermsDirty, run 19's second round), so later
 # rounds repair slews and loads only, and a setup or hold miss that they
-# read is left to sign-off to judge.
+# read is left to the Vt-swap stage.
 repair_design -slew_margin 10
 if {$round == 1 && $setup_slack < 10e-12} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning \
@@ -134,25 +98,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Only new and resized cells may move.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set changed [place_changed_cells $block $before]
 puts "touchup: [llength $changed] cells new or resized"
 if {[llength $changed] == 0} {
   write_status unchanged
   exit 0
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
 }
 
 # nets beside the changed cells
@@ -161,8 +111,8 @@ foreach inst $locked {
 # (DRT-0206 on u_scheduler/_01186_). In run 19, with nets of more than
 # eight pins kept out of this set, it found no access point for a
 # scan-enable pin beside a new buffer (DRT-1231). Every net with a pin on a
-# cell within 2 um of a changed cell is therefore routed again from new
-# guides, clock nets aside, whose routes the tree's timing rests on. A
+# cell within 2 um of a changed cell therefore loses its wire, clock nets
+# aside, whose routes the tree's timing rests on. A
 # rerouted net can read a higher slew than before (run 18: a 71-pin
 # scan-enable branch, 0.3202 ns at SS against 0.32); the next round's
 # extraction and repair catch that.
@@ -210,28 +160,32 @@ if {[info exists ::env(TOUCHUP_PINS)] && [file exists $::env(TOUCHUP_PINS)]} {
 }
 puts "touchup: [dict size $beside] nets on cells beside the changed ones"
 
-# wires of the nets whose pins changed or that lie beside a changed cell go;
-# the others keep wire and guides
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net] || [dict exists $beside $name]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr destroyed
-  }
-}
-puts "touchup: $destroyed nets to route again"
+# new wires for the nets whose pins changed and for the nets beside them
+# A net beside a changed cell is routed again inside its old guides, which
+# hold the layers that global routing of the whole block gave it. Routed
+# globally in this session, where the kept wires count as no usage, such
+# nets went down to the lowest layers: in run 20 the rerouted nets lost
+# 1,230 of their 3,370 um on M6 and M7, and u_leaf/net15914 (65 pins, 34 um
+# on M6 and M7 before, none after) took setup from +9.5 to -16.1 ps on the
+# leaf read paths. Only the nets whose pins changed take new global routes.
 set saved [save_guides $block]
+set new_pins [nets_with_new_pins $block $old_pins]
+foreach name $new_pins {
+  dict unset saved $name
+}
+set destroyed 0
+foreach name [lsort -unique [concat $new_pins [dict keys $beside]]] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr destroyed
+}
+puts "touchup: $destroyed nets to route again, [llength $new_pins] of them with new pins"
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -resistance_aware -verbose
 lassign [restore_guides $block $saved] kept rerouted
-puts "touchup: $kept nets keep their wires, $rerouted are routed again"
+puts "touchup: $kept nets keep their guides, $rerouted take new ones"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_touchup_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_touchup.log \
   -verbose 1

@@ -1,55 +1,36 @@
-# Setup ECO by threshold-voltage swaps on the touch-up's routed database.
+# Setup and hold ECO by threshold-voltage swaps on the touch-up's routed
+# database, as a last step: the touch-up keeps its input's slack, and this
+# stage mends what its reroutes still take.
 #
-# The touch-up's neighbour reroutes can take setup below zero where its
-# repair had left a margin: in run 19 the path from u_ingress
-# head_packet[57] to u_top_bank2 wd_in[114] went from +21.9 ps to -0.3 ps
-# (extracted). A cell of the same size in a faster Vt has the same outline
-# and pins, so a swap needs no placement or route: the routes, and the
-# parasitics extracted from them, stay as they are. On the worst path, each
-# combinational cell in L or R Vt goes to SL, until setup reaches its margin
-# or the hold margin stops it. The resizer is not used: in run 19 a swap by
-# the resizer in a later touch-up round stopped in the global router's
-# callback.
+# A cell of the same size in another Vt has the same outline and pins, so a
+# swap needs no placement or route: the routes, and the parasitics
+# extracted from them, stay as they are. The resizer is not used: in run 19
+# a swap by the resizer in a later touch-up round stopped in the global
+# router's callback.
 #
 # Inputs: VTSWAP_IN (the routed database), VTSWAP_SPEF (its parasitics,
 # extracted by flow/touchup_extract.tcl), VTSWAP_OUT.
-source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(VTSWAP_IN)
+source $::env(FLOW_DIR)/eco_steps.tcl
+open_routed $::env(VTSWAP_IN) $::env(RESULTS_DIR)/5_vtswap.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
-set ::clock_tree_built 1
-source $::env(BOOKCACHE_SDC)
-set_propagated_clock [all_clocks]
-# the constraints that the final stage takes, written before the setting
-# below
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_vtswap.sdc
-# As in the touch-up: sign-off holds scan_en constant in both modes, so no
-# path it times starts there.
-set_false_path -from [get_ports scan_en]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(VTSWAP_SPEF)
-}
+read_parasitics $::env(VTSWAP_SPEF)
 
-set setup_margin 3e-12
-set hold_floor 5e-12
 proc ps {value} {
   return [format %.1f [expr {$value * 1e12}]]
 }
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts "vtswap: before, setup [ps $setup] ps, hold [ps $hold] ps"
-# Hold may fall to the lower of its present slack and 5 ps, no further.
-set hold_limit [expr {min($hold, $hold_floor)}]
 
-set swapped {}
-for {set step 1} {$step <= 40 && $setup < $setup_margin} {incr step} {
-  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+# each combinational cell on the worst path of the kind one step along the
+# Vt ladder; returns the cells with their former masters
+proc swap_worst_path {path_delay ladder} {
+  set path [lindex [find_timing_paths -path_delay $path_delay -group_path_count 1 -sort_by_slack] 0]
   set changes {}
   foreach point [get_property $path points] {
     set iterm [sta::sta_to_db_pin [get_property $point pin]]
     if {$iterm eq "NULL" || [$iterm isInputSignal]} {
+      continue
+    }
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
       continue
     }
     set inst [$iterm getInst]
@@ -59,35 +40,83 @@ for {set step 1} {$step <= 40 && $setup < $setup_margin} {incr step} {
     if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} $master]} {
       continue
     }
-    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt] || ![dict exists $ladder $vt]} {
       continue
     }
-    set faster [$db findMaster ${stem}SL]
-    if {$faster eq "NULL"} {
+    set other [$::db findMaster ${stem}[dict get $ladder $vt]]
+    if {$other eq "NULL"} {
       continue
     }
     lappend changes [list $inst $master]
-    $inst swapMaster $faster
+    $inst swapMaster $other
   }
+  return $changes
+}
+
+proc undo_swaps {changes} {
+  foreach change $changes {
+    lassign $change inst master
+    $inst swapMaster [$::db findMaster $master]
+  }
+}
+
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts "vtswap: before, setup [ps $setup] ps, hold [ps $hold] ps"
+set swapped {}
+
+# setup: L or R to SL on the worst path
+# Hold may fall to the lower of its present slack and 5 ps, no further.
+set setup_margin 3e-12
+set hold_limit [expr {min($hold, 5e-12)}]
+for {set step 1} {$step <= 40 && $setup < $setup_margin} {incr step} {
+  set changes [swap_worst_path max {L SL R SL}]
   if {[llength $changes] == 0} {
-    puts "vtswap: step $step, the worst path has no cell left to swap"
+    puts "vtswap: setup step $step, the worst path has no cell left to swap"
     break
   }
   set new_setup [sta::worst_slack_cmd max]
   set new_hold [sta::worst_slack_cmd min]
   if {$new_hold < $hold_limit} {
-    foreach change $changes {
-      lassign $change inst master
-      $inst swapMaster [$db findMaster $master]
-    }
-    puts "vtswap: step $step undone, hold would read [ps $new_hold] ps"
+    undo_swaps $changes
+    puts "vtswap: setup step $step undone, hold would read [ps $new_hold] ps"
     break
   }
-  puts "vtswap: step $step, [llength $changes] cells to SL, setup [ps $new_setup] ps, hold [ps $new_hold] ps"
+  puts "vtswap: setup step $step, [llength $changes] cells to SL, setup [ps $new_setup] ps, hold [ps $new_hold] ps"
   lappend swapped {*}$changes
   set setup $new_setup
   set hold $new_hold
 }
+
+# hold: one step slower (SL to L, L to R) on the worst hold path
+# The touch-up's later rounds do not run the resizer, so a hold miss that
+# its reroutes leave is mended here. Setup may fall to the lower of its
+# present slack and its 3 ps margin, no further.
+set hold_margin 3e-12
+set setup_limit [expr {min($setup, $setup_margin)}]
+for {set step 1} {$step <= 40 && $hold < $hold_margin} {incr step} {
+  set changes [swap_worst_path min {SL L L R}]
+  if {[llength $changes] == 0} {
+    puts "vtswap: hold step $step, the worst path has no cell left to swap"
+    break
+  }
+  set new_setup [sta::worst_slack_cmd max]
+  set new_hold [sta::worst_slack_cmd min]
+  if {$new_setup < $setup_limit || $new_hold <= $hold} {
+    undo_swaps $changes
+    puts "vtswap: hold step $step undone, setup would read [ps $new_setup] ps and hold [ps $new_hold] ps"
+    break
+  }
+  puts "vtswap: hold step $step, [llength $changes] cells one Vt slower, setup [ps $new_setup] ps,\
+    hold [ps $new_hold] ps"
+  lappend swapped {*}$changes
+  set setup $new_setup
+  set hold $new_hold
+}
+if {$hold < 0} {
+  utl::warn FLW 971 "vtswap: hold reads [ps $hold] ps after the swaps"
+}
+
 puts "vtswap: [llength $swapped] cells swapped, setup [ps [sta::worst_slack_cmd max]] ps,\
   hold [ps [sta::worst_slack_cmd min]] ps"
 foreach change $swapped {

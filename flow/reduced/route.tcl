@@ -1,7 +1,7 @@
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source $::env(FLOW_DIR)/guides.tcl
+source $::env(FLOW_DIR)/eco_steps.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 set block [ord::get_db_block]
 
