@@ -130,7 +130,8 @@ $(BUILD)/routed.odb: $(BUILD)/grt.odb $(ROUTED_STAMP)
 # repair round on the routed database, with its extracted parasitics:
 # clock edges and skew, slews, setup and hold, then new routes for the nets
 # that changed
-ECO_STAMP := $(call content_stamp,$(STAMPS)/eco.sha,flow/eco.tcl flow/clock_skew.tcl,$(call stamp_of,routed))
+ECO_STAMP := $(call content_stamp,$(STAMPS)/eco.sha,flow/eco.tcl flow/clock_skew.tcl flow/eco_steps.tcl, \
+	$(call stamp_of,routed))
 $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_STAMP)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(RESULTS)/5_eco.odb $@

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/eco_steps.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(BOOKCACHE_SDC)
@@ -9,30 +10,10 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco_routed.spef
+
 # routed guides and pins of every net
-proc net_pins {net} {
-  set pins {}
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    lappend pins "[$inst getName]/[[$term getMTerm] getName] [$inst getLocation]"
-  }
-  return [lsort $pins]
-}
-set old_guides {}
-set old_pins {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  dict set old_guides [$net getName] $guides
-  dict set old_pins [$net getName] [net_pins $net]
-}
+set saved [save_guides $block]
+set old_pins [all_net_pins $block]
 
 # The resizer rebuffers along global routes and tells the global router of
 # each cell it swaps. In a session that has not routed globally, the first
@@ -56,18 +37,12 @@ foreach net [$block getNets] {
 puts "eco: $destroyed nets to route again"
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -resistance_aware
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_routed.spef
-}
+read_parasitics $::env(RESULTS_DIR)/5_eco_routed.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # cells before the round
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [cell_masters $block]
 
 # clock drivers with slow edges
 # Sign-off holds a register's clock edge to 60 ps. The tree's cluster
@@ -134,10 +109,7 @@ clock_skew_round $block $db
 # A master swapped in the database leaves the resizer's parasitics out of
 # step with the timer, and repair_design then stops (EST-0104, run 15c).
 # The estimate is made afresh and the extracted parasitics read again.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_routed.spef
-}
+read_parasitics $::env(RESULTS_DIR)/5_eco_routed.spef
 
 # repair round: slews and loads, setup, then hold
 # Sign-off found slews of 326 ps at the fast corner where the flow saw one
@@ -155,21 +127,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Only new and resized cells may move.
-set changed 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    incr changed
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+set changed [llength [place_changed_cells $block $before]]
 
 # new global routes for the nets that changed
 # A net whose pins and cells stayed where they were gets its old guides
@@ -179,30 +137,10 @@ foreach inst $locked {
 # +10.7 ps (estimated) to -69 ps (extracted).
 puts "eco: $changed cells new or resized"
 global_route -congestion_iterations 30 -resistance_aware -verbose
-set kept 0
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
-    incr rerouted
-    continue
-  }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach old [dict get $old_guides $name] {
-    lassign $old layer via_layer x0 y0 x1 y1 congested jumper term
-    set box [odb::Rect]
-    $box init $x0 $y0 $x1 $y1
-    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $term
-  }
-  incr kept
+foreach name [nets_with_new_pins $block $old_pins] {
+  dict unset saved $name
 }
+lassign [restore_guides $block $saved] kept rerouted
 puts "eco: $kept nets keep their guides, $rerouted take new ones"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -verbose 1

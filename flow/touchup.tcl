@@ -1,7 +1,7 @@
-# Touch-up round on a routed database: slews and loads (and in the first
-# round setup and hold) repaired on the parasitics extracted from the
-# database's own routes, then
-# detailed routes for the nets that changed and for the nets beside them.
+# Touch-up round on a routed database: slews, loads, setup and hold (in
+# later rounds only their misses) repaired on the parasitics extracted from
+# the database's own routes, then detailed routes for the nets that changed
+# and for the nets beside them.
 # The Makefile runs up to three rounds, each on the last round's output with
 # its own extraction (flow/touchup_extract.tcl), until a round finds no
 # violation at the limits or changes nothing. Its inputs:
@@ -68,29 +68,26 @@ if {$round > 1 && $drv_count == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
 set old_pins [all_net_pins $block]
 set before [cell_masters $block]
 
-# Slews keep the repair round's 10% margin. Setup and hold are repaired in
-# the first round only, to small margins: the unchanged nets' parasitics
-# are extracted, and each repaired cell brings the nets beside it into the
-# new routes. In run 19 the first round's setup repair to 5 ps was undone by
-# those reroutes on another endpoint (-0.3 ps in the second round's
-# extraction), so setup keeps 10 ps. Setup is repaired by sizing, Vt and pin
-# swaps only: a rebuffering move called the global router, which holds no
-# routes in this session, and stopped it with a segmentation fault. In a
-# later round even a Vt swap stopped the session in the global router's
-# callback (GRouteDbCbk::instItermsDirty, run 19's second round), so later
-# rounds repair slews and loads only, and a setup or hold miss that they
-# read is left to the Vt-swap stage.
+# Slews keep the repair round's 10% margin. The first round repairs setup
+# under 10 ps and hold under 5 ps, to those margins. A later round repairs
+# only a miss that the last reroutes left, to the same margins, and the
+# round after it reads the result. In run 19 a first round's setup repair to
+# 5 ps was undone by the reroutes on another endpoint, so setup keeps 10 ps.
+# Setup is repaired by sizing, Vt and pin swaps only: a rebuffering move
+# called the global router, which holds no routes in this session, and
+# stopped it with a segmentation fault. In run 19's second round a Vt swap
+# also stopped in the global router's callback
+# (GRouteDbCbk::instItermsDirty); on run 20's second-round input the same
+# session added one hold buffer and made two Vt swaps without a fault.
+set setup_floor [expr {$round == 1 ? 10e-12 : 0}]
+set hold_floor [expr {$round == 1 ? 5e-12 : 0}]
 repair_design -slew_margin 10
-if {$round == 1 && $setup_slack < 10e-12} {
+if {$setup_slack < $setup_floor} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
 }
-if {$round == 1 && $hold_slack < 5e-12} {
+if {$hold_slack < $hold_floor} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
-}
-if {$round > 1 && ($setup_slack < 0 || $hold_slack < 0)} {
-  puts "touchup: round $round leaves setup [format %.1f [expr {$setup_slack * 1e12}]] ps and hold\
-    [format %.1f [expr {$hold_slack * 1e12}]] ps as they are"
 }
 puts "touchup: after repair"
 report_check_types -max_slew -max_capacitance -violators

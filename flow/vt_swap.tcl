@@ -89,9 +89,10 @@ for {set step 1} {$step <= 40 && $setup < $setup_margin} {incr step} {
 }
 
 # hold: one step slower (SL to L, L to R) on the worst hold path
-# The touch-up's later rounds do not run the resizer, so a hold miss that
-# its reroutes leave is mended here. Setup may fall to the lower of its
-# present slack and its 3 ps margin, no further.
+# The touch-up's third round is taken without another extraction, so a hold
+# miss that its reroutes leave is mended here where the path has a cell to
+# slow. A scan path from QN straight to SI has none. Setup may fall to the
+# lower of its present slack and its 3 ps margin, no further.
 set hold_margin 3e-12
 set setup_limit [expr {min($setup, $setup_margin)}]
 for {set step 1} {$step <= 40 && $hold < $hold_margin} {incr step} {
