@@ -1136,25 +1136,38 @@ touch-up stage (flow/touchup.tcl) therefore works in rounds on extracted
 routes. Each round extracts its input afresh and times it without the
 paths from scan_en, which sign-off holds constant in both modes. The first
 round repairs slews and loads with the same 10% margin, setup to 10 ps by
-sizing and swaps, and hold to 5 ps. Only new and resized cells move, and
-the nets whose pins changed, with every net on a cell within 2 um of a
-changed cell (clock nets aside), are routed globally and in detail again;
-every other net keeps its wire and its guides. A try that the detailed
-router stops on a pin without access point (DRT-1231) is made again with
-that pin's net routed again too. A later round that reads no slew or load
-miss ends the touch-up; one that does repairs them and routes again, for
-three rounds at most. In the release run of commit 3ab4c2d the clock
-rounds had sized up clock gates on a 47-load scan-enable net, whose routes
-then read 0.3456 ns of slew at SS; the touch-up buffered it with four
-cells.
+sizing and swaps, and hold to 5 ps. Only new and resized cells move. The
+nets whose pins changed take new global routes. Every net on a cell within
+2 um of a changed cell (clock nets aside) loses its wire and is routed in
+detail again inside its old guides, and every other net keeps its wire and
+its guides. A try that the detailed router stops on a pin without access
+point (DRT-1231) is made again with that pin's net routed again too. A
+later round that reads no slew, load, setup or hold miss ends the
+touch-up. One that reads a miss repairs it to the first round's margins
+and routes again, for three rounds at most. In the release run of commit
+3ab4c2d the clock rounds had sized up clock gates on a 47-load scan-enable
+net, whose routes then read 0.3456 ns of slew at SS; the touch-up buffered
+it with four cells.
 
-The touch-up's reroutes can cost setup on paths they cross: in run 19 a
-path to u_top_bank2 went from +21.9 ps to -0.3 ps. A last stage
-(flow/vt_swap.tcl) reads the touch-up's routes, extracted afresh, and
-swaps the worst path's combinational cells from L or R to SL, one path at
-a time, until setup reads 3 ps, with hold kept at 5 ps or at its present
-slack if that is lower. The kit's Vt flavours of a cell share its outline
-and pins, so nothing is placed or routed again.
+The nets beside a changed cell keep their old guides because global
+routing in the touch-up's session sees only the nets without wires. With
+an empty grid it put them on the lowest layers, where M2 and M3 have three
+to four times the resistance of M6 and M7. In run 20 three changed cells
+brought 602 nets into the reroute. The 493 whose wires changed kept about
+the same length and via count but lost 1,230 of their 3,370 um on M6 and
+M7, and setup went from +9.5 ps to -16.1 ps. The old guides hold the
+layers that global routing of the whole block gave them, and on run 20's
+repair round the same three changes then read +10.8 ps.
+
+A last stage (flow/vt_swap.tcl) reads the touch-up's routes, extracted
+afresh. While setup reads under 3 ps, the worst path's combinational cells
+go from L or R to SL, one path at a time, with hold kept at 5 ps or at its
+present slack if that is lower. While hold reads under 3 ps, the worst
+hold path's combinational cells go one Vt slower (SL to L, L to R), with
+setup kept at 3 ps or at its present slack if that is lower. The kit's Vt
+flavours of a cell share its outline and pins, so nothing is placed or
+routed again. A hold path from a scan flop's QN straight to the next SI
+has no cell to swap.
 
 Power
 =====

@@ -31,11 +31,10 @@ Open, in signoff/pending with its cause:
 Known weaknesses, not misses:
 
 - Detailed routing does not repeat at a fixed thread count. Runs 19 and 20 gave 602,624 and 602,621 um of wire from equal global routes, so a new run may meet other touch-up faults.
-- The touch-up's reroutes of the nets beside its changed cells cost setup: -16.1 ps after three changed cells in run 20 (+9.5 ps before), -0.3 ps in run 19. The Vt-swap stage takes it back (12 cells to SLVT in run 20, +9.3 ps), but a larger loss could exceed what swaps give.
-- A second touch-up round repairs slews and loads only: in run 19 a resizer swap in that round stopped in the global router's callback. A hold miss left by the reroutes would fall to no stage.
+- The release figures above come from run 20, whose touch-up lost 25.6 ps of setup to its reroutes and was closed by 12 SLVT swaps. The touch-up now routes the nets beside its changed cells inside their old guides, and on run 20's repair round it then read +10.8 ps with no swap, but no make signoff has been run since.
+- A later touch-up round repairs a setup or hold miss with the resizer. In run 19 a Vt swap in such a round stopped in the global router's callback, which did not recur on run 20's second-round input. A hold miss from a scan flop's QN straight to the next SI, left by the third round, has no cell for the Vt-swap stage to slow.
 - The repair round's clock skew round reached 73.8 ps in run 20 (estimated), over its own 72 ps target; the extracted check reads 71.7 ps at SS, 8.3 ps under the limit.
 - Hold repair after the clock tree stops at its 5% buffer cap; the repair round and global route finish the hold repair.
-- flow/eco.tcl keeps its own copies of the guide save and restore and of the cell locking that flow/guides.tcl and flow/touchup.tcl hold, and flow/vt_swap.tcl repeats the touch-up's opening, since changing either would redo its stage.
 
 | target | limit | base `bookcache` | reduced `bookcache_reduced` | source |
 |---|---|---|---|---|
