@@ -331,8 +331,8 @@ Units
        arbitration, init sweep
      - 4,000
    * - ``bookcache_scheduler``
-     - per-book order of refills, demotes, splits and chains, leaf bank
-       arbitration, write registers W0 and W1
+     - per-book order of refills, demotes and splits, chain engine, leaf
+       bank arbitration, write registers W0 and W1
      - 6,000
    * - ``bookcache_leaf``
      - leaf network (insert, modify, delete, take best, split, pass) and
@@ -491,20 +491,111 @@ split whose new block lies in the bank of the full leaf writes on two
 successive cycles. Deep holds while a write register that it needs is
 still occupied.
 
+Each leaf bank has one port, which is granted in every cycle in the
+following order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - order
+     - request
+     - condition
+   * - 1
+     - write from W0, then W1
+     - W0 drains in every cycle. W1 drains unless W0 holds a write to the
+       same bank
+   * - 2
+     - chain engine read
+     - no write pending in the bank
+   * - 3
+     - deep's repeated read
+     - no write pending in the bank and no chain read of the bank
+   * - 4
+     - read of the packet leaving sort
+     - no write pending in the bank, no chain read of the bank and no
+       repeated read by deep
+
+The chain engine reads first because a packet held in sort reads its leaf
+in every cycle, and that packet may be waiting for the chain to end.
+
 Chains
 ------
 
-A chain runs in deep. Deep decides it after the target leaf has been read,
-so a price found present there does not start a chain. Each hop reads the
-next leaf, and in the following cycle places its write. A hop's read
-waits while its bank has a pending write, as any leaf read does. The
-packet's event leaves deep at the first step, because the top word is final
-after sort and the flags are known once the target leaf has been read: a
-duplicate never chains, and a discard is decided from the fill counts, the
-leaf count and the free candidates. Deep then takes no new packet until the
-last write of the chain is placed, and sort and lookup hold behind it. The
-packets behind a chain therefore do not see a book in an intermediate
-state, and a chained packet keeps the latency of 5 edges.
+Deep decides a chain after the target leaf has been read, so a price found
+present there does not start one. Deep makes the first hop itself: it
+places the target leaf's write in W0, sends the event and hands the rest of
+the chain to the chain engine at the same edge. Deep then takes the next
+packet. The top word is final after sort, and the flags are known once the
+target leaf has been read (a duplicate never chains, and a discard is
+decided from the fill counts, the leaf count and the free candidates), so a
+chained packet keeps the latency of 5 edges.
+
+The chain engine runs one chain at a time. It holds the following state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - register
+     - bits
+     - content
+   * - ``chain_valid``
+     - 1
+     - a chain is running
+   * - ``chain_entry``
+     - ``TIER_ENTRIES``
+     - register-tier entry of the book, one-hot
+   * - ``chain_root``
+     - 123
+     - root word of the book, brought up to date at each hop
+   * - ``chain_index``
+     - 2
+     - leaf to be written next
+   * - ``chain_backward``
+     - 1
+     - direction (rule 5 of the deep insert)
+   * - ``chain_carry``
+     - 32
+     - the level passed from the previous leaf
+   * - ``chain_hops``
+     - 2
+     - hops made, 3 at most
+   * - ``chain_arriving``, ``chain_arriving_bank``
+     - 3
+     - read data of the leaf arrives in this cycle, and from which bank
+
+A carried level is better than every level of the next leaf and worse than
+every level of the leaf before it, so the engine places it at the front
+(forward) or after the last level (backward) without a compare. A full leaf
+passes its worst level forward or its best level backward. The engine
+reads each leaf one step ahead, because whether the chain goes on depends
+only on the fill counts in ``chain_root``. Its first read is issued in the
+cycle of deep's step on a packet that may chain, and that read is unused
+when the price turns out to be present. A hop therefore takes one cycle
+when the leaves of the book lie in banks without pending writes, and its
+read waits while its bank has a pending write, as any leaf read does.
+
+Every chain step loads W0 and updates ``chain_root``. The last step, which
+writes the leaf that has room or drops the worst level from the last leaf,
+also writes ``chain_root`` into the root word of the entry over the bus of
+deep's entry write. The entry's root word has a clock gate of its own for
+this write, and the top word is not written, because sort wrote it before
+the chain began. The entry counts as held while the chain runs, so it is
+neither written back nor taken as a victim.
+
+No packet meets a book in an intermediate state. Sort holds every packet
+on the chaining book, whatever it touches, until the cycle after the last
+chain step, when the entry holds the final root word. Only the chaining
+book owns the blocks that the chain reads and writes, and a chain neither
+allocates nor frees a block, so packets on other books see no part of it.
+Deep steps on other books go on beside the chain with these limits:
+
+* Deep does not step in a cycle in which the chain steps, because both load
+  W0 and the last chain step uses the entry write bus.
+* A packet that may chain waits in deep until ``chain_valid`` falls. This
+  is an insert into a full target leaf that cannot split, unless the leaf
+  is the last one and no earlier leaf has room.
 
 A clear book frees one block a cycle, and only once both write registers
 are empty, so that no pending write lands in a block given to another book.
@@ -561,8 +652,11 @@ The pipeline holds a packet in these cases only.
 * Deep holds when its leaf read met a pending write as the packet left
   sort, and issues the read again once neither write register holds a
   write to that bank (one or two cycles).
-* Deep takes no new packet during a chain, until the last write is
-  placed, or during the frees of a clear book.
+* Sort holds while the chain engine runs on the same book, until the
+  chain's last write is placed.
+* Deep does not step in a cycle in which the chain engine steps, and a
+  packet that may chain waits in deep while a chain runs.
+* Deep takes no new packet during the frees of a clear book.
 * Deep holds while a write register that it needs is occupied.
 * Deep holds a packet that needs a block for one cycle after a change of
   the free map.
@@ -591,14 +685,13 @@ The following decisions shape the pipeline. Each is listed with its reason.
 
    * - decision
      - reason
-   * - Chains run in deep, which holds until the chain is done, with sort
-       and lookup held behind it
+   * - Chains are decided in deep and run in a chain engine of their own,
+       one at a time, while packets on other books go on
      - The chain is decided after the target leaf has been read, so a
-       duplicate does not start one, and no book is left half moved for a
-       later packet to meet. There is no busy state, no spill slot and no
-       provisional decision to track. Chains need n = 4 or an empty pool,
-       so they are rare and are not expected to move the throughput
-       figures
+       duplicate does not start one. Holding every packet of the chaining
+       book in sort means that no book is met half moved. On books held
+       at 36 levels with an empty pool a chain follows every few packets,
+       and stopping the pipeline for each cost about 8.4 cycles
    * - Two write registers between deep and the leaf banks, with writes
        ahead of reads, and a read that meets a pending write issued again
        from deep

@@ -71,6 +71,9 @@ module bookcache #(
   logic                    deep_top_dirty;
   logic [127:0]            deep_top;
   logic [122:0]            deep_root;
+  logic                    chain_valid;
+  logic [TIER_ENTRIES-1:0] chain_entry;
+  logic                    chain_write;
 
   // leaf
   logic [3:0]        leaf_read;
@@ -85,6 +88,8 @@ module bookcache #(
   logic [8:0][31:0]  leaf_result;
   logic              leaf_found;
   logic [31:0]       leaf_best;
+  logic [1:0]        chain_arriving_bank;
+  logic [7:0][31:0]  chain_word;
 
   // free map
   logic            allocate;
@@ -168,7 +173,10 @@ module bookcache #(
     .deep_write(deep_write),
     .deep_top_dirty(deep_top_dirty),
     .deep_top(deep_top),
-    .deep_root(deep_root)
+    .deep_root(deep_root),
+    .chain_valid(chain_valid),
+    .chain_entry(chain_entry),
+    .chain_write(chain_write)
   );
 
   bookcache_sort u_sort (
@@ -240,6 +248,9 @@ module bookcache #(
     .deep_top_dirty(deep_top_dirty),
     .deep_top(deep_top),
     .deep_root(deep_root),
+    .chain_valid(chain_valid),
+    .chain_entry(chain_entry),
+    .chain_write(chain_write),
     .leaf_read(leaf_read),
     .leaf_write(leaf_write),
     .leaf_address(leaf_address),
@@ -252,6 +263,8 @@ module bookcache #(
     .leaf_result(leaf_result),
     .leaf_found(leaf_found),
     .leaf_best(leaf_best),
+    .chain_arriving_bank(chain_arriving_bank),
+    .chain_word(chain_word),
     .allocate(allocate),
     .allocate_bank(allocate_bank),
     .release_block(release_block),
@@ -278,7 +291,9 @@ module bookcache #(
     .level(leaf_level),
     .result(leaf_result),
     .found(leaf_found),
-    .best(leaf_best)
+    .best(leaf_best),
+    .chain_bank(chain_arriving_bank),
+    .chain_word(chain_word)
   );
 
   bookcache_free_map u_free_map (

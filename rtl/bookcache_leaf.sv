@@ -15,7 +15,10 @@ module bookcache_leaf (
   input  logic [31:0]         level,
   output logic [8:0][31:0]    result,
   output logic                found,
-  output logic [31:0]         best
+  output logic [31:0]         best,
+
+  input  logic [1:0]          chain_bank,
+  output logic [7:0][31:0]    chain_word
 );
 
   localparam logic [2:0] LEAF_INSERT = 3'd0;
@@ -98,6 +101,9 @@ module bookcache_leaf (
   assign price = level[31:16];
   assign price_key = price ^ {16{side}};
   assign best = word[0];
+
+  // the chain engine steps in the cycle its data arrives, so it needs no held copy
+  assign chain_word = read_data[chain_bank];
 
   // level compares
   always_comb begin

@@ -32,6 +32,9 @@ module bookcache_scheduler #(
   output logic                    deep_top_dirty,
   output logic [127:0]            deep_top,
   output logic [122:0]            deep_root,
+  output logic                    chain_valid,
+  output logic [TIER_ENTRIES-1:0] chain_entry,
+  output logic                    chain_write,
 
   output logic [3:0]              leaf_read,
   output logic [3:0]              leaf_write,
@@ -45,6 +48,8 @@ module bookcache_scheduler #(
   input  logic [8:0][31:0]        leaf_result,
   input  logic                    leaf_found,
   input  logic [31:0]             leaf_best,
+  output logic [1:0]              chain_arriving_bank,
+  input  logic [7:0][31:0]        chain_word,
 
   output logic                    allocate,
   output logic [1:0]              allocate_bank,
@@ -89,11 +94,7 @@ module bookcache_scheduler #(
   logic [31:0]  deep_level;
   logic [122:0] root_work;
   logic [1:0]   leaf_index;
-  logic         hop;
-  logic         backward;
-  logic [31:0]  carry;
   logic         leaf_held;
-  logic [1:0]   hop_count;
 
   // write registers
   logic [1:0]         write_valid;
@@ -121,12 +122,13 @@ module bookcache_scheduler #(
   logic new_leaf;
   logic inserts;
   logic may_allocate;
+  logic may_chain;
+  logic backward_first;
   logic any_free;
   logic split_ok;
   logic leaf_step;
   logic step_go;
   logic clear_step;
-  logic done_safe;
   logic done;
   logic deep_read;
   logic sort_read;
@@ -140,12 +142,12 @@ module bookcache_scheduler #(
   logic do_split;
   logic do_backward;
   logic do_forward;
-  logic do_drop;
   logic do_empty;
   logic do_new;
   logic step_missing;
   logic step_duplicate;
   logic discarding;
+  logic chain_start;
   logic [1:0] load;
   logic [1:0][9:0] load_block;
   logic [1:0][255:0] load_word;
@@ -159,6 +161,36 @@ module bookcache_scheduler #(
   logic [3:0][3:0] fill_next_all;
   logic [15:0] boundary_current;
   logic [7:0][31:0] kept;
+  logic [1:0] first_index;
+
+  // chain engine
+  logic [122:0]     chain_root;
+  logic [1:0]       chain_index;
+  logic             chain_backward;
+  logic [31:0]      chain_carry;
+  logic [1:0]       chain_hops;
+  logic             chain_arriving;
+  logic [2:0]       chain_leaf_count;
+  logic [3:0][9:0]  chain_pointer;
+  logic [3:0][15:0] chain_boundary;
+  logic [3:0][3:0]  chain_fill;
+  logic [9:0]       chain_block;
+  logic [3:0]       chain_fill_current;
+  logic             chain_full;
+  logic             chain_last;
+  logic             chain_step;
+  logic             chain_more;
+  logic             chain_end;
+  logic [1:0]       chain_next_index;
+  logic             chain_want;
+  logic [9:0]       chain_read_block;
+  logic [1:0]       chain_bank;
+  logic             chain_read;
+  logic [7:0][31:0] chain_kept;
+  logic [31:0]      chain_passed;
+  logic [3:0][15:0] chain_boundary_next;
+  logic [3:0][3:0]  chain_fill_next;
+  logic [122:0]     chain_root_next;
 
   // root fields
   assign pointer = root_work[39:0];
@@ -201,54 +233,19 @@ module bookcache_scheduler #(
   // step conditions from registered state only
   assign have_data = leaf_arriving | leaf_held;
   assign new_leaf = (leaf_count == 3'd0);
-  assign inserts = hop | (deep_leaf_op == LEAF_INSERT) | (deep_leaf_op == LEAF_ADD);
+  assign inserts = (deep_leaf_op == LEAF_INSERT) | (deep_leaf_op == LEAF_ADD);
   assign any_free = |candidate_valid;
-  assign split_ok = (leaf_count != 3'd4) & any_free & ~hop;
-  assign may_allocate = ~hop & inserts & (new_leaf | (current_full & (leaf_count != 3'd4)));
+  assign split_ok = (leaf_count != 3'd4) & any_free;
+  assign may_allocate = inserts & (new_leaf | (current_full & (leaf_count != 3'd4)));
+  assign may_chain = inserts & ~new_leaf & current_full & ~split_ok & (~last_leaf | earlier_room);
+  assign backward_first = ~later_room & earlier_room;
   assign leaf_step = deep_valid & ((deep_op == DEEP_REFILL) | (deep_op == DEEP_DEMOTE) | (deep_op == DEEP_ACCESS));
-  assign step_go = leaf_step & ((new_leaf & ~hop) | have_data) & write_room & ~(map_changed & may_allocate);
+
+  // A chain step takes the cycle, because it loads W0 and may write the
+  // entry root. A packet that may chain waits until the engine is free.
+  assign step_go = leaf_step & (new_leaf | have_data) & write_room & ~(map_changed & may_allocate)
+                   & ~chain_step & ~(chain_valid & may_chain);
   assign clear_step = deep_valid & (deep_op == DEEP_CLEAR) & ~new_leaf & write_empty;
-
-  always_comb begin
-    if (!deep_valid) begin
-      done_safe = 1'b0;
-    end else if (deep_op == DEEP_NONE) begin
-      done_safe = 1'b1;
-    end else if (deep_op == DEEP_CLEAR) begin
-      done_safe = new_leaf | (clear_step & last_leaf);
-    end else if (hop) begin
-      done_safe = step_go & (~current_full | (~backward & last_leaf));
-    end else begin
-      done_safe = step_go & ~(inserts & current_full & ~split_ok & (~last_leaf | earlier_room));
-    end
-  end
-
-  assign deep_accept = ~deep_valid | done_safe;
-
-  // leaf network request
-  assign leaf_operation = hop ? LEAF_INSERT : deep_leaf_op;
-  assign leaf_level = hop ? carry : deep_level;
-  assign leaf_side = deep_book[0];
-
-  // outcome of one step
-  assign inserted = hop | (deep_leaf_op == LEAF_INSERT) | ((deep_leaf_op == LEAF_ADD) & ~leaf_found);
-  assign removed = ~hop & ((deep_leaf_op == LEAF_TAKE) | ((deep_leaf_op == LEAF_DELETE) & leaf_found));
-  assign updated = ~hop & ((deep_leaf_op == LEAF_ADD) | (deep_leaf_op == LEAF_MODIFY)) & leaf_found;
-  assign overflow = inserted & current_full;
-  assign fill_next = current_fill + {3'd0, inserted} - {3'd0, removed};
-
-  assign do_new = step_go & new_leaf & ~hop;
-  assign do_split = step_go & ~new_leaf & overflow & split_ok;
-  assign do_backward = step_go & ~new_leaf & overflow & ~split_ok & (hop ? backward : (~later_room & earlier_room));
-  assign do_drop = step_go & ~new_leaf & overflow & ~split_ok & ~do_backward & last_leaf;
-  assign do_forward = step_go & ~new_leaf & overflow & ~split_ok & ~do_backward & ~last_leaf;
-  assign do_empty = step_go & ~new_leaf & removed & (fill_next == 4'd0);
-  assign step_missing = step_go & ~new_leaf & ~hop & ((deep_leaf_op == LEAF_MODIFY) | (deep_leaf_op == LEAF_DELETE)) & ~leaf_found;
-  assign step_duplicate = step_go & ~new_leaf & ~hop & (deep_leaf_op == LEAF_ADD) & leaf_found;
-
-  // a chain that finds no room anywhere ends in a drop, so the discard is known at the first step
-  assign discarding = (do_new & ~any_free)
-                      | (step_go & ~hop & ~new_leaf & overflow & ~split_ok & ~later_room & ~earlier_room);
 
   always_comb begin
     if (!deep_valid) begin
@@ -258,9 +255,36 @@ module bookcache_scheduler #(
     end else if (deep_op == DEEP_CLEAR) begin
       done = new_leaf | (clear_step & last_leaf);
     end else begin
-      done = step_go & ~do_forward & ~do_backward;
+      done = step_go;
     end
   end
+
+  assign deep_accept = ~deep_valid | done;
+
+  // leaf network request
+  assign leaf_operation = deep_leaf_op;
+  assign leaf_level = deep_level;
+  assign leaf_side = deep_book[0];
+
+  // outcome of one step
+  assign inserted = (deep_leaf_op == LEAF_INSERT) | ((deep_leaf_op == LEAF_ADD) & ~leaf_found);
+  assign removed = (deep_leaf_op == LEAF_TAKE) | ((deep_leaf_op == LEAF_DELETE) & leaf_found);
+  assign updated = ((deep_leaf_op == LEAF_ADD) | (deep_leaf_op == LEAF_MODIFY)) & leaf_found;
+  assign overflow = inserted & current_full;
+  assign fill_next = current_fill + {3'd0, inserted} - {3'd0, removed};
+
+  assign do_new = step_go & new_leaf;
+  assign do_split = step_go & ~new_leaf & overflow & split_ok;
+  assign do_backward = step_go & ~new_leaf & overflow & ~split_ok & backward_first;
+  assign do_forward = step_go & ~new_leaf & overflow & ~split_ok & ~backward_first & ~last_leaf;
+  assign do_empty = step_go & ~new_leaf & removed & (fill_next == 4'd0);
+  assign step_missing = step_go & ~new_leaf & ((deep_leaf_op == LEAF_MODIFY) | (deep_leaf_op == LEAF_DELETE)) & ~leaf_found;
+  assign step_duplicate = step_go & ~new_leaf & (deep_leaf_op == LEAF_ADD) & leaf_found;
+  assign chain_start = do_forward | do_backward;
+
+  // a chain that finds no room anywhere ends in a drop, so the discard is known at the first step
+  assign discarding = (do_new & ~any_free)
+                      | (step_go & ~new_leaf & overflow & ~split_ok & ~later_room & ~earlier_room);
 
   // block for a new leaf, from another bank than the full leaf when one is free
   always_comb begin
@@ -289,7 +313,11 @@ module bookcache_scheduler #(
     load_block[1] = new_block;
     load_word[0] = kept;
     load_word[1] = {128'd0, leaf_result[8:5]};
-    if (do_new) begin
+    if (chain_step) begin
+      load[0] = 1'b1;
+      load_block[0] = chain_block;
+      load_word[0] = chain_kept;
+    end else if (do_new) begin
       load[0] = any_free;
       load_block[0] = new_block;
       load_word[0] = {224'd0, deep_level};
@@ -347,27 +375,140 @@ module bookcache_scheduler #(
   end
 
   assign root_next = {leaf_count_next, fill_next_all, boundary_next, pointer_next};
-  assign carry_next = do_backward ? leaf_result[0] : leaf_result[8];
+  assign carry_next = backward_first ? leaf_result[0] : leaf_result[8];
+  assign first_index = backward_first ? leaf_index - 2'd1 : leaf_index + 2'd1;
 
   // frees, one a cycle
   assign release_block = do_empty | clear_step;
   assign released = current_block;
 
-  // leaf bank arbitration, writes first
-  // a leaf read that meets a pending write is issued again from deep, one cycle later
+  // chain engine
+  assign chain_pointer = chain_root[39:0];
+  assign chain_boundary = chain_root[103:40];
+  assign chain_fill = chain_root[119:104];
+  assign chain_leaf_count = chain_root[122:120];
+  assign chain_block = chain_pointer[chain_index];
+  assign chain_fill_current = chain_fill[chain_index];
+  assign chain_full = chain_fill_current[3];
+  assign chain_last = ({1'b0, chain_index} == (chain_leaf_count - 3'd1));
+
+  assign chain_step = chain_valid & chain_arriving;
+  assign chain_more = chain_full & (chain_backward | ~chain_last);
+  assign chain_end = chain_step & ~chain_more;
+  assign chain_next_index = chain_backward ? chain_index - 2'd1 : chain_index + 2'd1;
+
+  // Each read is issued one leaf ahead, in the cycle of the step before it:
+  // whether the chain goes on depends only on the fill counts. The first read
+  // goes out with deep's step on a packet that may chain, and is wasted when
+  // the target leaf turns out to hold the price.
+  always_comb begin
+    if (chain_valid) begin
+      chain_want = ~chain_step | chain_more;
+      chain_read_block = chain_step ? chain_pointer[chain_next_index] : chain_block;
+    end else begin
+      chain_want = step_go & may_chain;
+      chain_read_block = pointer[first_index];
+    end
+  end
+
+  assign chain_bank = chain_read_block[1:0];
+  assign chain_read = chain_want & ~write_pending[chain_bank];
+
+  // The carried level is better than every level of the next leaf and worse
+  // than every level of the leaf before, so a hop places it without a compare.
+  assign chain_passed = chain_backward ? chain_word[0] : chain_word[7];
+
+  always_comb begin
+    chain_kept = chain_word;
+    if (!chain_backward) begin
+      chain_kept[0] = chain_carry;
+      for (int k = 1; k < 8; k++) begin
+        chain_kept[k] = chain_word[k - 1];
+      end
+    end else if (chain_full) begin
+      for (int k = 0; k < 7; k++) begin
+        chain_kept[k] = chain_word[k + 1];
+      end
+      chain_kept[7] = chain_carry;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        if (k[3:0] == chain_fill_current) begin
+          chain_kept[k] = chain_carry;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    chain_boundary_next = chain_boundary;
+    chain_fill_next = chain_fill;
+    chain_fill_next[chain_index] = chain_full ? 4'd8 : chain_fill_current + 4'd1;
+    if (!chain_backward) begin
+      chain_boundary_next[chain_index] = chain_carry[31:16];
+    end else if (chain_full) begin
+      chain_boundary_next[chain_index] = chain_word[1][31:16];
+    end
+  end
+
+  assign chain_root_next = {chain_leaf_count, chain_fill_next, chain_boundary_next, chain_pointer};
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      chain_valid <= 1'b0;
+      chain_arriving <= 1'b0;
+    end else begin
+      chain_valid <= chain_valid ? ~chain_end : chain_start;
+      chain_arriving <= chain_read;
+    end
+  end
+
+  // an idle engine loads every deep step, and only chain_valid waits for the late chain decision
+  always_ff @(posedge clk) begin
+    if (chain_read) begin
+      chain_arriving_bank <= chain_bank;
+    end
+    if (!chain_valid) begin
+      if (step_go) begin
+        chain_entry <= deep_entry;
+        chain_root <= root_next;
+        chain_index <= first_index;
+        chain_backward <= backward_first;
+        chain_carry <= carry_next;
+        chain_hops <= 2'd1;
+      end
+    end else if (chain_step) begin
+      chain_root <= chain_root_next;
+      chain_carry <= chain_passed;
+      if (chain_more) begin
+        chain_index <= chain_next_index;
+        chain_hops <= chain_hops + 2'd1;
+      end
+    end
+  end
+
+  // leaf bank arbitration
+  // Writes come first, then the chain engine, then deep's retry, then sort.
+  // A read that meets a pending write in its bank waits and is issued again.
   assign read_bank = current_block[1:0];
-  assign deep_read = leaf_step & ~(new_leaf & ~hop) & ~have_data & ~write_pending[read_bank];
-  assign sort_read = sort_valid & sort_leaf_read & ~write_pending[sort_leaf_block[1:0]] & ~deep_read;
+  assign deep_read = leaf_step & ~new_leaf & ~have_data & ~write_pending[read_bank]
+                     & ~(chain_read & (chain_bank == read_bank));
+  assign sort_read = sort_valid & sort_leaf_read & ~write_pending[sort_leaf_block[1:0]] & ~deep_read
+                     & ~(chain_read & (chain_bank == sort_leaf_block[1:0]));
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       leaf_write[b] = (write_now[0] & (write_block[0][1:0] == b[1:0])) | (write_now[1] & (write_block[1][1:0] == b[1:0]));
-      leaf_read[b] = (deep_read & (read_bank == b[1:0])) | (sort_read & (sort_leaf_block[1:0] == b[1:0]));
+      leaf_read[b] = (chain_read & (chain_bank == b[1:0]))
+                     | (deep_read & (read_bank == b[1:0]))
+                     | (sort_read & (sort_leaf_block[1:0] == b[1:0]));
       if (write_now[0] & (write_block[0][1:0] == b[1:0])) begin
         leaf_address[b] = write_block[0][9:2];
         leaf_write_data[b] = write_word[0];
       end else if (write_valid[1] & (write_block[1][1:0] == b[1:0])) begin
         leaf_address[b] = write_block[1][9:2];
+        leaf_write_data[b] = write_word[1];
+      end else if (chain_read & (chain_bank == b[1:0])) begin
+        leaf_address[b] = chain_read_block[9:2];
         leaf_write_data[b] = write_word[1];
       end else begin
         leaf_address[b] = deep_read ? current_block[9:2] : sort_leaf_block[9:2];
@@ -381,19 +522,16 @@ module bookcache_scheduler #(
     if (logic_reset) begin
       deep_valid <= 1'b0;
       event_sent <= 1'b0;
-      hop <= 1'b0;
       leaf_arriving <= 1'b0;
       leaf_held <= 1'b0;
     end else if (sort_advance) begin
       deep_valid <= 1'b1;
       event_sent <= 1'b0;
-      hop <= 1'b0;
       leaf_arriving <= sort_read;
       leaf_held <= 1'b0;
     end else begin
       deep_valid <= deep_valid & ~done;
       event_sent <= event_sent | event_valid;
-      hop <= (hop & ~done) | do_forward | do_backward;
       leaf_arriving <= deep_read;
       leaf_held <= have_data & ~step_go;
     end
@@ -411,8 +549,6 @@ module bookcache_scheduler #(
       root_work <= sort_root_in;
       leaf_index <= sort_clear ? 2'd0 : sort_target_leaf;
       leaf_arriving_bank <= sort_leaf_block[1:0];
-      backward <= 1'b0;
-      hop_count <= 2'd0;
       deep_level <= (sort_deep_op == SORT_DEMOTE) ? sort_demoted : sort_packet[49:18];
       if (sort_clear) begin
         deep_op <= DEEP_CLEAR;
@@ -428,19 +564,6 @@ module bookcache_scheduler #(
     end else begin
       if (deep_read) begin
         leaf_arriving_bank <= read_bank;
-      end
-      if (step_go) begin
-        root_work <= root_next;
-        carry <= carry_next;
-      end
-      if (do_forward) begin
-        leaf_index <= leaf_index + 2'd1;
-        hop_count <= hop_count + 2'd1;
-      end
-      if (do_backward) begin
-        leaf_index <= leaf_index - 2'd1;
-        backward <= 1'b1;
-        hop_count <= hop_count + 2'd1;
       end
       if (clear_step) begin
         leaf_index <= leaf_index + 2'd1;
@@ -479,13 +602,15 @@ module bookcache_scheduler #(
   end
 
   // entry update and event
+  // The chain's last step writes the root of its own entry over the bus of
+  // deep's write, which is idle in that cycle.
   assign deep_touch = (deep_op != DEEP_NONE);
   assign deep_write = done & leaf_step;
+  assign chain_write = chain_end;
   assign deep_top_dirty = (deep_op == DEEP_REFILL);
   assign deep_top = (deep_op == DEEP_REFILL) ? {leaf_best, deep_levels[95:0]} : deep_levels;
-  assign deep_root = root_next;
+  assign deep_root = chain_end ? chain_root_next : root_next;
 
-  // the event leaves at the first step, and a chain goes on behind it
   assign event_valid = deep_valid & ~event_sent & ((deep_op == DEEP_NONE) | (deep_op == DEEP_CLEAR) | step_go);
 
   always_comb begin
@@ -497,7 +622,7 @@ module bookcache_scheduler #(
     end
   end
 
-  // write registers never overflow, reads never meet writes, chains end, one event a packet
+  // write registers never overflow, one read a bank, chains end, one event a packet
   always_ff @(posedge clk) begin
     if (!logic_reset) begin
       assert (!(load[0] && write_valid[0] && !write_now[0]));
@@ -505,9 +630,12 @@ module bookcache_scheduler #(
       assert (!(|(leaf_read & leaf_write)));
       assert (!(write_valid[0] && write_valid[1] && (write_block[0] == write_block[1])));
       assert (!(sort_advance && deep_valid && !done));
-      assert (!(do_forward && hop_count == 2'd3));
-      assert (!(do_backward && leaf_index == 2'd0));
-      assert (!(deep_valid && hop && (leaf_index >= leaf_count[1:0]) && (leaf_count != 3'd4)));
+      assert (!(chain_read && deep_read && (chain_bank == read_bank)));
+      assert (!(chain_start && chain_valid));
+      assert (!(chain_step && step_go));
+      assert (!(chain_step && chain_more && (chain_hops == 2'd3)));
+      assert (!(chain_step && chain_more && chain_backward && (chain_index == 2'd0)));
+      assert (!(chain_valid && ({1'b0, chain_index} >= chain_leaf_count)));
       assert (!(event_valid && event_sent));
       assert (!(done && !event_sent && !event_valid));
     end

@@ -48,7 +48,10 @@ module bookcache_tier_regs #(
   input  logic                    deep_write,
   input  logic                    deep_top_dirty,
   input  logic [127:0]            deep_top,
-  input  logic [122:0]            deep_root
+  input  logic [122:0]            deep_root,
+  input  logic                    chain_valid,
+  input  logic [TIER_ENTRIES-1:0] chain_entry,
+  input  logic                    chain_write
 );
 
   logic [TIER_ENTRIES-1:0]        entry_valid;
@@ -91,7 +94,7 @@ module bookcache_tier_regs #(
   always_comb begin
     for (int e = 0; e < TIER_ENTRIES; e++) begin
       hit[e] = entry_valid[e] & (entry_tag[e] == head_book);
-      held[e] = (sort_valid & sort_entry[e]) | (deep_valid & deep_entry[e]);
+      held[e] = (sort_valid & sort_entry[e]) | (deep_valid & deep_entry[e]) | (chain_valid & chain_entry[e]);
       empty_entry[e] = ~entry_valid[e] & ~held[e];
       clean_entry[e] = ~top_dirty[e] & ~root_dirty[e] & ~held[e];
     end
@@ -170,7 +173,8 @@ module bookcache_tier_regs #(
   end
 
   // sort stage holds
-  assign sort_same_book = deep_valid & deep_touch & (|(deep_entry & sort_entry));
+  assign sort_same_book = (deep_valid & deep_touch & (|(deep_entry & sort_entry)))
+                          | (chain_valid & (|(chain_entry & sort_entry)));
   assign sort_advance = sort_valid & deep_accept & ~sort_same_book;
   assign sort_write = sort_advance & sort_uses_entry;
   assign miss_load = sort_valid & ~sort_advance & sort_miss_first;
@@ -217,10 +221,14 @@ module bookcache_tier_regs #(
   for (genvar e = 0; e < TIER_ENTRIES; e++) begin : g_entry
     logic data_enable;
     logic data_clk;
+    logic root_enable;
+    logic root_clk;
     logic allocate;
     logic sort_load;
     logic deep_load;
+    logic chain_load;
     logic deep_select;
+    logic chain_select;
     logic written_back;
     logic [127:0] top_q;
     logic [122:0] root_q;
@@ -240,6 +248,11 @@ module bookcache_tier_regs #(
     assign written_back = writeback_select[e];
     assign data_enable = sort_load | deep_load | logic_reset;
 
+    // the chain engine writes the root alone, so the root has a gate of its own
+    assign chain_load = chain_write & chain_entry[e];
+    assign chain_select = chain_valid & chain_entry[e];
+    assign root_enable = data_enable | chain_load;
+
     bookcache_clock_gate u_clock_gate (
       .clk(clk),
       .enable(data_enable),
@@ -247,12 +260,25 @@ module bookcache_tier_regs #(
       .gated_clk(data_clk)
     );
 
+    bookcache_clock_gate u_root_clock_gate (
+      .clk(clk),
+      .enable(root_enable),
+      .test_enable(scan_en),
+      .gated_clk(root_clk)
+    );
+
     always_ff @(posedge data_clk) begin
       if (deep_select) begin
         top_q <= deep_top;
-        root_q <= deep_root;
       end else begin
         top_q <= entry_top_bus;
+      end
+    end
+
+    always_ff @(posedge root_clk) begin
+      if (deep_select | chain_select) begin
+        root_q <= deep_root;
+      end else begin
         root_q <= entry_root_bus;
       end
     end
@@ -271,7 +297,8 @@ module bookcache_tier_regs #(
                         | (deep_load & deep_top_dirty);
         root_dirty_q <= (root_dirty_q & ~written_back)
                          | (sort_write & sort_entry[e] & sort_clear)
-                         | deep_load;
+                         | deep_load
+                         | chain_load;
       end
     end
 
@@ -292,9 +319,11 @@ module bookcache_tier_regs #(
     always_ff @(posedge clk) begin
       if (!logic_reset) begin
         assert (!(allocate && (top_dirty_q || root_dirty_q || held[e])));
-        assert (!(written_back && (sort_load || deep_load)));
-        assert (!(deep_select && sort_load));
+        assert (!(written_back && (sort_load || deep_load || chain_load)));
+        assert (!((deep_select || chain_select) && sort_load));
         assert (!(deep_load && !deep_select));
+        assert (!(chain_load && !chain_select));
+        assert (!(deep_select && chain_select));
       end
     end
   end
