@@ -153,6 +153,7 @@ module bookcache_scheduler #(
   logic [1:0][255:0] load_word;
   logic [9:0] new_block;
   logic [1:0] preferred_bank;
+  logic [3:0] used_banks;
   logic [122:0] root_next;
   logic [31:0] carry_next;
   logic [2:0] leaf_count_next;
@@ -286,12 +287,27 @@ module bookcache_scheduler #(
   assign discarding = (do_new & ~any_free)
                       | (step_go & ~new_leaf & overflow & ~split_ok & ~later_room & ~earlier_room);
 
-  // block for a new leaf, from another bank than the full leaf when one is free
+  // block for a new leaf, from a bank that holds none of the book's leaves
+  // when one is free, else from another bank than the full leaf's
+  always_comb begin
+    used_banks = 4'd0;
+    for (int j = 0; j < 4; j++) begin
+      if (j[2:0] < leaf_count) begin
+        used_banks[pointer[j][1:0]] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     preferred_bank = new_leaf ? 2'd3 : current_block[1:0];
     allocate_bank = preferred_bank;
     for (int offset = 3; offset >= 1; offset--) begin
       if (candidate_valid[preferred_bank + offset[1:0]]) begin
+        allocate_bank = preferred_bank + offset[1:0];
+      end
+    end
+    for (int offset = 3; offset >= 1; offset--) begin
+      if (candidate_valid[preferred_bank + offset[1:0]] & ~used_banks[preferred_bank + offset[1:0]]) begin
         allocate_bank = preferred_bank + offset[1:0];
       end
     end
