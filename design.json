@@ -11,6 +11,7 @@
     "rtl/bookcache_top_store.sv",
     "rtl/bookcache_free_map.sv",
     "rtl/bookcache_leaf.sv",
+    "rtl/bookcache_chain.sv",
     "rtl/bookcache_scheduler.sv",
     "rtl/bookcache_egress.sv",
     "rtl/bookcache.sv"

@@ -71,9 +71,8 @@ module bookcache #(
   logic                    deep_top_dirty;
   logic [127:0]            deep_top;
   logic [122:0]            deep_root;
-  logic                    chain_valid;
-  logic [TIER_ENTRIES-1:0] chain_entry;
-  logic                    chain_write;
+  logic [TIER_ENTRIES-1:0] chain_held;
+  logic [TIER_ENTRIES-1:0] chain_load;
 
   // leaf
   logic [3:0]        leaf_read;
@@ -88,8 +87,7 @@ module bookcache #(
   logic [8:0][31:0]  leaf_result;
   logic              leaf_found;
   logic [31:0]       leaf_best;
-  logic [1:0]        chain_arriving_bank;
-  logic [7:0][31:0]  chain_word;
+  logic [3:0][255:0] bank_data;
 
   // free map
   logic            allocate;
@@ -174,9 +172,8 @@ module bookcache #(
     .deep_top_dirty(deep_top_dirty),
     .deep_top(deep_top),
     .deep_root(deep_root),
-    .chain_valid(chain_valid),
-    .chain_entry(chain_entry),
-    .chain_write(chain_write)
+    .chain_held(chain_held),
+    .chain_load(chain_load)
   );
 
   bookcache_sort u_sort (
@@ -248,9 +245,8 @@ module bookcache #(
     .deep_top_dirty(deep_top_dirty),
     .deep_top(deep_top),
     .deep_root(deep_root),
-    .chain_valid(chain_valid),
-    .chain_entry(chain_entry),
-    .chain_write(chain_write),
+    .chain_held(chain_held),
+    .chain_load(chain_load),
     .leaf_read(leaf_read),
     .leaf_write(leaf_write),
     .leaf_address(leaf_address),
@@ -263,8 +259,7 @@ module bookcache #(
     .leaf_result(leaf_result),
     .leaf_found(leaf_found),
     .leaf_best(leaf_best),
-    .chain_arriving_bank(chain_arriving_bank),
-    .chain_word(chain_word),
+    .bank_data(bank_data),
     .allocate(allocate),
     .allocate_bank(allocate_bank),
     .release_block(release_block),
@@ -292,8 +287,7 @@ module bookcache #(
     .result(leaf_result),
     .found(leaf_found),
     .best(leaf_best),
-    .chain_bank(chain_arriving_bank),
-    .chain_word(chain_word)
+    .bank_data(bank_data)
   );
 
   bookcache_free_map u_free_map (

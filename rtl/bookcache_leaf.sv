@@ -16,9 +16,7 @@ module bookcache_leaf (
   output logic [8:0][31:0]    result,
   output logic                found,
   output logic [31:0]         best,
-
-  input  logic [1:0]          chain_bank,
-  output logic [7:0][31:0]    chain_word
+  output logic [3:0][255:0]   bank_data
 );
 
   localparam logic [2:0] LEAF_INSERT = 3'd0;
@@ -102,8 +100,8 @@ module bookcache_leaf (
   assign price_key = price ^ {16{side}};
   assign best = word[0];
 
-  // the chain engine steps in the cycle its data arrives, so it needs no held copy
-  assign chain_word = read_data[chain_bank];
+  // the chain engines step in the cycle their data arrives, so they keep no copy
+  assign bank_data = read_data;
 
   // level compares
   always_comb begin

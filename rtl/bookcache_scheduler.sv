@@ -32,9 +32,8 @@ module bookcache_scheduler #(
   output logic                    deep_top_dirty,
   output logic [127:0]            deep_top,
   output logic [122:0]            deep_root,
-  output logic                    chain_valid,
-  output logic [TIER_ENTRIES-1:0] chain_entry,
-  output logic                    chain_write,
+  output logic [TIER_ENTRIES-1:0] chain_held,
+  output logic [TIER_ENTRIES-1:0] chain_load,
 
   output logic [3:0]              leaf_read,
   output logic [3:0]              leaf_write,
@@ -48,8 +47,7 @@ module bookcache_scheduler #(
   input  logic [8:0][31:0]        leaf_result,
   input  logic                    leaf_found,
   input  logic [31:0]             leaf_best,
-  output logic [1:0]              chain_arriving_bank,
-  input  logic [7:0][31:0]        chain_word,
+  input  logic [3:0][255:0]       bank_data,
 
   output logic                    allocate,
   output logic [1:0]              allocate_bank,
@@ -164,34 +162,26 @@ module bookcache_scheduler #(
   logic [7:0][31:0] kept;
   logic [1:0] first_index;
 
-  // chain engine
-  logic [122:0]     chain_root;
-  logic [1:0]       chain_index;
-  logic             chain_backward;
-  logic [31:0]      chain_carry;
-  logic [1:0]       chain_hops;
-  logic             chain_arriving;
-  logic [2:0]       chain_leaf_count;
-  logic [3:0][9:0]  chain_pointer;
-  logic [3:0][15:0] chain_boundary;
-  logic [3:0][3:0]  chain_fill;
-  logic [9:0]       chain_block;
-  logic [3:0]       chain_fill_current;
-  logic             chain_full;
-  logic             chain_last;
-  logic             chain_step;
-  logic             chain_more;
-  logic             chain_end;
-  logic [1:0]       chain_next_index;
-  logic             chain_want;
-  logic [9:0]       chain_read_block;
-  logic [1:0]       chain_bank;
-  logic             chain_read;
-  logic [7:0][31:0] chain_kept;
-  logic [31:0]      chain_passed;
-  logic [3:0][15:0] chain_boundary_next;
-  logic [3:0][3:0]  chain_fill_next;
-  logic [122:0]     chain_root_next;
+  // chain engines
+  logic [1:0]                       chain_busy;
+  logic [1:0]                       chain_select;
+  logic [1:0]                       chain_start_read;
+  logic [1:0]                       chain_begin;
+  logic [1:0]                       chain_want;
+  logic [1:0][9:0]                  chain_read_block;
+  logic [1:0]                       chain_read;
+  logic [1:0][1:0]                  chain_bank;
+  logic [1:0]                       chain_write_valid;
+  logic [1:0][9:0]                  chain_write_block;
+  logic [1:0][255:0]                chain_write_word;
+  logic [1:0]                       chain_write_now;
+  logic [1:0][TIER_ENTRIES-1:0]     chain_entry;
+  logic [1:0]                       chain_root_owed;
+  logic [1:0][122:0]                chain_root;
+  logic [1:0]                       chain_root_taken;
+  logic                             engines_full;
+  logic [9:0]                       first_block;
+  logic [3:0]                       bank_written;
 
   // root fields
   assign pointer = root_work[39:0];
@@ -222,12 +212,26 @@ module bookcache_scheduler #(
   assign write_now[0] = write_valid[0];
   assign write_now[1] = write_valid[1] & ~(write_valid[0] & (write_block[0][1:0] == write_block[1][1:0]));
   assign write_room = ~(write_valid[0] & write_valid[1] & ~write_now[1]);
-  assign write_empty = ~(|write_valid);
+  assign write_empty = ~(|write_valid) & ~(|chain_write_valid);
+
+  // the engines' write registers take a bank that W0 and W1 leave free, engine 0 first
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_written[b] = (write_now[0] & (write_block[0][1:0] == b[1:0]))
+                        | (write_now[1] & (write_block[1][1:0] == b[1:0]));
+    end
+  end
+
+  assign chain_write_now[0] = chain_write_valid[0] & ~bank_written[chain_write_block[0][1:0]];
+  assign chain_write_now[1] = chain_write_valid[1] & ~bank_written[chain_write_block[1][1:0]]
+                              & ~(chain_write_now[0] & (chain_write_block[0][1:0] == chain_write_block[1][1:0]));
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       write_pending[b] = (write_valid[0] & (write_block[0][1:0] == b[1:0]))
-                         | (write_valid[1] & (write_block[1][1:0] == b[1:0]));
+                         | (write_valid[1] & (write_block[1][1:0] == b[1:0]))
+                         | (chain_write_valid[0] & (chain_write_block[0][1:0] == b[1:0]))
+                         | (chain_write_valid[1] & (chain_write_block[1][1:0] == b[1:0]));
     end
   end
 
@@ -242,10 +246,10 @@ module bookcache_scheduler #(
   assign backward_first = ~later_room & earlier_room;
   assign leaf_step = deep_valid & ((deep_op == DEEP_REFILL) | (deep_op == DEEP_DEMOTE) | (deep_op == DEEP_ACCESS));
 
-  // A chain step takes the cycle, because it loads W0 and may write the
-  // entry root. A packet that may chain waits until the engine is free.
+  // a packet that may chain waits while both engines are busy
+  assign engines_full = &chain_busy;
   assign step_go = leaf_step & (new_leaf | have_data) & write_room & ~(map_changed & may_allocate)
-                   & ~chain_step & ~(chain_valid & may_chain);
+                   & ~(engines_full & may_chain);
   assign clear_step = deep_valid & (deep_op == DEEP_CLEAR) & ~new_leaf & write_empty;
 
   always_comb begin
@@ -329,11 +333,7 @@ module bookcache_scheduler #(
     load_block[1] = new_block;
     load_word[0] = kept;
     load_word[1] = {128'd0, leaf_result[8:5]};
-    if (chain_step) begin
-      load[0] = 1'b1;
-      load_block[0] = chain_block;
-      load_word[0] = chain_kept;
-    end else if (do_new) begin
+    if (do_new) begin
       load[0] = any_free;
       load_block[0] = new_block;
       load_word[0] = {224'd0, deep_level};
@@ -398,123 +398,87 @@ module bookcache_scheduler #(
   assign release_block = do_empty | clear_step;
   assign released = current_block;
 
-  // chain engine
-  assign chain_pointer = chain_root[39:0];
-  assign chain_boundary = chain_root[103:40];
-  assign chain_fill = chain_root[119:104];
-  assign chain_leaf_count = chain_root[122:120];
-  assign chain_block = chain_pointer[chain_index];
-  assign chain_fill_current = chain_fill[chain_index];
-  assign chain_full = chain_fill_current[3];
-  assign chain_last = ({1'b0, chain_index} == (chain_leaf_count - 3'd1));
+  // chain engines
+  // Deep makes the first step of a chain and hands the rest to a free
+  // engine, engine 0 first. The engine's first read goes out with deep's
+  // step and is wasted when the target leaf turns out to hold the price.
+  assign chain_select[0] = ~chain_busy[0];
+  assign chain_select[1] = chain_busy[0] & ~chain_busy[1];
+  assign chain_start_read = {2{step_go & may_chain}} & chain_select;
+  assign chain_begin = {2{chain_start}} & chain_select;
+  assign first_block = pointer[first_index];
 
-  assign chain_step = chain_valid & chain_arriving;
-  assign chain_more = chain_full & (chain_backward | ~chain_last);
-  assign chain_end = chain_step & ~chain_more;
-  assign chain_next_index = chain_backward ? chain_index - 2'd1 : chain_index + 2'd1;
+  for (genvar c = 0; c < 2; c++) begin : g_chain
+    bookcache_chain #(
+      .TIER_ENTRIES(TIER_ENTRIES)
+    ) u_chain (
+      .clk(clk),
+      .logic_reset(logic_reset),
+      .scan_en(scan_en),
+      .start_read(chain_start_read[c]),
+      .start(chain_begin[c]),
+      .start_entry(deep_entry),
+      .start_root(root_next),
+      .start_block(first_block),
+      .start_index(first_index),
+      .start_backward(backward_first),
+      .start_carry(carry_next),
+      .read_want(chain_want[c]),
+      .read_block(chain_read_block[c]),
+      .read_grant(chain_read[c]),
+      .bank_data(bank_data),
+      .write_valid(chain_write_valid[c]),
+      .write_block(chain_write_block[c]),
+      .write_word(chain_write_word[c]),
+      .write_now(chain_write_now[c]),
+      .busy(chain_busy[c]),
+      .entry(chain_entry[c]),
+      .root_owed(chain_root_owed[c]),
+      .root(chain_root[c]),
+      .root_taken(chain_root_taken[c])
+    );
 
-  // Each read is issued one leaf ahead, in the cycle of the step before it:
-  // whether the chain goes on depends only on the fill counts. The first read
-  // goes out with deep's step on a packet that may chain, and is wasted when
-  // the target leaf turns out to hold the price.
-  always_comb begin
-    if (chain_valid) begin
-      chain_want = ~chain_step | chain_more;
-      chain_read_block = chain_step ? chain_pointer[chain_next_index] : chain_block;
-    end else begin
-      chain_want = step_go & may_chain;
-      chain_read_block = pointer[first_index];
-    end
+    assign chain_bank[c] = chain_read_block[c][1:0];
   end
 
-  assign chain_bank = chain_read_block[1:0];
-  assign chain_read = chain_want & ~write_pending[chain_bank];
-
-  // The carried level is better than every level of the next leaf and worse
-  // than every level of the leaf before, so a hop places it without a compare.
-  assign chain_passed = chain_backward ? chain_word[0] : chain_word[7];
-
-  always_comb begin
-    chain_kept = chain_word;
-    if (!chain_backward) begin
-      chain_kept[0] = chain_carry;
-      for (int k = 1; k < 8; k++) begin
-        chain_kept[k] = chain_word[k - 1];
-      end
-    end else if (chain_full) begin
-      for (int k = 0; k < 7; k++) begin
-        chain_kept[k] = chain_word[k + 1];
-      end
-      chain_kept[7] = chain_carry;
-    end else begin
-      for (int k = 0; k < 8; k++) begin
-        if (k[3:0] == chain_fill_current) begin
-          chain_kept[k] = chain_carry;
-        end
-      end
-    end
-  end
+  // an engine writes its final root into the entry over deep's bus, in a cycle without a deep write
+  assign chain_root_taken[0] = chain_root_owed[0] & ~deep_write;
+  assign chain_root_taken[1] = chain_root_owed[1] & ~deep_write & ~chain_root_owed[0];
 
   always_comb begin
-    chain_boundary_next = chain_boundary;
-    chain_fill_next = chain_fill;
-    chain_fill_next[chain_index] = chain_full ? 4'd8 : chain_fill_current + 4'd1;
-    if (!chain_backward) begin
-      chain_boundary_next[chain_index] = chain_carry[31:16];
-    end else if (chain_full) begin
-      chain_boundary_next[chain_index] = chain_word[1][31:16];
-    end
-  end
-
-  assign chain_root_next = {chain_leaf_count, chain_fill_next, chain_boundary_next, chain_pointer};
-
-  always_ff @(posedge clk) begin
-    if (logic_reset) begin
-      chain_valid <= 1'b0;
-      chain_arriving <= 1'b0;
-    end else begin
-      chain_valid <= chain_valid ? ~chain_end : chain_start;
-      chain_arriving <= chain_read;
-    end
-  end
-
-  // an idle engine loads every deep step, and only chain_valid waits for the late chain decision
-  always_ff @(posedge clk) begin
-    if (chain_read) begin
-      chain_arriving_bank <= chain_bank;
-    end
-    if (!chain_valid) begin
-      if (step_go) begin
-        chain_entry <= deep_entry;
-        chain_root <= root_next;
-        chain_index <= first_index;
-        chain_backward <= backward_first;
-        chain_carry <= carry_next;
-        chain_hops <= 2'd1;
+    chain_held = '0;
+    chain_load = '0;
+    for (int c = 0; c < 2; c++) begin
+      if (chain_busy[c]) begin
+        chain_held = chain_held | chain_entry[c];
       end
-    end else if (chain_step) begin
-      chain_root <= chain_root_next;
-      chain_carry <= chain_passed;
-      if (chain_more) begin
-        chain_index <= chain_next_index;
-        chain_hops <= chain_hops + 2'd1;
+      if (chain_root_taken[c]) begin
+        chain_load = chain_load | chain_entry[c];
       end
     end
   end
 
   // leaf bank arbitration
-  // Writes come first, then the chain engine, then deep's retry, then sort.
+  // Writes come first, then engine 0, engine 1, deep's retry and sort.
   // A read that meets a pending write in its bank waits and is issued again.
+  assign chain_read[0] = chain_want[0] & ~write_pending[chain_bank[0]];
+  assign chain_read[1] = chain_want[1] & ~write_pending[chain_bank[1]]
+                         & ~(chain_read[0] & (chain_bank[0] == chain_bank[1]));
   assign read_bank = current_block[1:0];
   assign deep_read = leaf_step & ~new_leaf & ~have_data & ~write_pending[read_bank]
-                     & ~(chain_read & (chain_bank == read_bank));
+                     & ~(chain_read[0] & (chain_bank[0] == read_bank))
+                     & ~(chain_read[1] & (chain_bank[1] == read_bank));
   assign sort_read = sort_valid & sort_leaf_read & ~write_pending[sort_leaf_block[1:0]] & ~deep_read
-                     & ~(chain_read & (chain_bank == sort_leaf_block[1:0]));
+                     & ~(chain_read[0] & (chain_bank[0] == sort_leaf_block[1:0]))
+                     & ~(chain_read[1] & (chain_bank[1] == sort_leaf_block[1:0]));
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      leaf_write[b] = (write_now[0] & (write_block[0][1:0] == b[1:0])) | (write_now[1] & (write_block[1][1:0] == b[1:0]));
-      leaf_read[b] = (chain_read & (chain_bank == b[1:0]))
+      leaf_write[b] = bank_written[b]
+                      | (chain_write_now[0] & (chain_write_block[0][1:0] == b[1:0]))
+                      | (chain_write_now[1] & (chain_write_block[1][1:0] == b[1:0]));
+      leaf_read[b] = (chain_read[0] & (chain_bank[0] == b[1:0]))
+                     | (chain_read[1] & (chain_bank[1] == b[1:0]))
                      | (deep_read & (read_bank == b[1:0]))
                      | (sort_read & (sort_leaf_block[1:0] == b[1:0]));
       if (write_now[0] & (write_block[0][1:0] == b[1:0])) begin
@@ -523,8 +487,17 @@ module bookcache_scheduler #(
       end else if (write_valid[1] & (write_block[1][1:0] == b[1:0])) begin
         leaf_address[b] = write_block[1][9:2];
         leaf_write_data[b] = write_word[1];
-      end else if (chain_read & (chain_bank == b[1:0])) begin
-        leaf_address[b] = chain_read_block[9:2];
+      end else if (chain_write_now[0] & (chain_write_block[0][1:0] == b[1:0])) begin
+        leaf_address[b] = chain_write_block[0][9:2];
+        leaf_write_data[b] = chain_write_word[0];
+      end else if (chain_write_valid[1] & (chain_write_block[1][1:0] == b[1:0])) begin
+        leaf_address[b] = chain_write_block[1][9:2];
+        leaf_write_data[b] = chain_write_word[1];
+      end else if (chain_read[0] & (chain_bank[0] == b[1:0])) begin
+        leaf_address[b] = chain_read_block[0][9:2];
+        leaf_write_data[b] = write_word[1];
+      end else if (chain_read[1] & (chain_bank[1] == b[1:0])) begin
+        leaf_address[b] = chain_read_block[1][9:2];
         leaf_write_data[b] = write_word[1];
       end else begin
         leaf_address[b] = deep_read ? current_block[9:2] : sort_leaf_block[9:2];
@@ -618,14 +591,11 @@ module bookcache_scheduler #(
   end
 
   // entry update and event
-  // The chain's last step writes the root of its own entry over the bus of
-  // deep's write, which is idle in that cycle.
   assign deep_touch = (deep_op != DEEP_NONE);
   assign deep_write = done & leaf_step;
-  assign chain_write = chain_end;
   assign deep_top_dirty = (deep_op == DEEP_REFILL);
   assign deep_top = (deep_op == DEEP_REFILL) ? {leaf_best, deep_levels[95:0]} : deep_levels;
-  assign deep_root = chain_end ? chain_root_next : root_next;
+  assign deep_root = (|chain_root_taken) ? chain_root[~chain_root_owed[0]] : root_next;
 
   assign event_valid = deep_valid & ~event_sent & ((deep_op == DEEP_NONE) | (deep_op == DEEP_CLEAR) | step_go);
 
@@ -646,12 +616,10 @@ module bookcache_scheduler #(
       assert (!(|(leaf_read & leaf_write)));
       assert (!(write_valid[0] && write_valid[1] && (write_block[0] == write_block[1])));
       assert (!(sort_advance && deep_valid && !done));
-      assert (!(chain_read && deep_read && (chain_bank == read_bank)));
-      assert (!(chain_start && chain_valid));
-      assert (!(chain_step && step_go));
-      assert (!(chain_step && chain_more && (chain_hops == 2'd3)));
-      assert (!(chain_step && chain_more && chain_backward && (chain_index == 2'd0)));
-      assert (!(chain_valid && ({1'b0, chain_index} >= chain_leaf_count)));
+      assert (!(chain_start && engines_full));
+      assert (!(chain_busy[0] && chain_busy[1] && (chain_entry[0] == chain_entry[1])));
+      assert (!(deep_valid && deep_touch && (|(deep_entry & chain_held))));
+      assert (!(chain_write_valid[0] && chain_write_valid[1] && (chain_write_block[0] == chain_write_block[1])));
       assert (!(event_valid && event_sent));
       assert (!(done && !event_sent && !event_valid));
     end

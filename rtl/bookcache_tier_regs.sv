@@ -49,9 +49,8 @@ module bookcache_tier_regs #(
   input  logic                    deep_top_dirty,
   input  logic [127:0]            deep_top,
   input  logic [122:0]            deep_root,
-  input  logic                    chain_valid,
-  input  logic [TIER_ENTRIES-1:0] chain_entry,
-  input  logic                    chain_write
+  input  logic [TIER_ENTRIES-1:0] chain_held,
+  input  logic [TIER_ENTRIES-1:0] chain_load
 );
 
   logic [TIER_ENTRIES-1:0]        entry_valid;
@@ -94,7 +93,7 @@ module bookcache_tier_regs #(
   always_comb begin
     for (int e = 0; e < TIER_ENTRIES; e++) begin
       hit[e] = entry_valid[e] & (entry_tag[e] == head_book);
-      held[e] = (sort_valid & sort_entry[e]) | (deep_valid & deep_entry[e]) | (chain_valid & chain_entry[e]);
+      held[e] = (sort_valid & sort_entry[e]) | (deep_valid & deep_entry[e]) | chain_held[e];
       empty_entry[e] = ~entry_valid[e] & ~held[e];
       clean_entry[e] = ~top_dirty[e] & ~root_dirty[e] & ~held[e];
     end
@@ -174,7 +173,7 @@ module bookcache_tier_regs #(
 
   // sort stage holds
   assign sort_same_book = (deep_valid & deep_touch & (|(deep_entry & sort_entry)))
-                          | (chain_valid & (|(chain_entry & sort_entry)));
+                          | (|(chain_held & sort_entry));
   assign sort_advance = sort_valid & deep_accept & ~sort_same_book;
   assign sort_write = sort_advance & sort_uses_entry;
   assign miss_load = sort_valid & ~sort_advance & sort_miss_first;
@@ -226,7 +225,7 @@ module bookcache_tier_regs #(
     logic allocate;
     logic sort_load;
     logic deep_load;
-    logic chain_load;
+    logic root_load;
     logic deep_select;
     logic chain_select;
     logic written_back;
@@ -248,10 +247,10 @@ module bookcache_tier_regs #(
     assign written_back = writeback_select[e];
     assign data_enable = sort_load | deep_load | logic_reset;
 
-    // the chain engine writes the root alone, so the root has a gate of its own
-    assign chain_load = chain_write & chain_entry[e];
-    assign chain_select = chain_valid & chain_entry[e];
-    assign root_enable = data_enable | chain_load;
+    // the chain engines write the root alone, so the root has a gate of its own
+    assign root_load = chain_load[e];
+    assign chain_select = chain_held[e];
+    assign root_enable = data_enable | root_load;
 
     bookcache_clock_gate u_clock_gate (
       .clk(clk),
@@ -298,7 +297,7 @@ module bookcache_tier_regs #(
         root_dirty_q <= (root_dirty_q & ~written_back)
                          | (sort_write & sort_entry[e] & sort_clear)
                          | deep_load
-                         | chain_load;
+                         | root_load;
       end
     end
 
@@ -319,10 +318,10 @@ module bookcache_tier_regs #(
     always_ff @(posedge clk) begin
       if (!logic_reset) begin
         assert (!(allocate && (top_dirty_q || root_dirty_q || held[e])));
-        assert (!(written_back && (sort_load || deep_load || chain_load)));
+        assert (!(written_back && (sort_load || deep_load || root_load)));
         assert (!((deep_select || chain_select) && sort_load));
         assert (!(deep_load && !deep_select));
-        assert (!(chain_load && !chain_select));
+        assert (!(root_load && !chain_select));
         assert (!(deep_select && chain_select));
       end
     end
