@@ -320,21 +320,21 @@ have a test or a run.
        three-hop chain, and lookup and sort stop behind it. With 20% of
        the packets on such books the rate falls to between 0.63 and 0.77.
      - serious
-     - The throughput target is set on the stated mix, which
-       ``+test=workload`` measures (0.9586). Chains on full books are a
-       separate load case. Running chains beside the pipeline would change
-       the architecture after the RTL freeze, so the rate on that case is
-       measured and reported instead.
+     - Chains run in two chain engines beside deep, each with its own
+       write register, so deep takes packets of other books while one or
+       two chains run. A split takes its block from a bank that holds none
+       of the book's leaves when one is free, so that a chain's hops do not
+       wait on each other's writes. This changes the architecture after
+       the RTL freeze and is to be reviewed in the same way before it is
+       placed and routed.
      - ``+test=spread,chain_mix`` (``FIGURE chain_mix_rate``): 64 books
        at 36 levels, the pool empty, 20% refills and demotes each paired
-       with a trim of the worst level or a new bottom level. It measured
-       0.3747 updates per cycle, with 998 three-hop chains in 5,000
-       packets (about 8.4 cycles lost per chain). The case stands as a
-       listed miss in signoff/pending. Two RTL changes tried after release 1.0
-       reached 0.5384 (reading ahead on each hop) and 0.5768 (a chain
-       engine beside deep) at the bench, short of 0.8, and are not in
-       the design (runs/21_chain_attempts.rst)
-     - open, fails
+       with a trim of the worst level or a new bottom level, giving about
+       1,000 three-hop chains in 5,000 packets. Release 1.0 measured
+       0.3747 (8.4 cycles lost per chain), one engine that shared W0 with
+       deep 0.5768 (3.7), and the two engines 0.8239 (1.1), at the bench
+       and in synthesis only
+     - open, passes at the bench, not reviewed, placed or routed
    * - A2
      - A split whose new block lies in the full leaf's bank leaves two
        writes on that bank. A same-book read that meets them was described

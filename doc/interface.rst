@@ -232,9 +232,20 @@ them. Only the timing differs, and the table says where.
      - The second waits in sort until the first leaves deep, then sees its
        result. Its event is later by the cycles it waited.
    * - packets on one book behind a chain
-     - The chained packet's event leaves at once. Deep takes no new
-       packet until the chain is done, and the stages behind it hold.
-       Later packets on the book see it as the chain left it.
+     - The chained packet's event leaves at once, and a chain engine
+       makes the remaining hops. Later packets on the book wait in sort
+       until the engine has written the book's root word, about four
+       cycles after the chained packet leaves deep, and see the book as
+       the chain left it.
+   * - packets on other books during a chain
+     - They pass deep beside the chain without a hold, unless their leaf
+       read meets the engine's read or pending write in its bank, which
+       costs one or two cycles as for any pending write.
+   * - a chain while both chain engines are busy
+     - A packet that may start a chain (an insert into a full leaf that
+       cannot split) waits in deep until an engine is free, even when its
+       price turns out to be present. The packets behind it hold. The
+       outcome is unchanged.
    * - two books on one bank at consecutive edges
      - A miss reads the top and root banks in each cycle that it spends
        in lookup with a victim, and uses the data of the cycle in which it
@@ -250,7 +261,8 @@ them. Only the timing differs, and the table says where.
        clean an entry. The outcome is unchanged, and the miss goes on when
        an entry is clean.
    * - a leaf read against a pending leaf write to the same bank
-     - The write goes first. The packet moves into deep, which issues
+     - The write goes first, whether it comes from deep or from a chain
+       engine. The packet moves into deep, which issues
        the read again in the next cycle. The read returns the written
        data.
    * - a split whose only free blocks lie in the full leaf's bank
@@ -264,11 +276,11 @@ them. Only the timing differs, and the table says where.
        pool is empty, whether a level is kept depends only on the number
        of free blocks left by the earlier packets.
    * - clear book against pending deep work on the same book
-     - The clear waits in sort until the earlier packet on that book, chain
-       included, has left deep. The clear then empties the book and frees
-       its blocks. Writes still pending to those blocks land before any
-       later write to the same blocks, because the write registers drain in
-       order within a bank. Later packets on the book see it empty.
+     - The clear waits in sort until the earlier packet on that book has
+       left deep and any chain on the book has ended. It frees the book's
+       blocks only once every write register, the chain engines'
+       included, is empty, so no pending write lands in a block given to
+       another book. Later packets on the book see it empty.
    * - clear book on an empty book
      - Acknowledged. Nothing changes.
    * - set enables against level updates in flight

@@ -296,10 +296,12 @@ Clear book and the pool
 
 Clear book sets the top word and the root word of the book to zero and
 frees all of its blocks. The pool holds 1,024 blocks at reset. A split
-takes a block from a bank other than the bank of the full leaf when one is
-free, so that both writes can go in one cycle, and takes one from the same
-bank when no other is free. Blocks freed by a packet are available to the
-next accepted packet.
+takes a block from a bank that holds none of the book's leaves when one is
+free, so that the leaves of a book spread over the banks, and otherwise from
+a bank other than the bank of the full leaf, so that both writes of the
+split can go in one cycle. It takes one from the same bank only when no
+other is free. Blocks freed by a packet are available to the next accepted
+packet.
 
 Units
 =====
@@ -331,9 +333,13 @@ Units
        arbitration, init sweep
      - 4,000
    * - ``bookcache_scheduler``
-     - per-book order of refills, demotes and splits, chain engine, leaf
-       bank arbitration, write registers W0 and W1
+     - per-book order of refills, demotes and splits, leaf bank
+       arbitration, write registers W0 and W1
      - 6,000
+   * - ``bookcache_chain``
+     - chain engine, two instances in the scheduler, each with its own
+       write register
+     - 10,000
    * - ``bookcache_leaf``
      - leaf network (insert, modify, delete, take best, split, pass) and
        four leaf banks
@@ -506,32 +512,41 @@ following order.
      - W0 drains in every cycle. W1 drains unless W0 holds a write to the
        same bank
    * - 2
-     - chain engine read
-     - no write pending in the bank
+     - write from engine 0, then engine 1
+     - neither W0 nor W1 writes the bank. Engine 1 also waits while engine
+       0 writes the bank
    * - 3
-     - deep's repeated read
-     - no write pending in the bank and no chain read of the bank
+     - read of engine 0, then engine 1
+     - no write pending in the bank, and engine 1 only when engine 0 does
+       not read the bank
    * - 4
+     - deep's repeated read
+     - no write pending in the bank and no engine read of the bank
+   * - 5
      - read of the packet leaving sort
-     - no write pending in the bank, no chain read of the bank and no
+     - no write pending in the bank, no engine read of the bank and no
        repeated read by deep
 
-The chain engine reads first because a packet held in sort reads its leaf
-in every cycle, and that packet may be waiting for the chain to end.
+A pending write is a loaded write register, W0, W1 or either engine's,
+whether or not it writes in this cycle. The engines read ahead of deep and
+sort because a packet held in sort reads its leaf in every cycle, and that
+packet may be waiting for a chain to end.
 
 Chains
 ------
 
 Deep decides a chain after the target leaf has been read, so a price found
-present there does not start one. Deep makes the first hop itself: it
+present there does not start one. Deep makes the first step itself: it
 places the target leaf's write in W0, sends the event and hands the rest of
-the chain to the chain engine at the same edge. Deep then takes the next
-packet. The top word is final after sort, and the flags are known once the
-target leaf has been read (a duplicate never chains, and a discard is
-decided from the fill counts, the leaf count and the free candidates), so a
-chained packet keeps the latency of 5 edges.
+the chain to a free chain engine at the same edge, engine 0 when both are
+free. Deep then takes the next packet. The top word is final after sort,
+and the flags are known once the target leaf has been read (a duplicate
+never chains, and a discard is decided from the fill counts, the leaf
+count and the free candidates), so a chained packet keeps the latency of 5
+edges.
 
-The chain engine runs one chain at a time. It holds the following state.
+Two chain engines (``bookcache_chain``) run beside deep, each on one
+chain at a time. Each holds the following state.
 
 .. list-table::
    :header-rows: 1
@@ -540,65 +555,79 @@ The chain engine runs one chain at a time. It holds the following state.
    * - register
      - bits
      - content
-   * - ``chain_valid``
+   * - ``busy``
      - 1
-     - a chain is running
-   * - ``chain_entry``
+     - a chain is running, from the hand-over to the root write
+   * - ``ending``
+     - 1
+     - every hop is made, and the root word waits for the entry write bus
+   * - ``entry``
      - ``TIER_ENTRIES``
      - register-tier entry of the book, one-hot
-   * - ``chain_root``
+   * - ``root``
      - 123
      - root word of the book, brought up to date at each hop
-   * - ``chain_index``
+   * - ``index``
      - 2
-     - leaf to be written next
-   * - ``chain_backward``
+     - leaf of the next hop
+   * - ``backward``
      - 1
      - direction (rule 5 of the deep insert)
-   * - ``chain_carry``
+   * - ``carry``
      - 32
      - the level passed from the previous leaf
-   * - ``chain_hops``
+   * - ``hops``
      - 2
-     - hops made, 3 at most
-   * - ``chain_arriving``, ``chain_arriving_bank``
+     - hops made, 3 at most, for an assertion only
+   * - ``arriving``, ``arriving_bank``
      - 3
      - read data of the leaf arrives in this cycle, and from which bank
+   * - ``write_valid``, ``write_block``, ``write_word``
+     - 267
+     - the engine's own write register
 
 A carried level is better than every level of the next leaf and worse than
-every level of the leaf before it, so the engine places it at the front
+every level of the leaf before it, so an engine places it at the front
 (forward) or after the last level (backward) without a compare. A full leaf
-passes its worst level forward or its best level backward. The engine
-reads each leaf one step ahead, because whether the chain goes on depends
-only on the fill counts in ``chain_root``. Its first read is issued in the
-cycle of deep's step on a packet that may chain, and that read is unused
-when the price turns out to be present. A hop therefore takes one cycle
-when the leaves of the book lie in banks without pending writes, and its
-read waits while its bank has a pending write, as any leaf read does.
+passes its worst level forward or its best level backward. A hop is made in
+the cycle in which the leaf's read data arrives, and loads the engine's
+write register. The engine reads each leaf one hop ahead, in the cycle of
+the hop before it, because whether the chain goes on depends only on the
+fill counts in its root word. Its first read is issued in the cycle of
+deep's step on a packet that may chain, and that read is unused when the
+price turns out to be present. With the book's leaves in banks without
+pending writes, a chain of three hops takes three cycles after deep's step,
+and one more for the root write.
 
-Every chain step loads W0 and updates ``chain_root``. The last step, which
-writes the leaf that has room or drops the worst level from the last leaf,
-also writes ``chain_root`` into the root word of the entry over the bus of
-deep's entry write. The entry's root word has a clock gate of its own for
-this write, and the top word is not written, because sort wrote it before
-the chain began. The entry counts as held while the chain runs, so it is
-neither written back nor taken as a victim.
+A hop needs its write register empty or draining in that cycle. Data that
+arrives while the register still holds an undrained write is dropped, and
+the leaf is read again, which is safe because no other request writes the
+book's blocks during the chain. A read that meets a pending write in its
+bank waits, as any leaf read does.
+
+After the last hop the engine writes its root word into the entry's root
+over the bus of deep's entry write, in the first cycle in which deep does
+not write an entry, engine 0 first. The write comes from the engine's
+registered root word, so no path runs from the leaf read data into the
+entry through an engine. The entry's root word has a clock gate of its own
+for this write. The top word is not written, because sort wrote it before
+the chain began. The entry counts as held while its engine is busy, so it
+is neither written back nor taken as a victim.
 
 No packet meets a book in an intermediate state. Sort holds every packet
-on the chaining book, whatever it touches, until the cycle after the last
-chain step, when the entry holds the final root word. Only the chaining
-book owns the blocks that the chain reads and writes, and a chain neither
-allocates nor frees a block, so packets on other books see no part of it.
-Deep steps on other books go on beside the chain with these limits:
+on a chaining book, whatever it touches, while its engine is busy. Only the
+chaining book owns the blocks that a chain reads and writes, and a chain
+neither allocates nor frees a block, so packets on other books see no part
+of it. The engine's last write may still be pending when the hold ends, and
+the next read of that bank waits for it like any read. Deep steps on other
+books go on beside the chains. A packet that may chain waits in deep while
+both engines are busy. This is an insert into a full target leaf that
+cannot split, unless the leaf is the last one and no earlier leaf has room,
+so a packet that may chain but finds its price present waits as well.
 
-* Deep does not step in a cycle in which the chain steps, because both load
-  W0 and the last chain step uses the entry write bus.
-* A packet that may chain waits in deep until ``chain_valid`` falls. This
-  is an insert into a full target leaf that cannot split, unless the leaf
-  is the last one and no earlier leaf has room.
-
-A clear book frees one block a cycle, and only once both write registers
-are empty, so that no pending write lands in a block given to another book.
+A clear book frees one block a cycle, and only once every write register,
+W0, W1 and the engines' own, is empty, so that no pending write lands in a
+block given to another book.
 Its acknowledgement leaves at the first cycle in deep, and deep takes no
 new packet until the last block is freed.
 
@@ -626,8 +655,12 @@ Allocation
 ----------
 
 The free map keeps a registered candidate for each leaf bank, the first
-free block of that bank. A split takes the candidate of another bank than
-the full leaf's, or its own bank's candidate when no other is free. Deep
+free block of that bank. A split takes the candidate of a bank that holds
+none of the book's leaves, searching from the bank after the full leaf's.
+When every bank with a candidate holds a leaf of the book, it takes the
+candidate of another bank than the full leaf's, in the same order, and its
+own bank's candidate only when no other is free. The banks held are read
+from the pointers and the leaf count of the root word in deep's register. Deep
 holds a packet that needs a block for one cycle when the free map changed
 in the previous cycle, so that an allocation sees all earlier frees and
 outcomes follow acceptance order.
@@ -649,14 +682,15 @@ The pipeline holds a packet in these cases only.
 * Lookup holds a miss until a victim exists.
 * Sort holds while the packet in deep is on the same book and touches the
   deep tier (refill, demote, deep access or clear).
-* Deep holds when its leaf read met a pending write as the packet left
-  sort, and issues the read again once neither write register holds a
-  write to that bank (one or two cycles).
-* Sort holds while the chain engine runs on the same book, until the
-  chain's last write is placed.
-* Deep does not step in a cycle in which the chain engine steps, and a
-  packet that may chain waits in deep while a chain runs.
-* Deep takes no new packet during the frees of a clear book.
+* Deep holds when its leaf read met a pending write or an engine's read as
+  the packet left sort, and issues the read again once no write register
+  holds a write to that bank and no engine reads it (one or two cycles as
+  a rule).
+* Sort holds while a chain engine is busy on the same book, until its
+  root word is written into the entry.
+* A packet that may chain waits in deep while both chain engines are busy.
+* Deep holds a clear book until every write register, the engines'
+  included, is empty, and takes no new packet during its frees.
 * Deep holds while a write register that it needs is occupied.
 * Deep holds a packet that needs a block for one cycle after a change of
   the free map.
@@ -674,6 +708,16 @@ next miss waits for a victim. The top and root banks are read only for a
 packet in lookup, never from the idle update port, so a dirty entry is not
 kept from its write-back while no packet arrives.
 
+On books held at 36 levels with the pool empty, a demote into a full
+leaf 0 or an add below the last level is a chain of three hops. With 20%
+of the packets making such chains (``+test=spread,chain_mix``), about one
+packet in five starts a chain, and the chains run in the engines while deep
+goes on. The cycles still lost come from reads that meet an engine's
+pending write or read in their bank, and from packets that may chain while
+both engines are busy. A book whose leaves share a bank makes its engine
+wait one cycle for its own previous write at each hop in that bank, which
+is why a split spreads a book's leaves over the banks.
+
 Design decisions
 ----------------
 
@@ -685,13 +729,15 @@ The following decisions shape the pipeline. Each is listed with its reason.
 
    * - decision
      - reason
-   * - Chains are decided in deep and run in a chain engine of their own,
-       one at a time, while packets on other books go on
+   * - Chains are decided in deep and run in two chain engines, each with
+       its own write register, while packets on other books go on
      - The chain is decided after the target leaf has been read, so a
        duplicate does not start one. Holding every packet of the chaining
        book in sort means that no book is met half moved. On books held
-       at 36 levels with an empty pool a chain follows every few packets,
-       and stopping the pipeline for each cost about 8.4 cycles
+       at 36 levels with an empty pool a chain follows about every five
+       packets. Stopping the pipeline for each cost about 8.4 cycles, one
+       engine that shared W0 with deep about 3.7, and two engines with
+       write registers of their own about 1.1
    * - Two write registers between deep and the leaf banks, with writes
        ahead of reads, and a read that meets a pending write issued again
        from deep
@@ -750,6 +796,13 @@ twelve clock-gate enables and dirty bits. The entry's data select is
 decoded from deep's registered state, because in run 14 the strobe fanned
 out to every bit of every entry (about 3,000 loads) and set the worst
 setup paths.
+
+A chain engine's hop runs from the leaf read data through the engine's
+bank select and the fixed shift of the hop into its write register, which
+is shorter than deep's path into W0 through the leaf network. At the
+hand-over the engine loads the root word and the carried level from deep's
+step, a path through the leaf network like deep's own write into the
+entry. The engine's root word is written into the entry from its register.
 
 Read data from a macro settles about 0.24 ns after the edge, which leaves
 about 0.98 ns for the wire to the sort or leaf network, the network itself
@@ -1400,7 +1453,10 @@ registers and the free map, and only the stalls given above. It runs with
 two books that share one top and root bank and three blocks in two leaf
 banks, once with one entry to a depth of 20 cycles (evictions and chains on
 one book) and once with two entries to a depth of 10 cycles (two books in
-flight, no eviction). Behaviour beyond those depths is not explored. With
+flight, no eviction). Behaviour beyond those depths is not explored. The
+pipeline model runs chains in deep, as the design did before the chain
+engines, so the engines, their write registers and the hold of a chaining
+book in sort are not model-checked. With
 three blocks a book never reaches four leaves, so chains occur only with
 the pool empty. Level contents are reduced to a one-bit version per word,
 and packets to ten effects. The ingress skid entry, egress, the enables,
