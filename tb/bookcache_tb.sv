@@ -1177,6 +1177,11 @@ module bookcache_tb;
                      model.forward_chains, model.backward_chains));
     foreach (books[i])
       drain_book(books[i]);
+
+    chain_followers(start);
+    chain_beside(start);
+    chain_pileup(start);
+    chain_eviction(start);
     drain();
   endtask
 
@@ -1497,6 +1502,8 @@ module bookcache_tb;
     // split into the full leaf's own bank, with the next packets reading that bank
     split_in_own_bank(0);
     split_in_own_bank(1);
+
+    chain_frees(50000);
     drain();
   endtask
 
@@ -1693,6 +1700,8 @@ module bookcache_tb;
       end
     join
     check_after_reset(0);
+
+    reset_in_chain(50000);
     drain();
   endtask
 
@@ -1992,6 +2001,292 @@ module bookcache_tb;
     if (model.discards != discards || model.free_blocks != 0)
       fail("bench setup: chain mix left the pool or discarded");
     drain();
+  endtask
+
+  // chain hazards
+
+  // the add that starts a three-hop chain on a book from build_chain_book: a demote into a full leaf 0 with a hole in
+  // leaf 3, or an add into leaf 3 with a hole in leaf 0
+  function automatic bit [63:0] chain_add(int book, bit backward);
+    if (backward)
+      return update(0, book, absent_after(book, 4 + 8 * 3 + 3), quantity());
+    return update(0, book, worse(book, best_price(book), -1), quantity());
+  endfunction
+
+  // the event of a chained add into an empty pipeline leaves at the latency of 5 edges
+  task automatic start_chain(int book, bit backward, int gap, bit bound);
+    if (bound) begin
+      latency_bound = LATENCY;
+      bound_what = $sformatf("chained add on book %0d into an empty pipeline", book);
+    end
+    send(chain_add(book, backward), gap);
+    latency_bound = 0;
+    expect_step((backward ? model.step.backward_chain : model.step.forward_chain) && model.step.hops == 3,
+                "three-hop chain");
+  endtask
+
+  // a level that the chain just moved into the next leaf
+  function automatic int moved_level(int book, bit backward);
+    return price_at(book, backward ? 4 + 7 : 4 + 8);
+  endfunction
+
+  // same-book packets and configuration 1, 2 and 3 cycles behind a three-hop chain, in both directions
+  task automatic chain_followers(int start);
+    int book = 68;
+    int series = book >> 1;
+    bit [31:0] mask = 32'hffff_ffff;
+    mask[series % 32] = 0;
+    for (int backward = 0; backward < 2; backward++)
+      for (int behind = 0; behind < 3; behind++)
+        for (int variant = 0; variant < 6; variant++) begin
+          int moved;
+          build_chain_book(book, start, 2, backward ? 0 : 3);
+          drain();
+          idle(2 * ENTRIES);
+          start_chain(book, backward, 0, 1);
+          moved = moved_level(book, backward);
+          case (variant)
+            0: send(update(2, book, moved, 0), behind);
+            1: send(update(1, book, moved, quantity()), behind);
+            2: begin
+              send(update(0, book, absent_after(book, 4 + 8 + 2), quantity()), behind);
+              expect_step(model.step.discard, "discard through full leaves behind a chain");
+            end
+            3: begin
+              send(update(2, book, best_price(book), 0), behind);
+              expect_step(model.step.refill, "refill behind a chain");
+            end
+            4: begin
+              send(set_enables(series / 32, mask), behind);
+              send(update(1, book, moved, quantity()), 0);
+              expect_step(last_expected[143:142] == 2'd2, "rejection while the series is disabled");
+              send(set_enables(series / 32, 32'hffff_ffff), 0);
+            end
+            default: begin
+              send(clear_book(book), behind);
+              send(update(0, book, start, quantity()), 0);
+            end
+          endcase
+          send(update(1, book, model.depth(book) > 8 ? price_at(book, 4 + 8) : best_price(book), quantity()), 0);
+          send(update(2, book, model.depth(book) > 20 ? price_at(book, 20) : best_price(book), 0), 0);
+          drain_book(book, 0);
+        end
+  endtask
+
+  // top-only packets on books that hit in the register tier pass a chain without a hold
+  task automatic chain_beside(int start);
+    int others[$] = '{464, 465, 466, 467};
+    foreach (others[i])
+      build_book(others[i], 3, 40000, 2, 2, 0);
+    for (int round = 0; round < 8; round++) begin
+      int book = 456 + round % 4;
+      bit backward = round >= 4;
+      build_chain_book(book, start, 2, backward ? 0 : 3);
+      foreach (others[i])
+        send(update(1, others[i], best_price(others[i]), quantity()), 0);
+      drain();
+      idle(2 * ENTRIES);
+      start_chain(book, backward, 0, 1);
+      for (int i = 0; i < 8; i++) begin
+        int other = others[(i + round) % 4];
+        latency_bound = LATENCY;
+        bound_what = $sformatf("top-only packet %0d on book %0d behind a chain on book %0d", i + 1, other, book);
+        send(update(1, other, price_at(other, $urandom_range(2)), quantity()), 0);
+        latency_bound = 0;
+      end
+      drain_book(book, 0);
+    end
+    foreach (others[i])
+      drain_book(others[i], 0);
+  endtask
+
+  // three and four chains at consecutive edges, on books of one top bank or of four, so that the third waits for
+  // an engine; a duplicate in a full target leaf may chain and waits as well
+  task automatic chain_pileup(int start);
+    for (int round = 0; round < 8; round++) begin
+      int stride = round % 2 ? 4 : 1;
+      int variant = round / 2;
+      int books[$];
+      for (int k = 0; k < 4; k++) begin
+        books.push_back(384 + 16 * round + stride * k);
+        build_chain_book(books[k], start + k, 2, (variant == 1 && k % 2) ? 0 : 3);
+      end
+      drain();
+      idle(2 * ENTRIES);
+      case (variant)
+        0: for (int k = 0; k < 3; k++)
+          start_chain(books[k], 0, 0, k == 0);
+        1: for (int k = 0; k < 4; k++)
+          start_chain(books[k], k % 2, 0, k == 0);
+        2: begin
+          start_chain(books[0], 0, 0, 1);
+          start_chain(books[1], 0, 0, 0);
+          send(update(0, books[2], price_at(books[2], 4 + 8 + 3), quantity()), 0);
+          expect_step(last_expected[138] && !model.step.forward_chain, "duplicate in a full leaf of a four-leaf book");
+          start_chain(books[3], 0, 0, 0);
+        end
+        default: for (int k = 0; k < 3; k++) begin
+          start_chain(books[k], 0, 0, k == 0);
+          send(update(1, books[3], best_price(books[3]), quantity()), 0);
+        end
+      endcase
+
+      // each book read at once behind the chains, then drained level by level
+      foreach (books[k])
+        send(update(1, books[k], price_at(books[k], 4 + 8 * (k % 4)), quantity()), 0);
+      foreach (books[k])
+        drain_book(books[k], 0);
+    end
+  endtask
+
+  // the chaining book's entry against write-backs and evictions: misses on its own top bank or on another, 0 to 5
+  // cycles behind the chained add, then the book read back after an eviction
+  task automatic chain_eviction(int start);
+    for (int round = 0; round < 12; round++) begin
+      int book = 470 + round;
+      int bank = round % 2 ? book % 4 : (book + 1 + round % 3) % 4;
+      bit backward = round % 4 >= 2;
+      build_chain_book(book, start, 2, backward ? 0 : 3);
+      drain();
+      idle(2 * ENTRIES);
+      start_chain(book, backward, 0, 1);
+      idle(round % 6);
+      dirty_burst(bank, 128 + (ENTRIES + 1) * (round % 2), ENTRIES + 1);
+      send(update(1, book, moved_level(book, backward), quantity()), 0);
+      evict_entries(book);
+      read_back(book);
+    end
+  endtask
+
+  // a book of one full leaf, from a book with one deep level
+  task automatic fill_single_leaf(int book);
+    while (model.fill[book][0] < 8)
+      send(update(0, book, worse(book, worst_price(book), 2), quantity()), 0);
+  endtask
+
+  // chains on an empty pool, with frees, clears and splits of other books 0 to 3 cycles behind the chained add
+  task automatic chain_frees(int start);
+    for (int round = 0; round < 16; round++) begin
+      int behind = round % 4;
+      int variant = round / 4;
+      int busy[$];
+      int book;
+      int lone;
+      int splitting[$];
+      int price;
+
+      // chain book, a book with one deep level to free, and books with one full leaf to split
+      book = single_leaf_book(320, 1023);
+      busy.push_back(book);
+      do
+        lone = single_leaf_book(320, 1023);
+      while (lone inside {busy});
+      busy.push_back(lone);
+      for (int k = 0; k < (variant == 2 ? 4 : 1); k++) begin
+        int full;
+        do
+          full = single_leaf_book(320, 1023);
+        while (full inside {busy});
+        busy.push_back(full);
+        splitting.push_back(full);
+        fill_single_leaf(full);
+      end
+
+      // four leaves (8,8,8,7) for a three-hop chain, or three (8,8,7) for a two-hop chain on the empty pool
+      set_pool(3, busy);
+      build_chain_book(book, start, 2, 3);
+      expect_fills(book, 8887, "chain book");
+      if (variant != 2) begin
+        repeat (8) send(update(2, book, worst_price(book), 0), 0);
+        expect_fills(book, 887, "three leaves, the last short");
+      end
+      set_pool(0, busy);
+      drain();
+      idle(2 * ENTRIES);
+
+      // the free comes before the add that would chain, so the add splits instead
+      if (variant == 3) begin
+        send(update(2, lone, price_at(lone, 4), 0), 0);
+        expect_step(model.step.freed == 1, "lone level freed");
+        send(update(0, book, worse(book, best_price(book), -1), quantity()), behind);
+        expect_step(model.step.split && !model.step.forward_chain, "split on the block freed just before");
+        send(update(0, splitting[0], absent_within(splitting[0], 4, 4 + 7), quantity()), 0);
+        expect_step(!model.step.split, "no split with the pool empty again");
+      end else begin
+        send(update(0, book, worse(book, best_price(book), -1), quantity()), 0);
+        expect_step(model.step.forward_chain && model.step.hops == (variant == 2 ? 3 : 2), "chain on the empty pool");
+        case (variant)
+          0: begin
+            send(update(2, lone, price_at(lone, 4), 0), behind);
+            send(update(0, splitting[0], absent_within(splitting[0], 4, 4 + 7), quantity()), 0);
+            expect_step(model.step.split, "split on the block freed during the chain");
+            send(update(1, book, moved_level(book, 0), quantity()), 0);
+          end
+          1: begin
+            send(clear_book(lone), behind);
+            price = absent_within(book, 4, 4 + 7);
+            send(update(0, book, price, quantity()), 0);
+            expect_step(model.step.split, "split of the chaining book on the block freed during its chain");
+          end
+          default: begin
+            send(clear_book(book), behind);
+            expect_step(model.step.freed == 4, "four blocks freed by the clear");
+            foreach (splitting[k]) begin
+              send(update(0, splitting[k], absent_within(splitting[k], 4, 4 + 7), quantity()), 0);
+              expect_step(model.step.split, "split on a block of the cleared book");
+            end
+            send(update(0, book, start, quantity()), 0);
+          end
+        endcase
+      end
+
+      // every book read back level by level
+      foreach (splitting[k])
+        read_back(splitting[k]);
+      read_back(book);
+      read_back(lone);
+    end
+  endtask
+
+  // reset 0 to 8 edges after a chained add, with chains on two more books and same-book packets in flight; the
+  // packets still waiting transfer at the first ready edge after reset
+  task automatic reset_in_chain(int start);
+    int books[$] = '{40, 41, 44};
+    gap_percent = 0;
+    for (int offset = 0; offset < 9; offset++) begin
+      foreach (books[k])
+        build_chain_book(books[k], start + k, 2, 3);
+      drain();
+      idle(2 * ENTRIES);
+      fork
+        begin
+          start_chain(books[0], 0, 0, 0);
+          send(update(1, books[0], moved_level(books[0], 0), quantity()), 0);
+          send(chain_add(books[1], 0), 0);
+          send(chain_add(books[2], 0), 0);
+          send(update(2, books[1], best_price(books[1]), 0), 0);
+          send(update(1, books[2], price_at(books[2], 4 + 16), quantity()), 0);
+        end
+        begin
+          repeat (offset) @(negedge clk);
+          rst_n = 0;
+          repeat (4) @(negedge clk);
+          rst_n = 1;
+        end
+      join
+      check_after_reset(offset == 5);
+      if (offset == 5)
+        for (int book = 600; book < 616; book++)
+          send(clear_book(book), 0);
+
+      // both engines must be free again: three chains at consecutive edges on the same books, then read back
+      foreach (books[k])
+        build_chain_book(books[k], start + k, 2, 3);
+      foreach (books[k])
+        start_chain(books[k], 0, 0, 0);
+      foreach (books[k])
+        drain_book(books[k], 0);
+    end
   endtask
 
   initial begin
