@@ -1404,11 +1404,15 @@ sign-off adds ``+period_ns=1.25`` to each. A passing run ends with
        counted in edges as under `Pipeline`_
    * - ``+test=deep``
      - books built to 36 levels best-first, worst-first and at random,
-       splits, chains in both directions, discards, same-book packets 1 to
-       3 cycles behind a chain
+       splits, chains in both directions, discards, same-book packets,
+       set enables and clear book 1 to 3 cycles behind a chain, top-only
+       packets on other books beside a chain (latency of 5 edges), a third
+       and a fourth chain while both engines are busy, misses that press on
+       the chaining book's entry
    * - ``+test=pool``
      - exhaustion of the 1,024 blocks, frees and reuse, splits with free
-       blocks only in the full leaf's bank
+       blocks only in the full leaf's bank, frees, clears and splits during
+       a chain on an empty pool
    * - ``+test=config``
      - set enables and clear book against traffic on the same books
    * - ``+test=errors``
@@ -1416,7 +1420,8 @@ sign-off adds ``+period_ns=1.25`` to each. A passing run ends with
    * - ``+test=reset``
      - resets at the minimum length, alone and in mid-traffic, from a random
        start state, with packets offered in the first cycle of reset and in
-       the first cycle after it
+       the first cycle after it, and resets 0 to 8 edges after a chained add
+       with two more chains in flight
    * - ``+test=one_bank``
      - a stream of books on one bank, under the watchdog
    * - ``+test=evict``
