@@ -1407,8 +1407,10 @@ sign-off adds ``+period_ns=1.25`` to each. A passing run ends with
        splits, chains in both directions, discards, same-book packets,
        set enables and clear book 1 to 3 cycles behind a chain, top-only
        packets on other books beside a chain (latency of 5 edges), a third
-       and a fourth chain while both engines are busy, misses that press on
-       the chaining book's entry
+       and a fourth chain while both engines are busy, pairs of chains 1 to
+       3 edges apart in each pair of directions, chains in both engines among
+       deep modifies on other books, misses that press on the chaining
+       book's entry
    * - ``+test=pool``
      - exhaustion of the 1,024 blocks, frees and reuse, splits with free
        blocks only in the full leaf's bank, frees, clears and splits during
@@ -1420,8 +1422,10 @@ sign-off adds ``+period_ns=1.25`` to each. A passing run ends with
    * - ``+test=reset``
      - resets at the minimum length, alone and in mid-traffic, from a random
        start state, with packets offered in the first cycle of reset and in
-       the first cycle after it, and resets 0 to 8 edges after a chained add
-       with two more chains in flight
+       the first cycle after it, resets 0 to 8 edges after a chained add
+       with two more chains in flight, and after reset a burst of misses on
+       one bank in which one miss changes nothing and leaves its entry clean
+       for the miss after the first twelve
    * - ``+test=one_bank``
      - a stream of books on one bank, under the watchdog
    * - ``+test=evict``

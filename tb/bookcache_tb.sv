@@ -1181,7 +1181,9 @@ module bookcache_tb;
     chain_followers(start);
     chain_beside(start);
     chain_pileup(start);
+    chain_pairs(start);
     chain_eviction(start);
+    chain_crowd(start);
     drain();
   endtask
 
@@ -1702,7 +1704,34 @@ module bookcache_tb;
     check_after_reset(0);
 
     reset_in_chain(50000);
+    clean_after_reset();
     drain();
+  endtask
+
+  // after reset every entry is clean, and a miss that changes nothing leaves its entry clean, so in a burst on one
+  // bank that dirties every other entry the miss after the first twelve takes that entry without a hold
+  task automatic clean_after_reset();
+    gap_percent = 0;
+    for (int quiet = 0; quiet < ENTRIES - 2; quiet++) begin
+      longint start;
+      reset_pulse(4);
+      wait_ready();
+      enable_all(0);
+      for (int i = 0; i <= ENTRIES; i++) begin
+        int book = 4 * (100 + i) + 1;
+        latency_bound = LATENCY;
+        bound_what = $sformatf("miss %0d on bank 1 after reset, miss %0d changing nothing", i + 1, quiet + 1);
+        send(update(i == quiet ? 1 : 0, book, 30000, quantity()), 0);
+        latency_bound = 0;
+        if (i == 0)
+          start = history_edge[$];
+        if (history_edge[$] != start + i)
+          fail($sformatf("%s: transferred %0d edges after the first miss, wanted %0d", bound_what,
+                         history_edge[$] - start, i));
+      end
+      expect_step(model.top_count(4 * (100 + quiet) + 1) == 0, "miss that changes nothing");
+      drain();
+    end
   endtask
 
   // back-to-back adds on books 4 * (first + i) + bank; the first free misses must not be held
@@ -2137,6 +2166,73 @@ module bookcache_tb;
       foreach (books[k])
         drain_book(books[k], 0);
     end
+  endtask
+
+  // a 36-level book built in the given order, then one level taken from leaf hole
+  task automatic build_ordered_chain_book(int book, int start, int order, int hole);
+    send(clear_book(book));
+    build_book(book, 36, start, 2, order);
+    expect_fills(book, 8888, "36 levels");
+    send(update(2, book, price_at(book, 4 + 8 * hole + 2), 0));
+  endtask
+
+  // two three-hop chains 1 to 3 edges apart in each pair of directions, on books built in the same order or in
+  // another, so that both engines hold writes for one bank in the same cycle
+  task automatic chain_pairs(int start);
+    for (int round = 0; round < 36; round++) begin
+      int books[2] = '{496 + round % 4, 500 + (round / 4) % 4};
+      bit backward[2] = '{round[0], round[1]};
+      int orders[2] = '{1, (round / 4) % 3};
+      int gap = (round / 12) % 3;
+      foreach (books[k])
+        build_ordered_chain_book(books[k], start + k, orders[k], backward[k] ? 0 : 3);
+      drain();
+      idle(2 * ENTRIES);
+      start_chain(books[0], backward[0], 0, 1);
+      start_chain(books[1], backward[1], gap, 0);
+      foreach (books[k])
+        drain_book(books[k], 0);
+    end
+  endtask
+
+  // chains of one to three hops in both engines at once, among deep modifies on other books at every edge
+  task automatic chain_crowd(int start);
+    int books[$];
+    bit hole[1024];
+    int chains = 0;
+    for (int k = 0; k < 16; k++) begin
+      books.push_back(640 + k);
+      build_chain_book(640 + k, start + k, 2, -1);
+    end
+    drain();
+    for (int i = 0; i < 3000; i++) begin
+      int book = books[i % 16];
+      int roll = $urandom_range(99);
+      if (hole[book]) begin
+        int leaf = $urandom_range(3);
+        int price = leaf == 0 && roll < 30 ? demote_price(book, 20) : absent_within(book, 4 + 8 * leaf, 4 + 8 * leaf + 6);
+        if (price < 0)
+          price = worse(book, worst_price(book), 1);
+        send(update(0, book, price, quantity()), 0);
+        hole[book] = 0;
+        if (model.step.forward_chain || model.step.backward_chain)
+          chains++;
+      end else if (roll < 40) begin
+        send(update(2, book, price_at(book, $urandom_range(35, 4)), 0), 0);
+        hole[book] = 1;
+      end else if (roll < 90) begin
+        send(update(1, book, price_at(book, $urandom_range(35, 4)), quantity()), 0);
+      end else begin
+        send(update(1, book, price_at(book, $urandom_range(3)), quantity()), 0);
+      end
+      if (model.leaves[book] != 4)
+        fail("bench setup: crowded chain book lost a leaf");
+    end
+    $display("chain crowd: %0d chains in 3000 packets", chains);
+    if (chains < 600)
+      fail("bench setup: too few chains in the crowd");
+    foreach (books[k])
+      drain_book(books[k], 0);
   endtask
 
   // the chaining book's entry against write-backs and evictions: misses on its own top bank or on another, 0 to 5
