@@ -2177,7 +2177,7 @@ module bookcache_tb;
   endtask
 
   // two three-hop chains 1 to 3 edges apart in each pair of directions, on books built in the same order or in
-  // another, so that both engines hold writes for one bank in the same cycle
+  // another, so that both engines run at once
   task automatic chain_pairs(int start);
     for (int round = 0; round < 36; round++) begin
       int books[2] = '{496 + round % 4, 500 + (round / 4) % 4};
