@@ -4,16 +4,19 @@ const
   --   2 sort does not hold behind a same-book deep packet
   --   3 allocation without the hold after a free-map change
   --   4 a held miss reads the top and root banks every cycle
-  --   5 sort ignores a pending write on its leaf bank
-  --   6 a chain hop reads without waiting for a pending write on its bank
-  --   7 clear book frees a block whose write still waits in a write register
+  --   5 a read from sort or deep ignores a pending write on its bank
+  --   6 a chain engine's read ignores a pending write on its bank
+  --   7 clear book frees its blocks while a write register is loaded
+  --   8 the entry of a busy chain engine may be written back or evicted
+  --   9 sort does not hold behind a busy chain engine on its book
   FAULT: 0;
   BOOKS: 2;
   DEEP_BOOKS: 2;
   ENTRIES: 1;
   BLOCKS: 3;
   LEAF_BANKS: 2;
-  STALL_LIMIT: 4;
+  PRESET: 0;
+  STALL_LIMIT: 6;
 
 type
   book_t: 0..BOOKS-1;
@@ -24,9 +27,10 @@ type
   leaf_t: 0..BLOCKS-1;
   count_t: 0..BLOCKS;
   write_t: 0..1;
+  engine_t: 0..1;
   kind_t: enum { TOP, LEAF, EMPTY, FULL, NEWLEAF, CLEAR_BOOK };
   variant_t: 0..9;
-  action_t: enum { IDLE, HOLD, STEP, LEAVE };
+  action_t: enum { IDLE, HOLD, LEAVE };
 
   root_t: record
     version: boolean;
@@ -54,7 +58,6 @@ type
     split: boolean;
     entry: entry_t;
     fill: boolean;
-    hop: leaf_t;
     have_data: boolean;
     release: root_t;
   end;
@@ -64,6 +67,18 @@ type
     block: block_t;
     book: book_t;
     value: boolean;
+  end;
+
+  engine_rec: record
+    busy: boolean;
+    ending: boolean;
+    book: book_t;
+    entry: entry_t;
+    root: root_t;
+    hop: leaf_t;
+    last: leaf_t;
+    arriving: boolean;
+    data: boolean;
   end;
 
 var
@@ -83,6 +98,8 @@ var
   leaf_out: boolean;
   wreg: array [write_t] of write_rec;
   older: write_t;
+  engine: array [engine_t] of engine_rec;
+  ewreg: array [engine_t] of write_rec;
 
   free: array [block_t] of boolean;
   candidate_valid: array [bank_t] of boolean;
@@ -160,15 +177,23 @@ begin
   return false;
 end;
 
--- leaf write registers
+-- write registers, W0 and W1 of deep and one per engine
 function bank_pending(bank: bank_t): boolean;
 begin
-  return exists w: write_t do wreg[w].valid & bank_of(wreg[w].block) = bank end;
+  return (exists w: write_t do wreg[w].valid & bank_of(wreg[w].block) = bank end)
+       | (exists c: engine_t do ewreg[c].valid & bank_of(ewreg[c].block) = bank end);
 end;
 
 function block_pending(b: block_t): boolean;
 begin
-  return exists w: write_t do wreg[w].valid & wreg[w].block = b end;
+  return (exists w: write_t do wreg[w].valid & wreg[w].block = b end)
+       | (exists c: engine_t do ewreg[c].valid & ewreg[c].block = b end);
+end;
+
+function registers_empty(): boolean;
+begin
+  return (forall w: write_t do !wreg[w].valid end)
+       & (forall c: engine_t do !ewreg[c].valid end);
 end;
 
 function free_wregs(): 0..2;
@@ -208,6 +233,28 @@ begin
   error "leaf write register overflow";
 end;
 
+-- chain engines
+function engine_on_book(b: book_t): boolean;
+begin
+  return exists c: engine_t do engine[c].busy & engine[c].book = b end;
+end;
+
+function engine_on_entry(e: entry_t): boolean;
+begin
+  return exists c: engine_t do engine[c].busy & engine[c].entry = e end;
+end;
+
+function engines_full(): boolean;
+begin
+  return forall c: engine_t do engine[c].busy end;
+end;
+
+function next_leaf(h: leaf_t; last: leaf_t): leaf_t;
+begin
+  if last > h then return h + 1; end;
+  return h - 1;
+end;
+
 -- free map
 function block_available(): boolean;
 begin
@@ -229,17 +276,25 @@ begin
   return n;
 end;
 
--- a split takes a block from another bank when one is free
-function pick_block(avoid: bank_t; prefer_other: boolean): block_t;
+-- a bank without a leaf of the book first, then any bank but the full
+-- leaf's, searching from the bank after it, and the full leaf's bank last
+function pick_block(r: root_t; start: bank_t): block_t;
+var used: array [bank_t] of boolean;
+var k: bank_t;
 begin
-  if prefer_other then
-    for k: bank_t do
-      if k != avoid & candidate_valid[k] then return candidate[k]; end;
-    end;
+  for x: bank_t do used[x] := false; end;
+  for x: leaf_t do
+    if x < r.count then used[bank_of(r.pointer[x])] := true; end;
   end;
-  for k: bank_t do
+  for offset: 1..LEAF_BANKS-1 do
+    k := (start + offset) % LEAF_BANKS;
+    if candidate_valid[k] & !used[k] then return candidate[k]; end;
+  end;
+  for offset: 1..LEAF_BANKS-1 do
+    k := (start + offset) % LEAF_BANKS;
     if candidate_valid[k] then return candidate[k]; end;
   end;
+  if candidate_valid[start] then return candidate[start]; end;
   error "no candidate block";
 end;
 
@@ -263,63 +318,49 @@ begin
 end;
 
 -- deep stage
-function hop_step(p: packet_t): leaf_t;
+function may_chain(): boolean;
 begin
-  if p.last > p.hop then return p.hop + 1; end;
-  return p.hop - 1;
+  return deep.kind = FULL & !block_available() & deep.target != deep.last;
 end;
 
 function deep_action(): action_t;
-var next: block_t;
 begin
   if !deep.valid then return IDLE; end;
   switch deep.kind
-  case TOP, EMPTY:
+  case TOP:
     return LEAVE;
   case CLEAR_BOOK:
-    if FAULT != 7 & exists x: leaf_t do x < deep.release.count & block_pending(deep.release.pointer[x]) end then
-      return HOLD;
-    end;
+    if FAULT != 7 & !registers_empty() then return HOLD; end;
     return LEAVE;
   case NEWLEAF:
     if map_changed & FAULT != 3 then return HOLD; end;
     if block_available() & free_wregs() = 0 then return HOLD; end;
     return LEAVE;
-  case LEAF:
-    if free_wregs() = 0 then return HOLD; end;
+  case LEAF, EMPTY:
+    if !deep.have_data & !leaf_out_valid then return HOLD; end;
+    if deep.kind = LEAF & free_wregs() = 0 then return HOLD; end;
     return LEAVE;
   case FULL:
-    if deep.hop = deep.target & map_changed & FAULT != 3 then return HOLD; end;
-    if deep.hop = deep.target & block_available() then
+    if !deep.have_data & !leaf_out_valid then return HOLD; end;
+    if map_changed & FAULT != 3 then return HOLD; end;
+    if block_available() then
       if free_wregs() < 2 then return HOLD; end;
       return LEAVE;
     end;
+    if may_chain() & engines_full() then return HOLD; end;
     if free_wregs() = 0 then return HOLD; end;
-    if deep.hop = deep.last then return LEAVE; end;
-    next := entry[deep.entry].root.pointer[hop_step(deep)];
-    if FAULT != 6 & bank_pending(bank_of(next)) then return HOLD; end;
-    return STEP;
+    return LEAVE;
   end;
   error "deep kind";
 end;
 
 -- sort stage
 function sort_leaves(d: action_t): boolean;
-var blk: block_t;
 begin
   if !sort.valid then return false; end;
-  if d = HOLD | d = STEP then return false; end;
+  if d = HOLD then return false; end;
   if FAULT != 2 & deep.valid & deep.book = sort.book & deep.kind != TOP then return false; end;
-  if reads_leaf(sort.kind) & FAULT != 5 then
-    if sort.fill then
-      if sort.target >= root_out.count then return true; end;
-      blk := root_out.pointer[sort.target];
-    else
-      if sort.target >= entry[sort.entry].root.count then return true; end;
-      blk := entry[sort.entry].root.pointer[sort.target];
-    end;
-    if bank_pending(bank_of(blk)) then return false; end;
-  end;
+  if FAULT != 9 & engine_on_book(sort.book) then return false; end;
   return true;
 end;
 
@@ -339,7 +380,8 @@ begin
   end;
   for e: entry_t do
     if !entry[e].dirty_top & !entry[e].dirty_root
-       & !(sort.valid & sort.entry = e) & !(deep.valid & deep.entry = e) then
+       & !(sort.valid & sort.entry = e) & !(deep.valid & deep.entry = e)
+       & !(FAULT != 8 & engine_on_entry(e)) then
       return e;
     end;
   end;
@@ -369,6 +411,7 @@ begin
   b := entry[e].tag;
   if sort.valid & sort.book = b & FAULT != 1 then return false; end;
   if deep.valid & deep.book = b then return false; end;
+  if FAULT != 8 & engine_on_entry(e) then return false; end;
   return !reads;
 end;
 
@@ -478,11 +521,6 @@ begin
   end;
 end;
 
-procedure check_read(b: block_t);
-begin
-  assert !block_pending(b) "leaf read ahead of an earlier write to its block";
-end;
-
 procedure cycle(w: entry_choice_t);
 var d: action_t;
 var s_leave: boolean;
@@ -491,11 +529,26 @@ var l_read: boolean;
 var l_hit: entry_choice_t;
 var l_victim: entry_choice_t;
 var drain: array [write_t] of boolean;
-var before: array [entry_t] of entry_rec;
+var engine_drain: array [engine_t] of boolean;
+var pending: array [bank_t] of boolean;
 var written: array [bank_t] of boolean;
-var read_valid: boolean;
+var reading: array [bank_t] of boolean;
+var before: array [entry_t] of entry_rec;
+var step: array [engine_t] of boolean;
+var more: array [engine_t] of boolean;
+var want: array [engine_t] of boolean;
+var want_block: array [engine_t] of block_t;
+var granted: array [engine_t] of boolean;
+var taken: array [engine_t] of boolean;
+var load_block: array [engine_t] of block_t;
+var load_value: array [engine_t] of boolean;
+var handover: boolean;
+var chosen: engine_t;
+var deep_read: boolean;
+var sort_read: boolean;
 var read_block: block_t;
 var read_value: boolean;
+var deep_write: boolean;
 var r: root_t;
 var root_changed: boolean;
 var blk: block_t;
@@ -504,7 +557,6 @@ var old_free: array [block_t] of boolean;
 var changed: boolean;
 var e: entry_t;
 var progress: boolean;
-var v: boolean;
 begin
   d := deep_action();
   s_leave := sort_leaves(d);
@@ -514,27 +566,118 @@ begin
     l_hit := hit_entry();
     l_victim := victim();
   end;
-  for x: bank_t do written[x] := false; end;
+  before := entry;
+  old_free := free;
+  changed := false;
+  deep_write := d = LEAVE & deep.kind != TOP & deep.kind != CLEAR_BOOK;
+
+  -- bank writes: W0 and W1, then engine 0, then engine 1
+  for x: bank_t do
+    pending[x] := bank_pending(x);
+    written[x] := false;
+    reading[x] := false;
+  end;
   for x: write_t do
     drain[x] := drains(x);
     if drain[x] then written[bank_of(wreg[x].block)] := true; end;
   end;
-  before := entry;
-  old_free := free;
-  changed := false;
-  read_valid := false;
-  progress := d = LEAVE | d = STEP | s_leave | l_leave;
+  for c: engine_t do
+    engine_drain[c] := ewreg[c].valid & !written[bank_of(ewreg[c].block)];
+  end;
+  for c: engine_t do
+    if engine_drain[c] then written[bank_of(ewreg[c].block)] := true; end;
+  end;
+
+  -- engine root write waits for a cycle without a deep entry write
+  for c: engine_t do
+    taken[c] := engine[c].busy & engine[c].ending & !deep_write
+                & !(c = 1 & engine[0].busy & engine[0].ending);
+  end;
+
+  -- engine hops and the hand-over from deep
+  handover := d = LEAVE & may_chain();
+  if handover then
+    assert !engines_full() "chain handed to a busy engine";
+    if engine[0].busy then chosen := 1; else chosen := 0; end;
+  end;
+  for c: engine_t do
+    step[c] := engine[c].busy & !engine[c].ending & engine[c].arriving
+               & (!ewreg[c].valid | engine_drain[c]);
+    more[c] := false;
+    if engine[c].busy & !engine[c].ending then
+      more[c] := engine[c].hop != engine[c].last;
+    end;
+    want[c] := false;
+    if engine[c].busy & !engine[c].ending & (!step[c] | more[c]) then
+      want[c] := true;
+      if step[c] then
+        want_block[c] := engine[c].root.pointer[next_leaf(engine[c].hop, engine[c].last)];
+      else
+        want_block[c] := engine[c].root.pointer[engine[c].hop];
+      end;
+    end;
+    if handover & chosen = c then
+      want[c] := true;
+      want_block[c] := before[deep.entry].root.pointer[next_leaf(deep.target, deep.last)];
+    end;
+  end;
+
+  -- bank reads: engine 0, engine 1, deep's repeated read, the packet leaving sort
+  for c: engine_t do
+    granted[c] := want[c] & (FAULT = 6 | !pending[bank_of(want_block[c])])
+                  & !reading[bank_of(want_block[c])];
+    if granted[c] then reading[bank_of(want_block[c])] := true; end;
+  end;
+  deep_read := false;
+  if deep.valid & reads_leaf(deep.kind) & !deep.have_data & !leaf_out_valid then
+    read_block := before[deep.entry].root.pointer[deep.target];
+    deep_read := (FAULT = 5 | !pending[bank_of(read_block)]) & !reading[bank_of(read_block)];
+  end;
+  sort_read := false;
+  if s_leave & reads_leaf(sort.kind) & !deep_read then
+    if sort.fill then
+      r := root_out;
+    else
+      r := before[sort.entry].root;
+    end;
+    if sort.target < r.count then
+      read_block := r.pointer[sort.target];
+      sort_read := (FAULT = 5 | !pending[bank_of(read_block)]) & !reading[bank_of(read_block)];
+    end;
+  end;
+  if deep_read | sort_read then
+    reading[bank_of(read_block)] := true;
+  end;
+  for x: bank_t do
+    assert !(reading[x] & written[x]) "leaf read lost to a write on its bank";
+  end;
+  if deep_read | sort_read then
+    assert !block_pending(read_block) "leaf read ahead of an earlier write to its block";
+    read_value := leaf[read_block];
+  end;
+  for c: engine_t do
+    if granted[c] then
+      assert !block_pending(want_block[c]) "engine read ahead of an earlier write to its block";
+    end;
+  end;
 
   -- leaf data arriving in deep
-  if deep.valid & reads_leaf(deep.kind) & !deep.have_data then
-    assert leaf_out_valid "leaf read data missing in deep";
+  if deep.valid & reads_leaf(deep.kind) & !deep.have_data & leaf_out_valid then
     assert !isundefined(leaf_out) "leaf read returned a word the book never wrote";
-    assert leaf_out = want_leaf(deep.book, deep.hop) "leaf read returned a stale word";
+    assert leaf_out = want_leaf(deep.book, deep.target) "leaf read returned a stale word";
     deep.have_data := true;
   end;
 
+  -- leaf data arriving in the engines
+  for c: engine_t do
+    if engine[c].busy & engine[c].arriving then
+      assert !isundefined(engine[c].data) "engine read a word the book never wrote";
+      assert engine[c].data = want_leaf(engine[c].book, engine[c].hop) "engine read a stale word";
+    end;
+  end;
+
   -- deep stage
-  if d = LEAVE | d = STEP then
+  if d = LEAVE then
     e := deep.entry;
     r := before[e].root;
     root_changed := false;
@@ -567,7 +710,7 @@ begin
       assert block_available() = any_free() "allocation candidate disagrees with the free map";
       assert block_available() = deep.split "allocation disagrees with acceptance order";
       if block_available() then
-        blk := pick_block(0, false);
+        blk := pick_block(r, LEAF_BANKS - 1);
         take_block(blk, deep.book);
         changed := true;
         if deep.book = 0 then ghost_leaf[0] := false; end;
@@ -577,11 +720,11 @@ begin
         root_changed := true;
       end;
     case FULL:
-      if deep.hop = deep.target & block_available() then
+      if block_available() then
         assert any_free() "allocation candidate disagrees with the free map";
         assert deep.split "split disagrees with acceptance order";
         blk := r.pointer[deep.target];
-        fresh := pick_block(bank_of(blk), true);
+        fresh := pick_block(r, bank_of(blk));
         take_block(fresh, deep.book);
         changed := true;
         for x: leaf_t do
@@ -597,29 +740,62 @@ begin
         r.count := r.count + 1;
         root_changed := true;
       else
-        if deep.hop = deep.target then
-          assert !any_free() "allocation candidate disagrees with the free map";
-          assert !deep.split "chain disagrees with acceptance order";
-        end;
-        queue_write(r.pointer[deep.hop], deep.book, new_leaf(deep.book, deep.hop));
-        if d = STEP then
-          read_valid := true;
-          read_block := r.pointer[hop_step(deep)];
-          deep.hop := hop_step(deep);
-          deep.have_data := false;
+        assert !any_free() "allocation candidate disagrees with the free map";
+        assert !deep.split "chain disagrees with acceptance order";
+        queue_write(r.pointer[deep.target], deep.book, new_leaf(deep.book, deep.target));
+        if handover then
+          -- the chain's root version is taken now, in acceptance order, and
+          -- reaches the entry only with the engine's root write
+          engine[chosen].busy := true;
+          engine[chosen].ending := false;
+          engine[chosen].book := deep.book;
+          engine[chosen].entry := e;
+          engine[chosen].root := r;
+          engine[chosen].root.version := new_root(deep.book);
+          engine[chosen].hop := next_leaf(deep.target, deep.last);
+          engine[chosen].last := deep.last;
+          entry[e].dirty_root := true;
         else
           root_changed := true;
         end;
       end;
     end;
-    if d = LEAVE & root_changed then
+    if root_changed then
       r.version := new_root(deep.book);
       entry[e].root := r;
       entry[e].dirty_root := true;
     end;
-    if d = LEAVE & deep.top_deep then
+    if deep.top_deep then
       entry[e].top := new_top(deep.book);
       entry[e].dirty_top := true;
+    end;
+  end;
+
+  -- engine steps, in the cycle the leaf data arrives
+  for c: engine_t do
+    if step[c] then
+      load_block[c] := engine[c].root.pointer[engine[c].hop];
+      load_value[c] := new_leaf(engine[c].book, engine[c].hop);
+      if more[c] then
+        engine[c].hop := next_leaf(engine[c].hop, engine[c].last);
+      else
+        engine[c].ending := true;
+        undefine engine[c].hop;
+        undefine engine[c].last;
+      end;
+    end;
+  end;
+
+  -- engine root write over deep's entry bus, engine 0 first
+  for c: engine_t do
+    if taken[c] then
+      e := engine[c].entry;
+      assert entry[e].valid & entry[e].tag = engine[c].book "engine root written into another book's entry";
+      entry[e].root := engine[c].root;
+      entry[e].dirty_root := true;
+      undefine engine[c];
+      engine[c].busy := false;
+      engine[c].arriving := false;
     end;
   end;
 
@@ -665,22 +841,20 @@ begin
         entry[e].dirty_top := true;
       end;
       undefine sort.fill;
-      if reads_leaf(sort.kind) then
-        assert !read_valid "two leaf reads in one cycle";
-        read_valid := true;
-        read_block := r.pointer[sort.target];
-        sort.hop := sort.target;
-        sort.have_data := false;
-      end;
+      sort.have_data := false;
     else
       sort.fill := false;
     end;
   end;
 
   -- leaf banks
-  if read_valid then
-    assert !written[bank_of(read_block)] "leaf read lost to a write on its bank";
-    read_value := leaf[read_block];
+  for c: engine_t do
+    if granted[c] then
+      engine[c].data := leaf[want_block[c]];
+    else
+      undefine engine[c].data;
+    end;
+    engine[c].arriving := granted[c];
   end;
   for x: write_t do
     if drain[x] then
@@ -693,12 +867,29 @@ begin
       wreg[x].valid := false;
     end;
   end;
-  if read_valid then check_read(read_block); end;
+  for c: engine_t do
+    if engine_drain[c] then
+      if owned[ewreg[c].block] & owner[ewreg[c].block] = ewreg[c].book then
+        leaf[ewreg[c].block] := ewreg[c].value;
+      else
+        undefine leaf[ewreg[c].block];
+      end;
+      undefine ewreg[c];
+      ewreg[c].valid := false;
+    end;
+    if step[c] then
+      assert !ewreg[c].valid "engine write register overflow";
+      ewreg[c].valid := true;
+      ewreg[c].block := load_block[c];
+      ewreg[c].book := engine[c].book;
+      ewreg[c].value := load_value[c];
+    end;
+  end;
   if wreg[0].valid & !wreg[1].valid then older := 0; end;
   if wreg[1].valid & !wreg[0].valid then older := 1; end;
   if !wreg[0].valid & !wreg[1].valid then undefine older; end;
-  leaf_out_valid := read_valid;
-  if read_valid then
+  leaf_out_valid := deep_read | sort_read;
+  if deep_read | sort_read then
     leaf_out := read_value;
   else
     undefine leaf_out;
@@ -750,6 +941,7 @@ begin
   end;
 
   -- pipeline registers
+  progress := d = LEAVE | s_leave | l_leave;
   if d = LEAVE then
     undefine deep;
     deep.valid := false;
@@ -766,10 +958,13 @@ begin
   end;
 
   -- stall bound
-  if progress | (!lookup.valid & !sort.valid & !deep.valid) then
+  for c: engine_t do
+    if step[c] | taken[c] then progress := true; end;
+  end;
+  if progress | (!lookup.valid & !sort.valid & !deep.valid & !engine[0].busy & !engine[1].busy) then
     stalled := 0;
   else
-    assert stalled < STALL_LIMIT "no stage advanced for the stall limit";
+    assert stalled < STALL_LIMIT "no stage or engine advanced for the stall limit";
     stalled := stalled + 1;
   end;
 end;
@@ -795,6 +990,7 @@ ruleset w: entry_choice_t do
   end;
 end;
 
+-- books may start with PRESET leaves each, in blocks that alternate banks
 startstate
 begin
   undefine lookup;
@@ -810,36 +1006,60 @@ begin
     entry[e].dirty_root := false;
   end;
   undefine root_bank;
+  undefine leaf;
+  undefine owner;
+  undefine ghost_leaf;
+  for x: block_t do
+    free[x] := true;
+    owned[x] := false;
+  end;
   for b: book_t do
     top_bank[b] := false;
     root_bank[b].version := false;
     root_bank[b].count := 0;
     plan_count[b] := 0;
+    if b < DEEP_BOOKS then
+      for x: leaf_t do
+        if x < PRESET then
+          root_bank[b].pointer[x] := b * PRESET + x;
+          leaf[b * PRESET + x] := false;
+          free[b * PRESET + x] := false;
+          owned[b * PRESET + x] := true;
+          owner[b * PRESET + x] := b;
+          if b = 0 then ghost_leaf[x] := false; end;
+        end;
+      end;
+      root_bank[b].count := PRESET;
+      plan_count[b] := PRESET;
+    end;
   end;
   top_out_valid := false;
   undefine top_out;
   undefine root_out;
-  undefine leaf;
   leaf_out_valid := false;
   undefine leaf_out;
   undefine wreg;
   for w: write_t do wreg[w].valid := false; end;
   undefine older;
-  undefine owner;
-  for x: block_t do
-    free[x] := true;
-    owned[x] := false;
+  undefine engine;
+  undefine ewreg;
+  for c: engine_t do
+    engine[c].busy := false;
+    engine[c].arriving := false;
+    ewreg[c].valid := false;
   end;
   undefine candidate;
+  for x: bank_t do candidate_valid[x] := false; end;
   for x: block_t do
-    candidate_valid[bank_of(BLOCKS - 1 - x)] := true;
-    candidate[bank_of(BLOCKS - 1 - x)] := BLOCKS - 1 - x;
+    if free[BLOCKS - 1 - x] then
+      candidate_valid[bank_of(BLOCKS - 1 - x)] := true;
+      candidate[bank_of(BLOCKS - 1 - x)] := BLOCKS - 1 - x;
+    end;
   end;
   map_changed := false;
-  plan_free := BLOCKS;
+  plan_free := free_blocks();
   ghost_top := false;
   ghost_root := false;
-  undefine ghost_leaf;
   stalled := 0;
   derive();
 end;
@@ -855,6 +1075,9 @@ invariant "free map agrees with block owners"
 
 invariant "free blocks agree with acceptance order"
   (!lookup.valid & !sort.valid & !deep.valid) -> plan_free = free_blocks();
+
+invariant "two engines never hold one book"
+  (engine[0].busy & engine[1].busy) -> engine[0].book != engine[1].book;
 
 -- data
 function same_root(a: root_t; b: root_t): boolean;
@@ -877,7 +1100,8 @@ invariant "a clean entry matches its bank words"
 
 function book_busy(b: book_t): boolean;
 begin
-  return (lookup.valid & lookup.book = b) | (sort.valid & sort.book = b) | (deep.valid & deep.book = b);
+  return (lookup.valid & lookup.book = b) | (sort.valid & sort.book = b) | (deep.valid & deep.book = b)
+       | engine_on_book(b);
 end;
 
 function book_matches(b: book_t): boolean;
