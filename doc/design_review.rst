@@ -333,7 +333,9 @@ have a test or a run.
        1,000 three-hop chains in 5,000 packets. Release 1.0 measured
        0.3747 (8.4 cycles lost per chain), one engine that shared W0 with
        deep 0.5768 (3.7), and the two engines 0.8239 (1.1), at the bench
-       and in synthesis only
+       and in synthesis only. ``model/tier_pipeline.m`` models the engines,
+       their write registers and the bank order, and gives no violation
+       within its depths
      - open, passes at the bench, not reviewed, placed or routed
    * - A2
      - A split whose new block lies in the full leaf's bank leaves two

@@ -1456,32 +1456,94 @@ map over in-order channels two messages deep. A message that a state does
 not expect is an error. It runs with two books, one entry and three
 blocks, so a book has at most one leaf and there are no splits or chains.
 
-``model/tier_pipeline.m`` models lookup, sort and deep cycle by cycle, with
-the entries, the top and root words, the leaf blocks, the two write
-registers and the free map, and only the stalls given above. It runs with
-two books that share one top and root bank and three blocks in two leaf
-banks, once with one entry to a depth of 20 cycles (evictions and chains on
-one book) and once with two entries to a depth of 10 cycles (two books in
-flight, no eviction). Behaviour beyond those depths is not explored. The
-pipeline model runs chains in deep, as the design did before the chain
-engines, so the engines, their write registers and the hold of a chaining
-book in sort are not model-checked. With
-three blocks a book never reaches four leaves, so chains occur only with
-the pool empty. Level contents are reduced to a one-bit version per word,
-and packets to ten effects. The ingress skid entry, egress, the enables,
-rejections, reset and the init sweep are left out. A size of three books
-and two entries did not finish within five minutes, and is not checked.
+``model/tier_pipeline.m`` models lookup, sort, deep and the two chain
+engines cycle by cycle, with the entries, the top and root words, the leaf
+blocks, W0 and W1, the engines' own write registers, the free map and the
+bank order of the leaf ports, and only the stalls given above. Every book
+shares one top and root bank, and blocks alternate between two leaf banks.
+It runs three times.
 
-Both check ownership of blocks and entries, data against a sequential
-reference, per-book order and deadlock. The runs settled these rules,
-which the sections above state:
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 12 18 10
 
-* Every leaf read, from sort or from a hop of a chain, waits while its bank
-  has a pending write. Without it a hop's read after a same-bank split is
-  lost to the write.
-* A clear book frees its blocks only when no write to them waits in a write
-  register. Without it a block freed with a pending write is given to
-  another book, and the stale write lands there.
+   * - run
+     - size
+     - depth
+     - states
+     - time
+   * - single
+     - two books, one entry, three blocks, pool full
+     - 20 cycles
+     - 10,543,233
+     - 247 s
+   * - pair
+     - two books, two entries, three blocks, pool full
+     - 10 cycles
+     - 3,385,737
+     - 115 s
+   * - engines
+     - two books of two leaves each, two entries, four blocks, pool empty
+     - 6 cycles
+     - 2,455,255
+     - 50 s
+
+The single run covers evictions and chains on one book, whose first
+engine hop is reached by the twelfth cycle. The pair run covers
+two books in flight without eviction. The engines run starts with the pool
+empty, so the first insert into a full leaf on either book chains, and
+both engines can be busy by the fifth cycle. The engines run at a depth of
+7 did not finish within five minutes, so behaviour after the sixth cycle
+of that run, such as a chain handed over while both engines are busy, is
+not explored. Times are with two threads.
+
+The model leaves out the following. Level contents are reduced to a one-bit
+version per word, and packets to ten effects. A chain runs to the last leaf
+(forward) or to leaf 0 (backward), as if only the end leaf had room, and
+a book never reaches four leaves. An add of a present price into a full
+leaf is not modelled, so the hold of such a packet while both engines are
+busy is not checked. With two leaf banks, a split's choice of a bank
+without a leaf of the book gives the same block as the choice of a bank
+other than the full leaf's, so the new preference is executed but not
+told apart. A clear book frees all of its blocks at one edge. The ingress
+skid entry, egress, the enables, rejections, reset and the init sweep are
+left out. A size of three books and two entries did not finish within five
+minutes, and is not checked.
+
+The model's writer had to decide the following where this specification
+leaves room.
+
+* A packet leaves sort whether or not its leaf read is granted, and deep
+  repeats the read. Deep steps in the cycle in which the data arrives.
+* The root version of a chain is taken at the hand-over, in acceptance
+  order, and reaches the entry only with the engine's root write. The
+  hand-over counts as a deep write of the entry, marks the root dirty and
+  delays a waiting root write by one cycle.
+* The engine checks the leaf word on arrival against the reference, also
+  when the word is dropped because its write register is still full.
+* The stall bound is six cycles in which no stage passes a packet on and
+  no engine hops or writes its root.
+* The engines run starts from books already built, because building two
+  books of two leaves from an empty pool takes more cycles than the run
+  can explore.
+
+Both models check ownership of blocks and entries, data against a
+sequential reference, per-book order and deadlock. The runs settled these
+rules, which the sections above state:
+
+* Every leaf read, from sort, from deep or from a chain engine, waits while
+  its bank has a pending write in any of the four write registers. Without
+  it a chain engine's first read is lost to another book's write on its
+  bank.
+* The entry of a chain counts as held while its engine is busy. Without it
+  a write-back at the edge of the engine's root write marks the new root
+  clean, or the entry is taken as a victim and the root lands in another
+  book's entry.
+* Sort holds every packet on a book whose engine is busy. Without it sort
+  reads the root word from before the chain.
+* A clear book frees its blocks only when all four write registers are
+  empty. Without it a block freed with a pending write is given to another
+  book, and the stale write lands there.
 * On a shared bank the older write register drains first, and W0 goes first
   when both are loaded at one edge. A split needs both registers empty.
 * Deep keeps the leaf word it read while it holds, because a macro's read
@@ -1491,12 +1553,51 @@ which the sections above state:
 * A write-back is issued whenever a miss waits for a victim and some entry
   can be written back.
 
-Each broken rule gave its violation: a dirty victim, a read past a pending
-write, a victim held by deep, a free with a pending write, a write-back
-while a same-book packet is in sort, no same-book hold in sort, no hold
-after a free-map change, and a held miss that reads its banks (the
-deadlock, seen as the stall bound). The counterexamples of the first two
-rules are kept in ``tests/cases/``.
+No run found a violation of the rules as stated, so the chain engines add
+no counterexample against this specification within the sizes and depths
+above.
+
+``make -C model broken`` breaks one rule at a time and runs the pair, the
+engines and the single size in turn until one gives a violation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 44
+
+   * - broken rule
+     - run
+     - violation
+   * - write-back while a packet on the book is in sort
+     - pair
+     - a clean entry differs from its bank words
+   * - no same-book hold in sort behind deep
+     - pair
+     - sort reads the entry ahead of a same-book deep write
+   * - no hold after a free-map change
+     - pair
+     - allocation of an owned block
+   * - a held miss reads its banks in every cycle
+     - single
+     - stall bound (the deadlock)
+   * - a read from sort or deep ignores a pending write
+     - pair
+     - a leaf read lost to a write on its bank
+   * - an engine's read ignores a pending write
+     - engines
+     - a leaf read lost to a write on its bank
+   * - clear book frees while a write register is loaded
+     - single
+     - free of a block whose write is still pending
+   * - the entry of a busy engine can be written back or evicted
+     - engines
+     - a clean entry differs from its bank words
+   * - no hold in sort behind a busy engine
+     - engines
+     - sort reads a stale root word
+
+The counterexamples of a hop's read against a same-bank split, of a clear
+book against a pending write and of an engine's read against another
+book's pending write are kept in ``tests/cases/``.
 
 Targets
 =======
