@@ -1475,40 +1475,44 @@ It runs three times.
    * - single
      - two books, one entry, three blocks, pool full
      - 20 cycles
-     - 10,543,233
-     - 247 s
+     - 10,480,960
+     - 249 s
    * - pair
      - two books, two entries, three blocks, pool full
      - 10 cycles
-     - 3,385,737
-     - 115 s
+     - 3,416,296
+     - 117 s
    * - engines
      - two books of two leaves each, two entries, four blocks, pool empty
      - 6 cycles
-     - 2,455,255
-     - 50 s
+     - 2,448,839
+     - 51 s
 
 The single run covers evictions and chains on one book, whose first
-engine hop is reached by the twelfth cycle. The pair run covers
+hand-over to an engine is reached by the twelfth cycle. The pair run covers
 two books in flight without eviction. The engines run starts with the pool
 empty, so the first insert into a full leaf on either book chains, and
-both engines can be busy by the fifth cycle. The engines run at a depth of
-7 did not finish within five minutes, so behaviour after the sixth cycle
-of that run, such as a chain handed over while both engines are busy, is
-not explored. Times are with two threads.
+both engines can be busy by the fifth cycle. At the engines size, a depth
+of 7 was stopped unfinished after 63 s of search with 3.0 million states
+explored and 1.4 million queued, and a depth of 10 after 1,914 s with 57.6
+million explored, so behaviour after the sixth cycle of that run is not
+explored. Times are with two threads, and with two threads the count of a
+bounded run varies by about 1% from run to run. With two books, a
+packet that may chain never finds both engines busy, because sort holds
+every packet on both chaining books, so that hold of deep is not
+checked.
 
 The model leaves out the following. Level contents are reduced to a one-bit
 version per word, and packets to ten effects. A chain runs to the last leaf
 (forward) or to leaf 0 (backward), as if only the end leaf had room, and
 a book never reaches four leaves. An add of a present price into a full
-leaf is not modelled, so the hold of such a packet while both engines are
-busy is not checked. With two leaf banks, a split's choice of a bank
+leaf is not modelled. With two leaf banks, a split's choice of a bank
 without a leaf of the book gives the same block as the choice of a bank
 other than the full leaf's, so the new preference is executed but not
 told apart. A clear book frees all of its blocks at one edge. The ingress
 skid entry, egress, the enables, rejections, reset and the init sweep are
 left out. A size of three books and two entries did not finish within five
-minutes, and is not checked.
+minutes even before the engines were added, and is not checked.
 
 The model's writer had to decide the following where this specification
 leaves room.
