@@ -1,5 +1,5 @@
 module bookcache #(
-  parameter int TIER_ENTRIES = 12
+  parameter int TIER_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

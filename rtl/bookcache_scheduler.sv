@@ -402,6 +402,8 @@ module bookcache_scheduler #(
   // Deep makes the first step of a chain and hands the rest to a free
   // engine, engine 0 first. The engine's first read goes out with deep's
   // step and is wasted when the target leaf turns out to hold the price.
+  // Both come from the busy bits of the step cycle, so the engine that
+  // issued the first read is the one that takes the chain.
   assign chain_select[0] = ~chain_busy[0];
   assign chain_select[1] = chain_busy[0] & ~chain_busy[1];
   assign chain_start_read = {2{step_go & may_chain}} & chain_select;
@@ -441,7 +443,11 @@ module bookcache_scheduler #(
     assign chain_bank[c] = chain_read_block[c][1:0];
   end
 
-  // an engine writes its final root into the entry over deep's bus, in a cycle without a deep write
+  // root write over deep's entry bus
+  // Deep writes an entry only in the cycle its packet leaves, and step_go
+  // comes from registered state alone, so the grant never waits on leaf read
+  // data. A packet waiting in deep for an engine writes nothing, which frees
+  // the bus for the engines.
   assign chain_root_taken[0] = chain_root_owed[0] & ~deep_write;
   assign chain_root_taken[1] = chain_root_owed[1] & ~deep_write & ~chain_root_owed[0];
 

@@ -239,10 +239,10 @@ module bookcache_tier_regs #(
     assign allocate = lookup_advance & miss & victim[e];
     assign sort_load = (sort_write | miss_load) & sort_entry[e];
     assign deep_load = deep_write & deep_entry[e];
-    // The data select leaves out deep_write, which settles late behind the
-    // leaf read and would otherwise fan out to every bit of every entry.
-    // While deep holds a deep-tier packet on this entry, sort cannot load
-    // it, so the gated clock alone decides whether deep's word is taken.
+    // The data select leaves out deep_write, which would otherwise fan out
+    // to every bit of every entry. While deep holds a deep-tier packet on
+    // this entry, sort cannot load it, so the gated clock alone decides
+    // whether deep's word is taken.
     assign deep_select = deep_valid & deep_touch & deep_entry[e];
     assign written_back = writeback_select[e];
     assign data_enable = sort_load | deep_load | logic_reset;
