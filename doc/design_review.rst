@@ -414,10 +414,11 @@ have a test or a run.
      - The register tier has 12 entries because 12 came nearest the cell
        estimate, and no case needs more than 8.
      - moderate
-     - Not changed at the RTL freeze. Twelve entries give the one-bank
-       stream a longer burst without a hold, and the loop's mux is not on
-       the worst paths of run 14.
-     - synthesis and placement at 8 entries with the loop report (not run)
+     - ``TIER_ENTRIES`` is 8. With the chain engines, 12 entries placed
+       above both utilization bands.
+     - ``make synth`` at 8 entries (51,476 cells), the twelve bench runs
+       with the testbench's entry count at 8, placement at 8 entries with
+       the loop report (not run)
      - open
    * - A9
      - The edge at which a victim takes its new tag was not stated. Taken
@@ -436,6 +437,142 @@ have a test or a run.
        it with clock reconvergence pessimism removed.
      - setup report of the loop in the next routed run (run 15c: setup
        met at SS with the derated clock paths)
+     - passed
+
+Review of the chain engines
+===========================
+
+The chain engines, the bank order of the leaf ports and the splits that
+spread a book's leaves over the banks (finding A1) were reviewed in the
+same way, from the requirements and the specification. The RTL was
+checked against each finding, and it was right in each. The
+specification and the interface now state what it does. The bench rows
+refer to the twelve bench runs at 8 entries, with the testbench's own
+entry count, which sizes its eviction bursts, also set to 8. That count
+is still 12 in the testbench and must follow the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - id
+     - failing case
+     - severity
+     - how the design settles it
+     - test or run
+     - status
+   * - B1
+     - The size budget left out the engines: the unit table summed to
+       61,000 planned cells, the chains to 895 and 896 flops, and the core
+       estimate to 52.0% to 52.4% of the base core and 57.2% to 57.6% of
+       the reduced core.
+     - serious
+     - ``TIER_ENTRIES`` is 8. The unit table, the flop count, the chain
+       lengths and the core estimate are taken from synthesis at 8
+       entries: 51,476 cells, 6,236.6 um², 6,054 scan flops in chains of
+       756 and 757, an estimated 52.2% of the base core and 57.4% of the
+       reduced core. The die is at its limit, so the core keeps its size.
+     - ``make synth``. The trial placement at 8 entries and the
+       floorplan check (not run) decide the reduced outline
+     - open
+   * - B2
+     - An insert into a full leaf 0 with n = 2 reaches deep in the cycle
+       after a free, while the candidates still show an empty pool, and
+       discards a level where the reference splits.
+     - moderate
+     - The RTL holds, for one cycle after any change of the free map,
+       every insert into a book without leaves or into a full target leaf
+       with n < 4, whatever the candidates show, and decides split, chain
+       or discard in the cycle in which the packet steps. The sections
+       Allocation and Stalls now say so.
+     - no directed sequence of this case. ``+test=pool`` frees and
+       allocates on an exhausted pool
+     - open
+   * - B3
+     - Rule 6 on a 36-level book writes four leaves, but only rules 4 and
+       5 were called chains and the engine had no end for rule 6.
+     - moderate
+     - The RTL runs rule 6 with i < n-1 as a forward chain, which ends at
+       the last leaf by dropping its worst level. Section Deep insert now
+       defines it so, and the interface uses the same condition.
+     - ``+test=deep`` (discards through four full leaves)
+     - passed
+   * - B4
+     - Both engines wait to write their roots while deep writes an entry
+       in every cycle. If deep drove its entry write while it held a
+       packet waiting for an engine, the block would deadlock. The grant
+       would also put a late strobe on the select of the shared bus.
+     - moderate
+     - In the RTL deep writes an entry only in the cycle at the end of
+       which its packet leaves, so a packet waiting for an engine frees the
+       bus. The strobe and the grant come from the registered step
+       conditions, not from the leaf read data. The sections Chains and
+       Timing of the critical paths now say so.
+     - ``+test=spread,chain_mix`` passes with up to two engines busy.
+       No directed sequence of this case, and it is not model-checked
+       (B5)
+     - open
+   * - B5
+     - The pipeline model still runs chains in deep, so the engines and
+       their five stalls are not model-checked.
+     - moderate
+     - An engine is to be added to the pipeline model, with B2 and B4 as
+       rules to break. Not done.
+     - ``make model`` (not run)
+     - open
+   * - B6
+     - The leaf read was said to be issued only as the packet leaves sort,
+       while the bank order assumed a held packet reads in every cycle.
+     - minor
+     - The RTL reads in every cycle that the packet spends in sort and
+       deep uses the data of the last read. Section Leaf reads and writes
+       and the design decisions now say so.
+     - ``+test=same_book``, ``+test=one_bank``
+     - passed
+   * - B7
+     - "W0 drains in every cycle" let a younger W0 write pass an older W1
+       write in one bank.
+     - minor
+     - Only a split loads both registers, and deep does not step while W1
+       waits, as the RTL does. The order is now stated once.
+     - ``+test=pool`` (split into one bank)
+     - passed
+   * - B8
+     - An add below the last level of a 36-level book drops a level with
+       no hop, and the run that measures chains was not named.
+     - minor
+     - Section Throughput gives the chains by rule, and the Verification
+       table names ``+test=spread,chain_mix`` and how its books are built.
+     - ``+test=spread,chain_mix``
+     - passed
+   * - B9
+     - The engine's root write was not said to set the root dirty bit.
+     - minor
+     - The RTL sets it. Section Chains now says so.
+     - ``+test=deep`` (chained books read back after an eviction)
+     - passed
+   * - B10
+     - A chain might be handed to the engine that did not issue its first
+       read.
+     - minor
+     - The RTL chooses the engine for the first read and the hand-over in
+       the same cycle from the same busy bits. Section Chains now says so.
+     - ``+test=spread,chain_mix``, ``+test=deep``
+     - passed
+   * - B11
+     - A retried read was said to wait one or two cycles, but two engines
+       in one bank delay it by four.
+     - minor
+     - The specification and the interface give the wait as bounded, up
+       to four cycles with both engines in the bank.
+     - none
+     - passed
+   * - B12
+     - The bank of a book's first leaf was not given.
+     - minor
+     - The RTL searches from bank 0. Sections Clear book and the pool and
+       Allocation now say so.
+     - ``+test=pool``
      - passed
 
 Weaknesses found while writing these tests

@@ -95,8 +95,10 @@ Scan
      - held high during shift
 
 Each flop of the block is on one of the eight chains, which are balanced
-to within one flop: chains 0 to 3 hold 785 flops and chains 4 to 7 hold
-784 (run 14). Scan cells have only an inverted output, so a chain may
+to within one flop. At 8 register-tier entries synthesis gives 6,054 scan
+flops, so six chains hold 757 flops and two hold 756. The lengths of the
+scan-inserted netlist are those of the chain table of the trial placement
+at 8 entries, which has not been run. Scan cells have only an inverted output, so a chain may
 invert. The flow writes a table of the chains with the length, polarity
 and end flops of each, and the pattern generator must take the order and
 polarity of each chain from it or from the scan-inserted netlist. Chain i

@@ -239,13 +239,18 @@ them. Only the timing differs, and the table says where.
        the chain left it.
    * - packets on other books during a chain
      - They pass deep beside the chain without a hold, unless their leaf
-       read meets the engine's read or pending write in its bank, which
-       costs one or two cycles as for any pending write.
+       read meets an engine's read or pending write in its bank. Deep then
+       reads again once the bank has no pending write and no engine read,
+       up to four cycles later when both engines work in that bank. The
+       wait is bounded, because deep starts no chain while it holds.
    * - a chain while both chain engines are busy
-     - A packet that may start a chain (an insert into a full leaf that
-       cannot split) waits in deep until an engine is free, even when its
-       price turns out to be present. The packets behind it hold. The
-       outcome is unchanged.
+     - A packet that may start a chain waits in deep until an engine is
+       free, even when its price turns out to be present. This is an
+       insert into a full target leaf that cannot split, unless the leaf is
+       the last one and no earlier leaf has room (rules 4, 5 and 6 of the
+       deep insert with i < n-1). An insert into the full last leaf of a
+       book with no room elsewhere drops a level there and does not wait.
+       The packets behind it hold. The outcome is unchanged.
    * - two books on one bank at consecutive edges
      - A miss reads the top and root banks in each cycle that it spends
        in lookup with a victim, and uses the data of the cycle in which it
@@ -262,17 +267,19 @@ them. Only the timing differs, and the table says where.
        an entry is clean.
    * - a leaf read against a pending leaf write to the same bank
      - The write goes first, whether it comes from deep or from a chain
-       engine. The packet moves into deep, which issues
-       the read again in the next cycle. The read returns the written
-       data.
+       engine. The packet moves into deep, which issues the read again
+       once the bank has no pending write and no engine read. The read
+       returns the written data.
    * - a split whose only free blocks lie in the full leaf's bank
      - The split takes a block in the same bank and writes the two leaves
        on successive cycles. The outcome is the same as with a block in
        another bank.
    * - an allocation against a free
      - A block freed by a packet can be allocated by the next accepted
-       packet. Deep holds an allocating packet for one cycle after a change
-       of the free map. Which block is allocated is not visible. When the
+       packet. Deep holds every insert whose rule depends on the pool (a
+       book without leaves, or a full target leaf with fewer than four
+       leaves) for one cycle after a change of the free map, whatever the
+       free candidates show. Which block is allocated is not visible. When the
        pool is empty, whether a level is kept depends only on the number
        of free blocks left by the earlier packets.
    * - clear book against pending deep work on the same book

@@ -26,8 +26,10 @@ the tiers and arbitrates the leaf banks.
 
 The block is built flat as one level named ``bookcache`` in ASAP7 at
 800 MHz. The same-book loop and the memory read paths cross all units,
-and a partition boundary would cut them. The block holds about 51,000
-standard cells and 12 SRAM macros.
+and a partition boundary would cut them. The plan estimated about 51,000
+standard cells. Synthesis at the default of 8 register-tier entries, with
+the two chain engines, gives 51,476 standard cells beside the 12 SRAM
+macros.
 
 Formats
 =======
@@ -267,15 +269,17 @@ applies.
    backward, until leaf k takes the level at its end. Leaf 0 does not
    pass a level backward, because the top word is full.
 6. Otherwise no leaf has room, and either n = 4 or no block is free. The
-   worst level of the book is discarded. Leaf i keeps its best 8 and passes
-   its worst forward through all later leaves as in rule 4, and the last
-   leaf drops its worst level. When i is the last leaf, it drops the worst
-   of its 9 levels, which may be L.
+   worst level of the book is discarded. When i < n-1, leaf i keeps its
+   best 8 and passes its worst forward through every later leaf as in
+   rule 4, and the last leaf keeps its best 8 and drops its worst level.
+   When i is the last leaf, it drops the worst of its 9 levels, which may
+   be L, and no other leaf is written.
 
-Rules 4 and 5 are called chains. Each passing step from one leaf to the
-next is a hop. A chain needs a full target leaf with either n = 4 or an
-empty pool. While blocks are free, a book under 36 levels therefore loses
-no level.
+Rules 4, 5 and 6 with i < n-1 are called chains. Each passing step from one
+leaf to the next is a hop. Rule 6 with i < n-1 is a forward chain of
+n-1-i hops, which ends at the last leaf. A chain needs a full target leaf
+with either n = 4 or an empty pool, and rule 6 with i = n-1 is no chain.
+While blocks are free, a book under 36 levels therefore loses no level.
 
 Delete
 ------
@@ -295,9 +299,10 @@ Clear book and the pool
 -----------------------
 
 Clear book sets the top word and the root word of the book to zero and
-frees all of its blocks. The pool holds 1,024 blocks at reset. A split
-takes a block from a bank that holds none of the book's leaves when one is
-free, so that the leaves of a book spread over the banks, and otherwise from
+frees all of its blocks. The pool holds 1,024 blocks at reset. A book's
+first leaf (rule 1) takes a block from the first of banks 0, 1, 2 and 3
+that has one free. A split takes a block from a bank that holds none of
+the book's leaves when one is free, so that the leaves of a book spread over the banks, and otherwise from
 a bank other than the bank of the full leaf, so that both writes of the
 split can go in one cycle. It takes one from the same bank only when no
 other is free. Blocks freed by a packet are available to the next accepted
@@ -308,61 +313,82 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 56 18
+   :widths: 22 50 14 14
 
    * - module
      - function
      - planned cells
+     - synthesized cells
    * - ``bookcache``
      - top level and unit wiring
      - 0
+     - 9
    * - ``bookcache_ingress``
      - port register with skid entry, decode, series enable table (512
        flops)
      - 3,500
+     - 2,178
    * - ``bookcache_tier_regs``
      - register tier of ``TIER_ENTRIES`` entries (tag, valid, top word,
        root word, two dirty bits), hit vector, victim choice, write-back
      - 14,000
+     - 14,550
    * - ``bookcache_sort``
      - compare and insert-shift network of the top word, demote and refill
        slots
      - 4,500
+     - 1,616
    * - ``bookcache_top_store``
      - four top banks and four root banks, read and write-back
        arbitration, init sweep
      - 4,000
+     - 190
    * - ``bookcache_scheduler``
      - per-book order of refills, demotes and splits, leaf bank
        arbitration, write registers W0 and W1
      - 6,000
+     - 9,181
    * - ``bookcache_chain``
      - chain engine, two instances in the scheduler, each with its own
-       write register
-     - 10,000
+       write register (cells of both)
+     - none
+     - 10,078
    * - ``bookcache_leaf``
      - leaf network (insert, modify, delete, take best, split, pass) and
        four leaf banks
      - 11,000
+     - 6,110
    * - ``bookcache_free_map``
      - 1,024-bit free-block bitmap, registered candidate per bank, free
      - 5,500
+     - 6,896
    * - ``bookcache_egress``
      - event register at the east edge
      - 1,500
+     - 582
    * - wrappers
      - ``bookcache_sram_256x128``, ``bookcache_sram_256x256``,
        ``bookcache_clock_gate``, ``bookcache_reset_sync``
      - 1,000
+     - 86
+   * - total
+     -
+     - 51,000
+     - 51,476
+
+The planned cells are the plan's estimates, made before the chain
+engines. The synthesized cells are those of ``make synth`` at 8 entries
+(hierarchical statistics, macros left out), 51,476 cells of 6,236.6 um²
+with 6,057 flops and 69 clock gates. The two engines hold 10,078 cells,
+1,198.5 um² and 876 flops.
 
 The parameter ``TIER_ENTRIES`` on ``bookcache`` sets the number of
-register-tier entries, 4 to 12. One entry costs about 1,400 synthesized
-cells. The first synthesis gave 38,134 cells at 8 entries and 44,118 at 12,
-and the placed design at 12 holds 46,658 cells with scan and repair buffers,
-so 12, the largest legal value, comes nearest the planned 51,000 and is the
-default. ``bookcache`` has no other parameter. The planned cells in the
-table above are the plan's estimates. The synthesized figures by unit are
-in the run record of the first synthesis.
+register-tier entries, 4 to 12, and its default is 8. One entry costs
+about 1,400 synthesized cells and 200 um². No case needs more than 8
+entries (BookCache design review, finding A8). With the engines, 12
+entries give 57,661 cells, and a trial placement at 12 read 53.5% of the
+base core and 58.8% of the reduced core, outside the bands of section
+Floorplan. ``bookcache`` has no other parameter.
 
 Memories
 ========
@@ -483,19 +509,26 @@ sort does not lose it.
 Leaf reads and writes
 ---------------------
 
-A leaf read is issued only in the cycle in which the packet leaves sort,
-and its data is used in deep. Leaf writes leave deep through two write
-registers, W0 and W1, which drain in order within a bank. A write always
-has priority over a read of the same bank. When the read of a packet
-leaving sort meets a pending write to its bank, the packet moves into deep
-without data, and deep issues the read again while neither write register
-holds a write to that bank. After a split into one bank this takes two
-cycles. A read therefore never returns stale data, and the write
+A packet in sort that needs a leaf reads it in every cycle that it spends
+in sort, and deep uses the data of the read made in the cycle in which the
+packet left sort, as lookup does for a miss. Sort's hold therefore never
+reaches the macro enables. Leaf writes leave deep through two write
+registers, W0 and W1. A write always has priority over a read of the same
+bank. When the read of a packet leaving sort meets a pending write to its
+bank, the packet moves into deep without data, and deep issues the read
+again once no write is pending in that bank and no engine reads it. After
+a split into one bank this takes two cycles. With engines working in the
+same bank it takes longer, up to four cycles when both engines read and
+write there, and the wait stays bounded because deep starts no chain
+while it holds. A read therefore never returns stale data, and the write
 registers need no forwarding path. The decision to retry depends only on
-registered state, which keeps the leaf pointer out of the same-book loop. A
-split whose new block lies in the bank of the full leaf writes on two
-successive cycles. Deep holds while a write register that it needs is
-still occupied.
+registered state, which keeps the leaf pointer out of the same-book loop.
+
+Only a split loads W0 and W1 at one edge, with the full leaf's word in W0
+and the new leaf's in W1. W0 drains in the cycle after it is loaded, and
+W1 too unless W0 writes the same bank, in which case W1 drains one cycle
+later. Deep does not step while W1 waits, so a write never passes an older
+one in its bank.
 
 Each leaf bank has one port, which is granted in every cycle in the
 following order.
@@ -509,8 +542,7 @@ following order.
      - condition
    * - 1
      - write from W0, then W1
-     - W0 drains in every cycle. W1 drains unless W0 holds a write to the
-       same bank
+     - W0 is never refused. W1 waits while W0 writes the same bank
    * - 2
      - write from engine 0, then engine 1
      - neither W0 nor W1 writes the bank. Engine 1 also waits while engine
@@ -530,7 +562,9 @@ following order.
 A pending write is a loaded write register, W0, W1 or either engine's,
 whether or not it writes in this cycle. The engines read ahead of deep and
 sort because a packet held in sort reads its leaf in every cycle, and that
-packet may be waiting for a chain to end.
+packet may be waiting for a chain to end. Deep's repeated read waits only
+for writes and engine reads, which end because deep starts no chain while
+it holds.
 
 Chains
 ------
@@ -538,8 +572,11 @@ Chains
 Deep decides a chain after the target leaf has been read, so a price found
 present there does not start one. Deep makes the first step itself: it
 places the target leaf's write in W0, sends the event and hands the rest of
-the chain to a free chain engine at the same edge, engine 0 when both are
-free. Deep then takes the next packet. The top word is final after sort,
+the chain to a free chain engine at the same edge. The engine is chosen
+from the engines' ``busy`` bits in the cycle of deep's step, engine 0 when
+both are free. The same choice sends the engine's first read in that
+cycle, so the engine that issued the first read is the one that takes the
+chain. Deep then takes the next packet. The top word is final after sort,
 and the flags are known once the target leaf has been read (a duplicate
 never chains, and a discard is decided from the fill counts, the leaf
 count and the free candidates), so a chained packet keeps the latency of 5
@@ -578,7 +615,8 @@ chain at a time. Each holds the following state.
      - the level passed from the previous leaf
    * - ``hops``
      - 2
-     - hops made, 3 at most, for an assertion only
+     - hops made, 3 at most, for an assertion only, so synthesis removes
+       it
    * - ``arriving``, ``arriving_bank``
      - 3
      - read data of the leaf arrives in this cycle, and from which bank
@@ -589,7 +627,10 @@ chain at a time. Each holds the following state.
 A carried level is better than every level of the next leaf and worse than
 every level of the leaf before it, so an engine places it at the front
 (forward) or after the last level (backward) without a compare. A full leaf
-passes its worst level forward or its best level backward. A hop is made in
+passes its worst level forward or its best level backward. A forward chain
+ends at the first leaf with room (rule 4) or at the last leaf, which drops
+its worst level when it is full (rule 6). A backward chain ends at the
+first leaf with room (rule 5). The engine holds 440 flops at 8 entries. A hop is made in
 the cycle in which the leaf's read data arrives, and loads the engine's
 write register. The engine reads each leaf one hop ahead, in the cycle of
 the hop before it, because whether the chain goes on depends only on the
@@ -607,10 +648,16 @@ bank waits, as any leaf read does.
 
 After the last hop the engine writes its root word into the entry's root
 over the bus of deep's entry write, in the first cycle in which deep does
-not write an entry, engine 0 first. The write comes from the engine's
-registered root word, so no path runs from the leaf read data into the
-entry through an engine. The entry's root word has a clock gate of its own
-for this write. The top word is not written, because sort wrote it before
+not write an entry, engine 0 first. Deep writes an entry (``deep_write``)
+only in the cycle at the end of which its packet leaves deep. A packet
+that holds in deep, for an engine or for any other reason, writes nothing,
+so the engines' wait ends at the latest when deep holds or is empty. The
+strobe and the grant come from registered state alone (section Timing of
+the critical paths). The write comes from the engine's registered root
+word, so no path runs from the leaf read data into the entry through an
+engine. The entry's root word has a clock gate of its own for this write,
+and the write sets the entry's root dirty bit, so a later eviction writes
+the chain's root back. The top word is not written, because sort wrote it before
 the chain began. The entry counts as held while its engine is busy, so it
 is neither written back nor taken as a victim.
 
@@ -622,8 +669,10 @@ of it. The engine's last write may still be pending when the hold ends, and
 the next read of that bank waits for it like any read. Deep steps on other
 books go on beside the chains. A packet that may chain waits in deep while
 both engines are busy. This is an insert into a full target leaf that
-cannot split, unless the leaf is the last one and no earlier leaf has room,
-so a packet that may chain but finds its price present waits as well.
+cannot split, unless the leaf is the last one and no earlier leaf has room
+(rules 4, 5 and 6 with i < n-1), so a packet that may chain but finds its
+price present waits as well. Deep chooses between split, chain and discard
+in the cycle in which the packet steps, after any wait for an engine.
 
 A clear book frees one block a cycle, and only once every write register,
 W0, W1 and the engines' own, is empty, so that no pending write lands in a
@@ -660,10 +709,18 @@ none of the book's leaves, searching from the bank after the full leaf's.
 When every bank with a candidate holds a leaf of the book, it takes the
 candidate of another bank than the full leaf's, in the same order, and its
 own bank's candidate only when no other is free. The banks held are read
-from the pointers and the leaf count of the root word in deep's register. Deep
-holds a packet that needs a block for one cycle when the free map changed
-in the previous cycle, so that an allocation sees all earlier frees and
-outcomes follow acceptance order.
+from the pointers and the leaf count of the root word in deep's register. A
+book's first leaf searches the banks from bank 0.
+
+The candidates show a change of the free map one cycle late. Deep
+therefore holds for one cycle, after a cycle in which a block was
+allocated or freed, every insert whose rule depends on the pool: an insert
+into a book without leaves (n = 0) and an insert into a full target leaf
+with n < 4. The hold applies whatever the candidates show, because a free
+in the previous cycle can turn a chain or a discard into a split. Split,
+chain or discard is decided only in the cycle in which the packet steps,
+so an allocation sees all earlier frees and outcomes follow acceptance
+order.
 
 Configuration in the pipeline
 -----------------------------
@@ -684,16 +741,15 @@ The pipeline holds a packet in these cases only.
   deep tier (refill, demote, deep access or clear).
 * Deep holds when its leaf read met a pending write or an engine's read as
   the packet left sort, and issues the read again once no write register
-  holds a write to that bank and no engine reads it (one or two cycles as
-  a rule).
+  holds a write to that bank and no engine reads it.
 * Sort holds while a chain engine is busy on the same book, until its
   root word is written into the entry.
 * A packet that may chain waits in deep while both chain engines are busy.
 * Deep holds a clear book until every write register, the engines'
   included, is empty, and takes no new packet during its frees.
 * Deep holds while a write register that it needs is occupied.
-* Deep holds a packet that needs a block for one cycle after a change of
-  the free map.
+* Deep holds an insert whose rule depends on the pool for one cycle after
+  a change of the free map.
 * A stage holds while the stage ahead of it holds. Egress never holds.
 
 Throughput
@@ -708,9 +764,13 @@ next miss waits for a victim. The top and root banks are read only for a
 packet in lookup, never from the idle update port, so a dirty entry is not
 kept from its write-back while no packet arrives.
 
-On books held at 36 levels with the pool empty, a demote into a full
-leaf 0 or an add below the last level is a chain of three hops. With 20%
-of the packets making such chains (``+test=spread,chain_mix``), about one
+On a book of four leaves with leaves 0 to 2 full and the pool empty, a
+demote into leaf 0 is a forward chain of three hops. It ends in leaf 3 when
+that leaf has room (rule 4), and drops leaf 3's worst level when the book
+holds 36 levels (rule 6). On a book with room in leaf 0 only, an add below
+the last level is a backward chain of three hops (rule 5), while on a
+36-level book it drops a level in the last leaf without a hop. With 20% of
+the packets making such chains (``+test=spread,chain_mix``), about one
 packet in five starts a chain, and the chains run in the engines while deep
 goes on. The cycles still lost come from reads that meet an engine's
 pending write or read in their bank, and from packets that may chain while
@@ -766,11 +826,12 @@ The following decisions shape the pipeline. Each is listed with its reason.
    * - One write-back a cycle over a bus shared by the eight banks
      - One write-back a cycle keeps up with one miss a cycle on the spread
        stream, and a bus per bank would cost several thousand mux cells
-   * - Sort holds for same-book deep work, issues its leaf read only when
-       it leaves, and loads the entry with bank data in its first cycle
-     - Macro read data is valid only in the cycle after the read, so a
-       read may be issued only when its data will be used in the next
+   * - Sort holds for same-book deep work, reads its leaf in every cycle
+       it spends in sort, and loads the entry with bank data in its first
        cycle
+     - Macro read data is valid only in the cycle after the read, so deep
+       takes the data of the read made as the packet leaves. Reading in
+       every cycle keeps sort's hold off the macro enables
    * - Set enables acts as the packet leaves lookup, clear book in sort
        (top and root) and deep (frees)
      - Configuration then takes effect in acceptance order, with no drain
@@ -790,12 +851,14 @@ derates on the rest of the two clock paths, about 300 ps each, take about
 30 ps more, so the loop has about 1.13 ns of nominal delay less the skew
 between the two registers.
 
-Deep's write into an entry starts at the leaf read data. Only the write
-strobe (``deep_write``) depends on that data, and it reaches just the
-twelve clock-gate enables and dirty bits. The entry's data select is
-decoded from deep's registered state, because in run 14 the strobe fanned
-out to every bit of every entry (about 3,000 loads) and set the worst
-setup paths.
+Deep's write into an entry starts at the leaf read data. The write
+strobe (``deep_write``) does not depend on that data. It is decided from
+deep's registered state, the conditions of deep's step, and reaches the
+entries' clock-gate enables and dirty bits, the engines' grant of the
+entry bus and the select between deep's root word and an engine's on that
+bus. The entry's data select is decoded from deep's registered state,
+because in run 14 the strobe fanned out to every bit of every entry
+(about 3,000 loads) and set the worst setup paths.
 
 A chain engine's hop runs from the leaf read data through the engine's
 bank select and the fixed shift of the hop into its write register, which
@@ -903,8 +966,11 @@ Scan is full. Each flop is on one of eight chains from ``scan_in[7:0]`` to
 project's own script, because the stock scan insertion does not work on
 ASAP7. Each chain takes one of eight strips of equal flop count, west to
 east. ``SDFHx1`` has only an inverted output, so a chain may invert. In
-the RTL, ``scan_out`` is tied to zero. The 6,276 scan flops give chains of
-784 and 785 flops.
+the RTL, ``scan_out`` is tied to zero. At 8 entries synthesis gives 6,057
+flops. The three of the reset synchronizer are left out of scan, so the
+6,054 scan flops give six chains of 757 flops and two of 756. The chain
+lengths of the scan-inserted netlist are taken from the trial placement at
+8 entries, which has not been run.
 
 Once the clock tree is built, each chain keeps its flops and ports but is
 reordered from the latest clock arrival to the earliest, in steps of
@@ -918,8 +984,9 @@ unbuffered 100 um hop read a slew of 0.333 ns against the 0.32 ns limit.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind
 ``bookcache_clock_gate``, instantiated in the RTL on each register-tier
-entry, on each group of the free map and of the enable table, and on the
-write registers. When the clock tree is built, each gate is cloned for
+entry (two, one of them for the root word alone), on each group of the
+free map and of the enable table, and on the write registers, the
+engines' included. When the clock tree is built, each gate is cloned for
 every cluster of the tree that its registers reach (section Clock tree),
 and the clones share the gate's enable and test enable. The test enable
 of each gate is ``scan_en``, so all flops shift in shift mode.
@@ -937,15 +1004,23 @@ cells and macros fill 50% of it. The macro area is
   = 22,408 um².
 
 The plan estimated about 8,000 um² of cells, for a core of about 292 by
-208 um. The first synthesis at 12 entries gave 5,108 um² of cells. Scan
-adds 6,276 x 0.073 um² and placement about 13% more, about 6,300 um² in all,
-so cells and macros come to about 28,700 um², and a core of
+208 um. The core was sized on the first synthesis at 12 entries, before
+the chain engines, which gave 5,108 um² of cells. Scan added
+6,276 x 0.073 um² and placement about 13% more, about 6,300 um² in all,
+so cells and macros came to about 28,700 um², and a core of
 28,700 / 0.50 = 57,400 um² has a height of sqrt(57,400 / 1.4) = 202.5 um
 and a width of 283.5 um. Rounded to the kit's rows (0.27 um) and sites
 (0.054 um), the base core is 750 rows by 5,250 sites, 283.50 um by
-202.50 um. The die adds 1.08 um on each side, so it measures 285.66 um by
-204.66 um, with its origin at the south-west corner. The placed design of
-run 06 holds 6,624 um² of cells, for 50.6%.
+202.50 um, or 57,409 um². The die adds 1.08 um on each side, so it
+measures 285.66 um by 204.66 um, with its origin at the south-west
+corner. The die is at its limit, so the core keeps this size.
+
+At 8 entries with the engines, synthesis gives 6,236.6 um² of cells.
+Scan adds 6,054 x 0.073 um² = 441.9 um², and with 13% for placement the
+cells come to about 7,550 um². With the macros that is about 29,960 um²,
+or an estimated 52.2% of the base core, inside the floorplan check's band
+of 50% +- 2 points. The placed figure at 8 entries is entered here from
+the trial placement, which has not been run.
 
 Reduced outline
 ---------------
@@ -953,8 +1028,12 @@ Reduced outline
 The north neighbour takes a strip along the north edge that raises the
 utilization to 55%. That needs a core of 28,700 / 0.55 = 52,180 um², or a
 height of 52,180 / 283.5 = 184.1 um. The reduced core is 682 rows, 184.14
-um high, so the strip is 68 rows, or 18.36 um. The placed design of run 06
-fills it to 55.6%. The die origin stays at the south-west corner, so west,
+um high, or 52,204 um², so the strip is 68 rows, or 18.36 um. At 8
+entries with the engines the estimate of 29,960 um² fills it to about
+57.4%, above the band of 55% +- 2 points. The estimate's 13% for placement
+is the figure of the first synthesis, and the placed figure at 8 entries,
+entered here from the trial placement, decides whether the reduced
+outline holds. The die origin stays at the south-west corner, so west,
 east and south pins keep their coordinates. Macros are placed below the
 reduced north edge from the start, and both outlines share one macro
 placement. The die of the reduced outline is 285.66 um by 186.30 um.
@@ -1393,9 +1472,14 @@ sign-off adds ``+period_ns=1.25`` to each. A passing run ends with
      - content
    * - ``+test=same_book``
      - back-to-back packets on one book, top-only and with deep work
-   * - ``+test=spread``
+   * - ``+test=spread,chain_mix``
      - books that rotate through the four banks. Prints
-       ``FIGURE spread_rate``, in updates per cycle
+       ``FIGURE spread_rate``, in updates per cycle. Then 64 books of four
+       full leaves with the pool exhausted by one leaf on each other book,
+       and 5,000 packets in which 20% of the packets delete the worst or
+       best level and the next packet on the book chains over three leaves
+       (a demote forward or an add below the last level backward), about
+       1,000 chains. Prints ``FIGURE chain_mix_rate``
    * - ``+test=workload``
      - a mix with 20% refills or demotes. Prints ``FIGURE mix_rate`` and
        gives the activity for power

@@ -36,12 +36,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 # The core holds the scan netlist's cells, with placement's buffers, and the
-# 12 macros at 50%, with a width of 1.4 times its height. At TIER_ENTRIES 12
-# synthesis gives 5,108 um2 of cells, scan adds 6,276 x 0.073 um2 and
-# placement about 13% more, about 6,300 um2 in all. With 22,408 um2 of macros
-# that asks for 57,400 um2, or 283.5 by 202.5 um (5,250 sites by 750 rows).
-# The reduced outline gives up the north 68 rows and holds the same cells at
-# 55%.
+# 12 macros at 50%, with a width of 1.4 times its height. The first
+# synthesis, at TIER_ENTRIES 12 and before the chain engines, gave 5,108 um2
+# of cells, scan added 6,276 x 0.073 um2 and placement about 13% more, about
+# 6,300 um2 in all. With 22,408 um2 of macros that asks for 57,400 um2, or
+# 283.5 by 202.5 um (5,250 sites by 750 rows). The die is at its limit. At
+# TIER_ENTRIES 8 with the engines, synthesis gives 6,237 um2 of cells, an
+# estimated 52.2% here and 57.4% in the reduced outline, which gives up the
+# north 68 rows.
 export DIE_AREA = 0 0 285.66 204.66
 export CORE_AREA = 1.08 1.08 284.58 203.58
 export REDUCED_STRIP_ROWS = 68
