@@ -31,7 +31,7 @@ module bookcache_tb;
   localparam int READY_LIMIT = 272;
   localparam int LATENCY_LIMIT = 7;
   localparam int LATENCY = 5;
-  localparam int ENTRIES = 12;
+  localparam int ENTRIES = 8;
 
   typedef struct {
     bit [63:0] packet;
