@@ -325,18 +325,20 @@ have a test or a run.
        two chains run. A split takes its block from a bank that holds none
        of the book's leaves when one is free, so that a chain's hops do not
        wait on each other's writes. This changes the architecture after
-       the RTL freeze and is to be reviewed in the same way before it is
-       placed and routed.
+       the RTL freeze, and was reviewed in the same way (findings B1 to
+       B12). The register tier went from 12 to 8 entries to pay for the
+       engines' area.
      - ``+test=spread,chain_mix`` (``FIGURE chain_mix_rate``): 64 books
        at 36 levels, the pool empty, 20% refills and demotes each paired
        with a trim of the worst level or a new bottom level, giving about
        1,000 three-hop chains in 5,000 packets. Release 1.0 measured
        0.3747 (8.4 cycles lost per chain), one engine that shared W0 with
-       deep 0.5768 (3.7), and the two engines 0.8239 (1.1), at the bench
-       and in synthesis only. ``model/tier_pipeline.m`` models the engines,
-       their write registers and the bank order, and gives no violation
-       within its depths
-     - open, passes at the bench, not reviewed, placed or routed
+       deep 0.5768 (3.7), and the two engines 0.8239 (1.1).
+       ``model/tier_pipeline.m`` models the engines, their write registers
+       and the bank order, and gives no violation within its depths.
+       Placement of run 24 at 8 entries
+     - open until a release run signs the engines off; passes at the
+       bench, in the model and at placement
    * - A2
      - A split whose new block lies in the full leaf's bank leaves two
        writes on that bank. A same-book read that meets them was described
@@ -448,8 +450,9 @@ same way, from the requirements and the specification. The RTL was
 checked against each finding, and it was right in each. The
 specification and the interface now state what it does. The bench rows
 refer to the twelve bench runs at 8 entries, with the testbench's own
-entry count, which sizes its eviction bursts, also set to 8. That count
-is still 12 in the testbench and must follow the RTL.
+entry count, which sizes its eviction bursts, also set to 8, and with the
+directed chain sequences of the deep, pool and reset runs. The placement
+rows refer to run 24.
 
 .. list-table::
    :header-rows: 1
@@ -472,9 +475,11 @@ is still 12 in the testbench and must follow the RTL.
        entries: 51,476 cells, 6,236.6 um², 6,054 scan flops in chains of
        756 and 757, an estimated 52.2% of the base core and 57.4% of the
        reduced core. The die is at its limit, so the core keeps its size.
-     - ``make synth``. The trial placement at 8 entries and the
-       floorplan check (not run) decide the reduced outline
-     - open
+     - ``make synth``, and the placement of run 24 at 8 entries, where
+       the floorplan check reads 51.8% of the base core and 57.0% of the
+       reduced core (each held to 2 points) and reg-to-reg setup at SS
+       reads +14.6 ps with ideal clocks
+     - passed
    * - B2
      - An insert into a full leaf 0 with n = 2 reaches deep in the cycle
        after a free, while the candidates still show an empty pool, and
@@ -485,9 +490,11 @@ is still 12 in the testbench and must follow the RTL.
        with n < 4, whatever the candidates show, and decides split, chain
        or discard in the cycle in which the packet steps. The sections
        Allocation and Stalls now say so.
-     - no directed sequence of this case. ``+test=pool`` frees and
-       allocates on an exhausted pool
-     - open
+     - ``chain_frees`` in ``+test=pool``: a free just before an add
+       that would otherwise chain on an empty pool, which must split. It
+       fails on a copy of the RTL without the hold. The engines run of
+       ``make model`` holds the same rule
+     - passed
    * - B3
      - Rule 6 on a 36-level book writes four leaves, but only rules 4 and
        5 were called chains and the engine had no end for rule 6.
@@ -508,18 +515,22 @@ is still 12 in the testbench and must follow the RTL.
        bus. The strobe and the grant come from the registered step
        conditions, not from the leaf read data. The sections Chains and
        Timing of the critical paths now say so.
-     - ``+test=spread,chain_mix`` passes with up to two engines busy.
-       No directed sequence of this case, and it is not model-checked
-       (B5)
-     - open
+     - ``chain_pileup`` in ``+test=deep`` (third and fourth chains while
+       both engines are busy) and ``chain_crowd`` (3,000 packets with 613
+       chains among deep modifies) end without a stall. The model's
+       engines run does not reach two busy engines with two books
+     - passed at the bench
    * - B5
      - The pipeline model still runs chains in deep, so the engines and
        their five stalls are not model-checked.
      - moderate
-     - An engine is to be added to the pipeline model, with B2 and B4 as
-       rules to break. Not done.
-     - ``make model`` (not run)
-     - open
+     - The pipeline model has both engines, their write registers, the
+       bank order and the sort and deep holds, and three new broken rules
+       (an engine read past a pending write, the engine's entry written
+       back, sort not holding behind an engine).
+     - ``make model``: no violation in the single, pair and engines runs,
+       and each broken rule gives one
+     - passed
    * - B6
      - The leaf read was said to be issued only as the packet leaves sort,
        while the bank order assumed a held packet reads in every cycle.

@@ -1,6 +1,6 @@
 # BookCache
 
-BookCache is a tiered order-book engine block for an options market-data chip. It keeps the bid and ask books of 512 option series (1,024 books), takes 64-bit level updates from the feed decoder on its west edge and sends a 144-bit top-of-book event to the trigger block on its east edge for every accepted packet. The best four levels of each book sit in a top tier of four 256x128 SRAM banks, twelve books in flight are held in a register tier of flops, and up to 32 further levels per book sit in a deep tier of 8-level leaf blocks in four 256x256 banks, reached through a root word per book in four more 256x128 banks. It is built flat as one level, `bookcache`, in ASAP7 at 800 MHz.
+BookCache is a tiered order-book engine block for an options market-data chip. It keeps the bid and ask books of 512 option series (1,024 books), takes 64-bit level updates from the feed decoder on its west edge and sends a 144-bit top-of-book event to the trigger block on its east edge for every accepted packet. The best four levels of each book sit in a top tier of four 256x128 SRAM banks, books in flight are held in a register tier of flops, and up to 32 further levels per book sit in a deep tier of 8-level leaf blocks in four 256x256 banks, reached through a root word per book in four more 256x128 banks. Inserts that pass levels from leaf to leaf run in two chain engines beside the deep stage. It is built flat as one level, `bookcache`, in ASAP7 at 800 MHz.
 
 ![routed design](runs/routed_small.png)
 
@@ -16,17 +16,18 @@ A release is the commit that records its release run. Its RTL, tests, constraint
 
 ## Status
 
-Both outlines are signed off: run 20 gives SIGNOFF PASS for `bookcache` and for `bookcache_reduced`, every own check passes on both, `make pins` and `make accept` pass, and `make views` built the hand-off views of both.
+Release 1.0 is the signed-off design. Main holds later changes that no release run has signed off yet:
+
+- RTL (review finding A1, runs/24_chain_engines.rst): two chain engines beside the deep stage, each with its own write register, and splits that take a block from a bank holding none of the book's leaves. The register tier went from 12 entries to 8 to pay for the engines' area. The bench measures 0.8239 updates per cycle on full books with chains (release 1.0: 0.3747), and 0.9586 on the mix, 1.0 on spread and 5 cycles of latency as before. The change was reviewed (doc/design_review.rst, findings B1 to B12), model-checked by `make model` and placed (51.8% of the base core, 57.0% of the reduced core, +14.6 ps reg to reg at SS with ideal clocks), but not routed or signed off.
+- Flow: M8 and M9 straps 2.0 um wide in the base grid (runs/22_supply_grid.rst), the touch-up's neighbour nets routed again on their old guides, with the ECO stages' shared steps in flow/eco_steps.tcl (runs/23_touchup_guides.rst), and CI's checks run side by side.
+
+The figures below are release 1.0's. In release 1.0 both outlines are signed off: run 20 gives SIGNOFF PASS for `bookcache` and for `bookcache_reduced`, every own check passes on both, `make pins` and `make accept` pass, and `make views` built the hand-off views of both.
 
 Run 20 (runs/20_release.rst) is the release run. One `make signoff` at commit ca0daaa, in a fresh clone whose build/ started empty, built both outlines from synthesis, signed both off, ran the own checks and `make accept`, and exited 0 after 2 h 49 min on eight threads; `make views` followed in the same clone. Every figure below is from run 20, and runs/signoff.csv holds both outlines' figures from it. `signoff run --release` on run 20's build, with those figures recorded, also gives SIGNOFF PASS for both. Run 19 (runs/19_release.rst) had reached the same verdicts over six invocations while the touch-up was rebuilt in rounds and the Vt-swap stage added.
 
-After the tag, the testbench's eviction helper was changed to prove its eviction through the ports (the design review's weaknesses section). It touches no RTL, constraint or flow file, so run 20's layout and figures stand; CI runs the bench on it.
-
 RTL freeze is declared at commit 5a46657; the one later RTL change (commit 6f92327, the entry data select) gives run 14's setup report as its reason.
 
-Open, in signoff/pending with its cause:
-
-- `chain_mix_rate` (review finding A1): 0.3747 updates per cycle on books held at 36 levels with chains. The specification's throughput target is set on the stated mix, which measures 0.9586. Two RTL attempts after the release, kept as patches and measured by the bench only (runs/21_chain_attempts.rst), reached 0.5384 by reading ahead on each hop and 0.5768 with a chain engine beside deep, short of 0.8; neither is in the design, since both change the bank arbitration after the RTL freeze.
+Open: release 1.0 measures 0.3747 updates per cycle on books held at 36 levels with chains (review finding A1), which main's RTL raises to 0.8239. signoff/pending lists nothing for main.
 
 Known weaknesses, not misses:
 
