@@ -206,9 +206,26 @@ expose it cannot be arranged from the ports), an unused index bit after the
 last hop, a flop cleared long before the init sweep ends, and an extra read
 ahead after the last hop.
 
+Global route
+============
+
+The placed design of the landed RTL (release 1.0's flow, without the
+straps of run 22) was taken through the clock tree and global route with
+four threads, to judge closure before a release run. Global routing
+overflowed nowhere, with 810,077 um of wire against release 1.0's
+697,362 um, and the flow's global route report after its repair reads::
+
+    M2  24.54%   M3  23.18%   M4  23.21%   M5  12.31%   M6  19.04%   M7  11.43%
+    Total          6384431       1206450           18.90%             0 /  0 /  0
+    tns max -14.66
+    wns max -4.11
+
+Release 1.0 read -0.09 ps at the same point (run 20). Hold repair after
+the tree ended at +4.7 ps on the fast corner's estimate.
+
 Not run
 =======
 
-Clock tree, routing, sign-off timing, gate-level simulation, power, IR
-drop and the reduced outline were not run on the engines. Release 1.1
-waits for one ``make signoff`` of this RTL.
+Detailed routing, the stages after it, sign-off timing, gate-level
+simulation, power, IR drop and the reduced outline were not run on the
+engines. Release 1.1 waits for one ``make signoff`` of this RTL.
