@@ -220,8 +220,11 @@ overflowed nowhere, with 810,077 um of wire against release 1.0's
     tns max -14.66
     wns max -4.11
 
-Release 1.0 read -0.09 ps at the same point (run 20). Hold repair after
-the tree ended at +4.7 ps on the fast corner's estimate.
+Release 1.0 read -0.09 ps at the same point (run 20). The repair at
+global route ended at +0.1 ps on its own estimate, before the routes were
+updated. Hold repair after the tree added 3,151 buffers and ended at
++4.7 ps on the fast corner's estimate, where its 20 ps margin asked for
+more.
 
 Not run
 =======
