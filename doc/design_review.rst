@@ -374,9 +374,9 @@ have a test or a run.
      - own clock check on the tree database (run 15c: 289/74 ps at SS,
        208/69 ps at FF, placement estimates) and on the final layout.
        Routed, the cluster drivers' edges read up to 108 ps (run 15b), so
-       the repair round resizes them. Run 20's final layout (release run,
-       views' SPEF): insertion 276.9 ps and skew 71.7 ps at SS, 187.6 ps
-       and 54.2 ps at FF
+       the repair round resizes them. Run 25's final layout (release run,
+       views' SPEF): insertion 277.8 ps and skew 72.4 ps at SS, 189.0 ps
+       and 54.9 ps at FF
      - passed
    * - A5
      - The 30 ps macro clock advance leaves about 7 ps of the skew budget

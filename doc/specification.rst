@@ -1420,7 +1420,9 @@ The reduced outline keeps three rows of VSS bumps against the base's four,
 since the fourth row falls in the neighbour's strip. It keeps the base's
 straps and pins, cut back at its north edge. Measured on copies of run
 20's final databases with the supply grid built again, the 2.0 um straps
-give the following drops against the 1.6 um straps of the base.
+give the following drops against the 1.6 um straps of the base. Run 25,
+the first full run with the 2.0 um straps, reads the same 2.59% and 2.63%
+on VSS (1.40% and 1.51% on VDD).
 
 .. list-table::
    :header-rows: 1

@@ -4,56 +4,54 @@ BookCache is a tiered order-book engine block for an options market-data chip. I
 
 ![routed design](runs/routed_small.png)
 
-The picture is the placement view of run 20's final layout (runs/20_release.rst, commit ca0daaa), from the flow's final report, scaled down by `make picture`: root banks, top banks with the register tier between them, and leaf banks, west to east; the empty strip along the north edge is the one the reduced outline gives up. runs/placed_small.png is the placed design of run 06.
+The picture is the placement view of run 25's final layout (runs/25_release.rst, commit d7331e0), from the flow's final report, scaled down by `make picture`: root banks, top banks with the register tier between them, and leaf banks, west to east; the empty strip along the north edge is the one the reduced outline gives up. runs/placed_small.png is the placed design of run 06.
 
 ## Releases
 
-A release is the commit that records its release run. Its RTL, tests, constraints and flow scripts equal those of the commit at which the run was made.
+A release is the commit at which its release run was made, one `make signoff` from an empty build/ followed by `make views`. A later commit records the run.
 
-| release | commit | made at | run | `bookcache` | `bookcache_reduced` |
+| release | made at | recorded in | run | `bookcache` | `bookcache_reduced` |
 |---|---|---|---|---|---|
-| 1.0 | 4af8fcf | ca0daaa | 20 (runs/20_release.rst) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
+| 1.0 | ca0daaa | 4af8fcf | 20 (runs/20_release.rst) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
+| 1.0.1 | d7331e0 | RECORD | 25 (runs/25_release.rst) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
+
+Release 1.0.1 keeps release 1.0's RTL and testbench and changes the flow: M8 and M9 straps 2.0 um wide in the base grid (runs/22_supply_grid.rst), the touch-up's neighbour nets routed again on their old guides, with the ECO stages' shared steps in flow/eco_steps.tcl (runs/23_touchup_guides.rst), and CI's checks run side by side.
 
 ## Status
 
-Release 1.0 is the signed-off design. Main holds later changes that no release run has signed off yet:
+Release 1.0.1 is the signed-off design. Main holds a later RTL change that no release run has signed off yet (review finding A1, runs/24_chain_engines.rst): two chain engines beside the deep stage, each with its own write register, and splits that take a block from a bank holding none of the book's leaves. The register tier went from 12 entries to 8 to pay for the engines' area. The bench measures 0.8239 updates per cycle on full books with chains (release 1.0.1: 0.3747), and 0.9586 on the mix, 1.0 on spread and 5 cycles of latency as before. The change was reviewed (doc/design_review.rst, findings B1 to B12), model-checked by `make model`, and placed, with 51.8% of the base core and 57.0% of the reduced core and +14.6 ps reg to reg at SS with ideal clocks. Taken further in a trial, it routed globally without overflow at -4.1 ps and routed in detail without violations, but it has not been through the stages after routing or sign-off. Release 1.1 is one `make signoff` of it.
 
-- RTL (review finding A1, runs/24_chain_engines.rst): two chain engines beside the deep stage, each with its own write register, and splits that take a block from a bank holding none of the book's leaves. The register tier went from 12 entries to 8 to pay for the engines' area. The bench measures 0.8239 updates per cycle on full books with chains (release 1.0: 0.3747), and 0.9586 on the mix, 1.0 on spread and 5 cycles of latency as before. The change was reviewed (doc/design_review.rst, findings B1 to B12), model-checked by `make model` and placed (51.8% of the base core, 57.0% of the reduced core, +14.6 ps reg to reg at SS with ideal clocks), but not routed or signed off.
-- Flow: M8 and M9 straps 2.0 um wide in the base grid (runs/22_supply_grid.rst), the touch-up's neighbour nets routed again on their old guides, with the ECO stages' shared steps in flow/eco_steps.tcl (runs/23_touchup_guides.rst), and CI's checks run side by side.
+In release 1.0.1 both outlines are signed off: run 25 gives SIGNOFF PASS for `bookcache` and for `bookcache_reduced`, every own check passes on both, `make pins` and `make accept` pass, and `make views` built the hand-off views of both. One `make signoff` at commit d7331e0, in a fresh clone whose build/ started empty, built both outlines from synthesis, signed both off, ran the own checks and `make accept`, and exited 0 after 2 h 55 min on eight threads, with trial runs sharing the machine. Every figure in the table below is from run 25, and runs/signoff.csv holds both outlines' figures from it. Run 20, release 1.0's run, had the same verdicts with less margin (setup +9.3 ps after 12 SLVT swaps, VSS drop 2.98%).
 
-The figures below are release 1.0's. In release 1.0 both outlines are signed off: run 20 gives SIGNOFF PASS for `bookcache` and for `bookcache_reduced`, every own check passes on both, `make pins` and `make accept` pass, and `make views` built the hand-off views of both.
+RTL freeze is declared at commit 5a46657. Two later RTL changes give their reasons: the entry data select (commit 6f92327, run 14's setup report) and the chain engines (review finding A1).
 
-Run 20 (runs/20_release.rst) is the release run. One `make signoff` at commit ca0daaa, in a fresh clone whose build/ started empty, built both outlines from synthesis, signed both off, ran the own checks and `make accept`, and exited 0 after 2 h 49 min on eight threads; `make views` followed in the same clone. Every figure below is from run 20, and runs/signoff.csv holds both outlines' figures from it. `signoff run --release` on run 20's build, with those figures recorded, also gives SIGNOFF PASS for both. Run 19 (runs/19_release.rst) had reached the same verdicts over six invocations while the touch-up was rebuilt in rounds and the Vt-swap stage added.
-
-RTL freeze is declared at commit 5a46657; the one later RTL change (commit 6f92327, the entry data select) gives run 14's setup report as its reason.
-
-Open: release 1.0 measures 0.3747 updates per cycle on books held at 36 levels with chains (review finding A1), which main's RTL raises to 0.8239. signoff/pending lists nothing for main.
+Open: release 1.0.1 measures 0.3747 updates per cycle on books held at 36 levels with chains (review finding A1), which main's RTL raises to 0.8239. signoff/pending lists nothing for main.
 
 Known weaknesses, not misses:
 
-- Detailed routing does not repeat at a fixed thread count. Runs 19 and 20 gave 602,624 and 602,621 um of wire from equal global routes, so a new run may meet other touch-up faults.
-- The release figures above come from run 20, whose touch-up lost 25.6 ps of setup to its reroutes and was closed by 12 SLVT swaps. The touch-up now routes the nets beside its changed cells inside their old guides, and on run 20's repair round it then read +10.8 ps with no swap, but no make signoff has been run since.
-- A later touch-up round repairs a setup or hold miss with the resizer. In run 19 a Vt swap in such a round stopped in the global router's callback, which did not recur on run 20's second-round input. A hold miss from a scan flop's QN straight to the next SI, left by the third round, has no cell for the Vt-swap stage to slow.
-- The repair round's clock skew round reached 73.8 ps in run 20 (estimated), over its own 72 ps target; the extracted check reads 71.7 ps at SS, 8.3 ps under the limit.
+- Detailed routing does not repeat at a fixed thread count, so a new run may meet other touch-up faults. The touch-up's first try stopped on DRT-1231 at one scan-enable pin in runs 19 and 20 (a retry passed), and not in run 25.
+- The touch-up's reroutes kept their slack in run 25 (+14.2 to +14.3 ps, no SLVT swap), as on run 20's databases in run 23. Its later rounds, which repair a setup or hold miss with the resizer, have run only in a test session, not in the flow. A hold miss from a scan flop's QN straight to the next SI has no cell for the Vt-swap stage to slow.
+- The repair round's clock skew round ends above its own 72 ps target (74.0 ps estimated in run 25); the extracted check reads 72.4 ps at SS, 7.6 ps under the limit.
 - Hold repair after the clock tree stops at its 5% buffer cap; the repair round and global route finish the hold repair.
+- The chain engines on main leave the reduced outline at 57.0% at placement, at the edge of its 55% band, before the tree and repair buffers.
 
 | target | limit | base `bookcache` | reduced `bookcache_reduced` | source |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.25 ns, slack at least 0 | +9.3 ps | +9.5 ps | signoff `slack` |
-| hold at SS and FF | slack at least 0 | +19.8 ps at SS, +7.5 ps at FF | +19.9 ps at SS, +7.5 ps at FF | signoff `slack` |
-| slew, capacitance (worst corner) | at most 0.32 ns, 23.04 fF | 0.2803 ns at SS, 12.29 fF at FF | 0.2802 ns at SS, 12.29 fF at FF | signoff `electrical` |
-| clock slew, port skew | 60 ps, 62.5 ps | 39.0 ps, 22.4 ps | 39.0 ps, 23.6 ps | signoff `clocks` |
-| static IR drop | at most 3% per rail | 1.64% VDD, 2.98% VSS | 1.56% VDD, 2.72% VSS | signoff `ir` |
-| power | (figure) | 97.03 mW at SS on the workload | 97.04 mW | signoff `power` |
+| core clock, setup at SS | 1.25 ns, slack at least 0 | +14.3 ps | +16.1 ps | signoff `slack` |
+| hold at SS and FF | slack at least 0 | +19.0 ps at SS, +8.0 ps at FF | +19.0 ps at SS, +8.0 ps at FF | signoff `slack` |
+| slew, capacitance (worst corner) | at most 0.32 ns, 23.04 fF | 0.2878 ns at SS, 12.96 fF at FF | 0.2878 ns at SS, 12.96 fF at FF | signoff `electrical` |
+| clock slew, port skew | 60 ps, 62.5 ps | 37.5 ps, 23.5 ps | 37.5 ps, 23.9 ps | signoff `clocks` |
+| static IR drop | at most 3% per rail | 1.40% VDD, 2.59% VSS | 1.51% VDD, 2.63% VSS | signoff `ir` |
+| power | (figure) | 97.03 mW at SS on the workload | 97.03 mW | signoff `power` |
 | equivalence, DRC, LVS, routing | pass, clean | pass | pass; frozen netlist: 0 changes | signoff |
 | update-to-event latency | at most 7 cycles | 5 | 5 | bench |
-| spread and mix throughput | 1.0 and 0.8 per cycle | 1.0 and 0.9586; 0.3747 on full books with chains | the same | bench |
-| clock insertion and skew | at most 350 ps and 80 ps | 276.9/71.7 ps at SS, 187.6/54.2 ps at FF (extracted) | 277.4/72.7 ps at SS, 188.8/54.8 ps at FF (extracted) | `scripts/clock_tree.sh` |
-| scan shift, four-state reset, SLVT share | pass, pass, at most 25% | pass, pass, 6.74% | pass, pass, 6.74%; utilization 56.5% (reported) | own checks on the final netlist |
+| spread and mix throughput | 1.0 and 0.8 per cycle | 1.0 and 0.9586; 0.3747 on full books with chains (main: 0.8239) | the same | bench |
+| clock insertion and skew | at most 350 ps and 80 ps | 277.8/72.4 ps at SS, 189.0/54.9 ps at FF (extracted) | 277.8/72.7 ps at SS, 189.1/55.0 ps at FF (extracted) | `scripts/clock_tree.sh` |
+| scan shift, four-state reset, SLVT share | pass, pass, at most 25% | pass, pass, 6.70% | pass, pass, 6.70%; utilization 56.5% (reported) | own checks on the final netlist |
 | die area | at most 58,500 um2 (reduced: 53,219) | 58,463 um2 (285.66 by 204.66 um) | 53,218 um2 (285.66 by 186.30 um) | signoff `goals` |
-| cells | about 51,000 | 45,179 synthesized, 6,874.3 um2 of standard cells | the same netlist | signoff |
+| cells | about 51,000 | 45,179 synthesized, 6,874.3 um2 of standard cells (main: 51,476 synthesized) | the same netlist | signoff |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass | pass | signoff |
-| pins, top-level acceptance | equal pins; reduced abstract accepted | 230 signal and 2 supply pins equal in both outlines | accepted: outline, routes from outside the slot and port budgets at SS and FF (`evt_data` hold +60.0 ps at FF through the Liberty model, an estimate) | `make pins`, `make accept` |
+| pins, top-level acceptance | equal pins; reduced abstract accepted | 230 signal and 2 supply pins equal in both outlines | accepted: outline, routes from outside the slot and port budgets at SS and FF (`evt_data` hold +60.6 ps at FF through the Liberty model, an estimate) | `make pins`, `make accept` |
 
 CI (`make check`) passed in 14 min 49 s at commit 759107b on a clean clone with the Makefile's eight threads, while a `make signoff` ran beside it. At release 1.0 it took 21 min 32 s to 23 min 30 s. Since then the flow check of the placed design and the two damaged flow checks run beside the other checks instead of after them, CI skips the flow's metric reports (the placed database is the same byte for byte), and the register tier is smaller.
 
