@@ -226,9 +226,33 @@ updated. Hold repair after the tree added 3,151 buffers and ended at
 +4.7 ps on the fast corner's estimate, where its 20 ps margin asked for
 more.
 
+Detailed route and the repair round
+===================================
+
+The same trial went on through detailed routing, which ended with no
+violation and 702,903 um of wire (release 1.0 in run 25: 602,700 um),
+and through release 1.0's repair round, which extracts the routed layout
+first::
+
+    worst slack max -28.8, min 3.8 before the repair round (extracted)
+    eco: clock skew before the round, slow: earliest 204.0 ps, latest 293.7 ps, skew 89.7 ps
+    eco: clock skew after round 0 (55 drivers sized up), slow: earliest 204.0 ps, latest 296.5 ps, skew 92.5 ps
+    eco: clock skew round 0 undone, 92.5 ps is no better
+    eco: 600 cells new or resized
+    worst slack max 30.0, min 8.0 (after repair, estimated)
+
+Setup and hold leave more margin than release 1.0's repair round did
+(+5.5 and +8.1 ps in run 25). The clock tree does not: the estimated skew
+at SS reads 89.7 ps against run 25's 85.9 ps before its round, and the
+skew round, which sizes up the drivers of the latest sinks, made it worse
+and was undone. The specification's limit is 80 ps, judged by the
+extracted clock check on the final layout, which run 25 passed at
+72.4 ps. The latest sinks of the trial's tree are the first thing to
+read before release 1.1.
+
 Not run
 =======
 
-Detailed routing, the stages after it, sign-off timing, gate-level
-simulation, power, IR drop and the reduced outline were not run on the
-engines. Release 1.1 waits for one ``make signoff`` of this RTL.
+The touch-up, the Vt-swap stage, sign-off, gate-level simulation, power,
+IR drop and the reduced outline were not run on the engines. Release 1.1
+waits for one ``make signoff`` of this RTL.
