@@ -34,6 +34,6 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 21,chain attempts (read ahead; chain engine beside deep),bench and synthesis only (scratch clones of 44068f1; patches in runs/chain_attempts),,,,,,,46863 / 48666 synthesized,chain_mix_rate 0.3747 to 0.5384 (read ahead) and 0.5768 (chain engine); mix 0.9586 spread 1 latency 5 in both; bench 15 of 15; not placed or routed; not in the design
 22,TIER_ENTRIES 12 (entry data select),supply grid on copies of run 20 final databases (signoff --only ir and drc); base floorplan and placement with the new grid,,,,,,,,VSS 2.98 to 2.59% base and 2.72 to 2.63% reduced with 2.0 um M8 and M9 straps; VDD 1.64 to 1.40% and 1.56 to 1.53%; drc passes on both copies; floorplan check passes (50.7% and 55.8%); not routed
 23,TIER_ENTRIES 12 (entry data select),touch-up and Vt-swap stages again on run 20 repair round and routed database (neighbour nets keep their guides; shared ECO steps); final stage and signoff --only timing,0.0108,0.0,0.0075,,,,,touch-up round 2 after the reroute +10.8 ps (run 20 -16.1 ps); no Vt swap; timing checks pass; not a whole sign-off run
-24,two chain engines; TIER_ENTRIES 8,bench (design bench coverage mutants); placement and floorplan check; clock tree and global route with release 1.0 flow,-0.0041,-0.0147,,0,,7327.1 (placed),51476 synthesized,chain_mix_rate 0.8239 mix 0.9586 spread 1 latency 5; coverage and mutants pass; utilization 51.8% and 57.0%; placed reg-to-reg +14.6 ps; global route 810077 um with no overflow; reviewed (B1 to B12) and make model passes
+24,two chain engines; TIER_ENTRIES 8,bench (design bench coverage mutants); placement and floorplan check; clock tree through repair round with release 1.0 flow,-0.0041,-0.0147,,0,,7327.1 (placed),51476 synthesized,chain_mix_rate 0.8239 mix 0.9586 spread 1 latency 5; coverage and mutants pass; utilization 51.8% and 57.0%; placed reg-to-reg +14.6 ps; global route 810077 um with no overflow; reviewed (B1 to B12) and make model passes; detailed route 702903 um with no violation; repair round -28.8 ps extracted to +30.0 ps estimated; clock skew 89.7 ps estimated at SS
 25,TIER_ENTRIES 12 (entry data select),final (release run 1.0.1 from an empty build; one make signoff at d7331e0; whole sign-off run),0.0143,0.0,0.0080,0,0 (routing check),6874.3,,SIGNOFF PASS; detailed route 602700 um; touch-up +14.2 to +14.3 ps with neighbour nets on their old guides and no Vt swap; own checks pass (clock 277.8/72.4 ps SS and 189.0/54.9 ps FF); ir 1.40/2.59%; 2 h 55 min
 25r,TIER_ENTRIES 12 (entry data select),reduced outline from run 25's final database (whole sign-off run),0.0161,0.0,0.0080,0,0 (routing check),6874.3,,SIGNOFF PASS; frozen 0 changes; ir 1.51/2.63%; own checks pass (clock 277.8/72.7 ps SS and 189.1/55.0 ps FF); make pins and make accept pass (evt_data FF hold +60.6 ps)
