@@ -15,7 +15,7 @@ A release is the commit at which its release run was made, one `make signoff` fr
 | 1.0 | ca0daaa | 4af8fcf | 20 (runs/20_release.rst) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 | 1.0.1 | d7331e0 | dbfd69a | 25 (runs/25_release.rst) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 
-Release 1.0.1 keeps release 1.0's RTL and testbench and changes the flow: M8 and M9 straps 2.0 um wide in the base grid (runs/22_supply_grid.rst), the touch-up's neighbour nets routed again on their old guides, with the ECO stages' shared steps in flow/eco_steps.tcl (runs/23_touchup_guides.rst), and CI's checks run side by side.
+Release 1.0.1 keeps release 1.0's RTL. Its testbench proves the eviction of a book through the ports (commit 56b7897), and its flow changes: M8 and M9 straps 2.0 um wide in the base grid (runs/22_supply_grid.rst), the touch-up's neighbour nets routed again on their old guides, with the ECO stages' shared steps in flow/eco_steps.tcl (runs/23_touchup_guides.rst), and CI's checks run side by side.
 
 ## Status
 
