@@ -133,6 +133,15 @@ the grid rebuilt (2.59% and 2.63% on VSS), so the new grid gives its
 margin of 0.41 points on the base outline in a full run. The VSS worst
 point is still u_root_bank0 in both outlines.
 
+After the run, ``signoff run --release`` on the same build folder, with
+the figures that ``make signoff`` recorded in runs/signoff.csv, gave
+SIGNOFF PASS for both outlines (29 and 30 passed), its ``record`` check
+included::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bookcache: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bookcache_reduced: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not checked
 ===========
 

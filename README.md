@@ -21,7 +21,7 @@ Release 1.0.1 keeps release 1.0's RTL. Its testbench proves the eviction of a bo
 
 Release 1.0.1 is the signed-off design. Main holds a later RTL change that no release run has signed off yet (review finding A1, runs/24_chain_engines.rst): two chain engines beside the deep stage, each with its own write register, and splits that take a block from a bank holding none of the book's leaves. The register tier went from 12 entries to 8 to pay for the engines' area. The bench measures 0.8239 updates per cycle on full books with chains (release 1.0.1: 0.3747), and 0.9586 on the mix, 1.0 on spread and 5 cycles of latency as before. The change was reviewed (doc/design_review.rst, findings B1 to B12), model-checked by `make model`, and placed, with 51.8% of the base core and 57.0% of the reduced core and +14.6 ps reg to reg at SS with ideal clocks. Taken further in a trial, it routed globally without overflow at -4.1 ps and routed in detail without violations, but it has not been through the stages after routing or sign-off. Release 1.1 is one `make signoff` of it.
 
-In release 1.0.1 both outlines are signed off: run 25 gives SIGNOFF PASS for `bookcache` and for `bookcache_reduced`, every own check passes on both, `make pins` and `make accept` pass, and `make views` built the hand-off views of both. One `make signoff` at commit d7331e0, in a fresh clone whose build/ started empty, built both outlines from synthesis, signed both off, ran the own checks and `make accept`, and exited 0 after 2 h 55 min on eight threads, with trial runs sharing the machine. Every figure in the table below is from run 25, and runs/signoff.csv holds both outlines' figures from it. Run 20, release 1.0's run, had the same verdicts with less margin (setup +9.3 ps after 12 SLVT swaps, VSS drop 2.98%).
+In release 1.0.1 both outlines are signed off: run 25 gives SIGNOFF PASS for `bookcache` and for `bookcache_reduced`, every own check passes on both, `make pins` and `make accept` pass, and `make views` built the hand-off views of both. One `make signoff` at commit d7331e0, in a fresh clone whose build/ started empty, built both outlines from synthesis, signed both off, ran the own checks and `make accept`, and exited 0 after 2 h 55 min on eight threads, with trial runs sharing the machine. Every figure in the table below is from run 25, and runs/signoff.csv holds both outlines' figures from it. `signoff run --release` on run 25's build, with those figures recorded, also gives SIGNOFF PASS for both. Run 20, release 1.0's run, had the same verdicts with less margin (setup +9.3 ps after 12 SLVT swaps, VSS drop 2.98%).
 
 RTL freeze is declared at commit 5a46657. Two later RTL changes give their reasons: the entry data select (commit 6f92327, run 14's setup report) and the chain engines (review finding A1).
 
