@@ -33,6 +33,7 @@ Known weaknesses, not misses:
 - The touch-up's reroutes kept their slack in run 25 (+14.2 to +14.3 ps, no SLVT swap), as on run 20's databases in run 23. Its later rounds, which repair a setup or hold miss with the resizer, have run only in a test session, not in the flow. A hold miss from a scan flop's QN straight to the next SI has no cell for the Vt-swap stage to slow.
 - The repair round's clock skew round ends above its own 72 ps target (74.0 ps estimated in run 25); the extracted check reads 72.4 ps at SS, 7.6 ps under the limit.
 - Hold repair after the clock tree stops at its 5% buffer cap; the repair round and global route finish the hold repair.
+- rtl/bookcache_chain.sv decodes the root word and steps through leaves with code much like the deep stage's in rtl/bookcache_scheduler.sv (nine runs of six or more lines of the same shape). No shared decode was written, so that the RTL stays the one that was reviewed and tested.
 - The chain engines on main leave the reduced outline at 57.0% at placement, at the edge of its 55% band, before the tree and repair buffers. In the trial of run 24 the repair round estimated 89.7 ps of clock skew at SS (limit 80 ps, judged on the extracted layout), and its skew round could not lower it.
 
 | target | limit | base `bookcache` | reduced `bookcache_reduced` | source |
