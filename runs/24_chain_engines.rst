@@ -231,8 +231,9 @@ Detailed route and the repair round
 
 The same trial went on through detailed routing, which ended with no
 violation and 702,903 um of wire (release 1.0 in run 25: 602,700 um),
-and through release 1.0's repair round, which extracts the routed layout
-first::
+and into release 1.0's repair round, which extracts the routed layout
+first. The round was stopped during its reroute, after these lines, to
+free the machine::
 
     worst slack max -28.8, min 3.8 before the repair round (extracted)
     eco: clock skew before the round, slow: earliest 204.0 ps, latest 293.7 ps, skew 89.7 ps
