@@ -104,7 +104,7 @@ $(BUILD)/placed.checked: $(BUILD)/placed.odb
 # tree builder finds it buffered (CTS-0105) and adds nothing.
 CTS_ARGS := -clk_nets clknet_port -apply_ndr none
 
-CTS_STAMP := $(call content_stamp,$(STAMPS)/cts.sha,flow/pre_cts.tcl flow/cts.tcl, \
+CTS_STAMP := $(call content_stamp,$(STAMPS)/cts.sha,flow/pre_cts.tcl flow/cts.tcl flow/clock_levels.tcl, \
 	$(call stamp_of,placed) $(CTS_ARGS))
 $(BUILD)/cts.odb: $(BUILD)/placed.odb $(CTS_STAMP) | $(BUILD)/placed.checked
 	$(FLOW) do-cts PRE_CTS_TCL=$(CURDIR)/flow/pre_cts.tcl CTS_ARGS='$(CTS_ARGS)'
@@ -130,7 +130,7 @@ $(BUILD)/routed.odb: $(BUILD)/grt.odb $(ROUTED_STAMP)
 # repair round on the routed database, with its extracted parasitics:
 # clock edges and skew, slews, setup and hold, then new routes for the nets
 # that changed
-ECO_STAMP := $(call content_stamp,$(STAMPS)/eco.sha,flow/eco.tcl flow/clock_skew.tcl flow/eco_steps.tcl, \
+ECO_STAMP := $(call content_stamp,$(STAMPS)/eco.sha,flow/eco.tcl flow/clock_skew.tcl flow/clock_levels.tcl flow/eco_steps.tcl, \
 	$(call stamp_of,routed))
 $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_STAMP)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco

@@ -8,13 +8,16 @@
 # stood 7.6 ps behind every other sink, fed through a tap that the tree's
 # level trim had sized down on placement estimates.
 #
-# Each round measures every sink at both corners on the extracted
-# parasitics. Where a corner's skew is over the round's target, each sink
-# whose late arrival is past the earliest early arrival plus the target has
-# one stage of its path sized up one step of its ladder: its driver, or the
-# nearest driver up the tree of an edge slower than 50 ps. A driver at the
-# top of its ladder passes the step to the driver of its input. A round that does not lower
-# the worse corner's skew is undone, and the rounds end.
+# After a level trim (clock_level_trim below), each round measures every
+# sink at both corners on the extracted parasitics. Where a corner's skew
+# is over the round's target, each sink whose late arrival is past the
+# earliest early arrival plus the target has one stage of its path sized up
+# one step of its ladder: its driver, or the nearest driver up the tree of
+# an edge slower than 50 ps. A driver at the top of its ladder passes the
+# step to the driver of its input. A round that does not lower the worse
+# corner's skew is undone, and the rounds end.
+
+source $::env(FLOW_DIR)/clock_levels.tcl
 
 # Target: 8 ps under the 80 ps limit, for the new routes of the resized
 # drivers' nets after detailed placement.
@@ -133,9 +136,70 @@ proc clock_sizing_stage {block name} {
   return $name
 }
 
+# Level trim on the extracted parasitics
+# The tree stage trims its levels on placement estimates. In the routing
+# trial of the chain-engine RTL, the east column, which holds the engines,
+# read 281.0 ps of mean late arrival against 263.8 to 268.8 ps for the other
+# three, and this step read 89.7 ps of skew at SS (earliest 204.0 ps, latest
+# 293.7 ps). Sizing up the stage behind each late sink loaded that column's
+# driver further: 55 drivers sized up took the latest sink to 296.5 ps, and
+# the round was undone. So the columns, branches and taps are trimmed again
+# first, to the median of each level's mean sink arrivals on the extracted
+# parasitics (flow/clock_levels.tcl), with RVT as the slowest step. On that
+# trial's routed database this read 72.1 ps after 82 resizes, and 69.4 ps
+# after one round of the sink step below. Trimmed down to the cluster
+# drivers as well, it read 94.5 ps: one step down for a driver of 24 flops
+# costs far more than the 8 ps that the trim assumes. The trim is undone
+# unless it lowers the worse corner's skew. The earliest sink stayed a flop
+# that the clustering left alone under its own tap (204.1 ps).
+set ::clock_trim_buffers {}
+foreach size {24 16f 12 10 8 6f 5 4 3 2} {
+  lappend ::clock_trim_buffers BUFx${size}_ASAP7_75t_SL
+}
+lappend ::clock_trim_buffers BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+
+# masters of the clock tree's cells, by name
+proc clock_tree_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_* [$inst getName]] || [string match ICG* $master]} {
+      dict set masters [$inst getName] $master
+    }
+  }
+  return $masters
+}
+
+proc clock_level_trim {block db skew} {
+  set before [clock_tree_masters $block]
+  set ladders [list $::clock_trim_buffers]
+  set resized 0
+  foreach cells [list [get_cells clkbuf_column_*] [get_cells clkbuf_branch_*] \
+    [get_cells clkbuf_tap_*]] {
+    incr resized [trim_level $cells $ladders 0.5 {} 0]
+  }
+  set sinks [clock_sinks]
+  set new_skew [clock_skew_report "after the level trim ($resized resizes)" $sinks]
+  if {$resized > 0 && $new_skew >= $skew} {
+    dict for {name master} $before {
+      set inst [$block findInst $name]
+      if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [$db findMaster $master]
+      }
+    }
+    puts "eco: level trim undone, [format %.1f $new_skew] ps is no better"
+    return [clock_sinks]
+  }
+  return $sinks
+}
+
 proc clock_skew_round {block db} {
   set sinks [clock_sinks]
   set skew [clock_skew_report "before the round" $sinks]
+  if {$skew > $::clock_skew_target_ps} {
+    set sinks [clock_level_trim $block $db $skew]
+    set skew [clock_skew_report "before the sink rounds" $sinks]
+  }
   for {set round 0} {$round < $::clock_skew_rounds && $skew > $::clock_skew_target_ps} {incr round} {
     set late_drivers {}
     foreach {corner index} {slow 2 fast 4} {

@@ -16,99 +16,15 @@ proc late_arrival {term} {
   return [get_property $pin arrival_max_rise]
 }
 
-# sinks below each tree cell
-proc sinks_below {cell} {
-  set sinks {}
-  set pending [list $cell]
-  while {[llength $pending] > 0} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set output [get_pins -of_objects $current -filter "direction == output"]
-    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-      set load [get_cells -of_objects $pin]
-      set reference [get_property $load ref_name]
-      if {[string match BUF* $reference] || [string match ICG* $reference]} {
-        if {[get_property $pin lib_pin_name] in {A CLK}} {
-          lappend pending $load
-        }
-      } elseif {[get_property $pin is_clock] || [string match fakeram* $reference]} {
-        lappend sinks $pin
-      }
-    }
-  }
-  return $sinks
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
 # level trimming
 # Wires of equal length do not fit the channels, since the middle column
 # stands beside the centre buffer and taps lie 10 to 90 um from their
 # branch. Each level is therefore trimmed to the upper quartile of its
-# cells' mean sink arrivals, from the columns down to the cluster drivers.
-# An early cell steps down its ladder and a late one up, a step for each
-# 8 ps, for five rounds. Note that replace_cell drops the estimated
+# cells' mean sink arrivals, from the columns down to the cluster drivers
+# (flow/clock_levels.tcl). Note that replace_cell drops the estimated
 # parasitics of the nets at the cell, so the masters are swapped in the
 # database and the parasitics estimated again after each round.
-proc trim_level {cells ladders} {
-  global block
-  set samples [dict create]
-  foreach cell $cells {
-    set sinks [sinks_below $cell]
-    set step [expr {max(1, [llength $sinks] / 32)}]
-    set sample {}
-    for {set i 0} {$i < [llength $sinks]} {incr i $step} {
-      lappend sample [lindex $sinks $i]
-    }
-    dict set samples [get_full_name $cell] $sample
-  }
-  for {set round 0} {$round < 5} {incr round} {
-    set means [dict create]
-    foreach cell $cells {
-      dict set means [get_full_name $cell] [mean_arrival [dict get $samples [get_full_name $cell]]]
-    }
-    set sorted [lsort -real [dict values $means]]
-    set target [lindex $sorted [expr {3 * [llength $sorted] / 4}]]
-    set changed 0
-    foreach cell $cells {
-      set name [get_full_name $cell]
-      set master [get_property $cell ref_name]
-      foreach ladder $ladders {
-        set position [lsearch -exact $ladder $master]
-        if {$position >= 0} {
-          break
-        }
-      }
-      if {$position < 0} {
-        utl::error FLW 941 "$name ($master) is on no ladder"
-      }
-      set notches [expr {int(round(($target - [dict get $means $name]) / 8.0))}]
-      set notches [expr {max(-3, min(3, $notches))}]
-      set position [expr {max(0, min([llength $ladder] - 1, $position + $notches))}]
-      set new_master [lindex $ladder $position]
-      if {$new_master ne $master} {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-          set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-        }
-        $inst swapMaster [[ord::get_db] findMaster $new_master]
-        incr changed
-      }
-    }
-    puts [format "round %d: target %.1f ps, first %.1f, last %.1f, %d of %d cells resized" $round \
-      $target [lindex $sorted 0] [lindex $sorted end] $changed [llength $cells]]
-    estimate_parasitics -placement
-    if {$changed == 0} {
-      break
-    }
-  }
-}
+source $::env(FLOW_DIR)/clock_levels.tcl
 
 # ladders
 # SLVT cells keep the trimmed delays in step from SS to FF. Only the slowest

@@ -42,7 +42,7 @@ $(REDUCED_BUILD)/routed.odb: $(REDUCED_BUILD)/placed.odb $(REDUCED_ROUTED_STAMP)
 	cp $(REDUCED_RESULTS)/5_route.odb $@
 
 # the base's repair round, unchanged, on the reduced layout
-REDUCED_ECO_STAMP := $(call content_stamp,$(REDUCED_STAMPS)/eco.sha,flow/eco.tcl flow/clock_skew.tcl flow/eco_steps.tcl, \
+REDUCED_ECO_STAMP := $(call content_stamp,$(REDUCED_STAMPS)/eco.sha,flow/eco.tcl flow/clock_skew.tcl flow/clock_levels.tcl flow/eco_steps.tcl, \
 	$(file <$(REDUCED_STAMPS)/routed.sha))
 $(REDUCED_BUILD)/eco.odb: $(REDUCED_BUILD)/routed.odb $(REDUCED_ECO_STAMP)
 	$(REDUCED_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
