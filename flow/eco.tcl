@@ -111,6 +111,10 @@ clock_skew_round $block $db
 # The estimate is made afresh and the extracted parasitics read again.
 read_parasitics $::env(RESULTS_DIR)/5_eco_routed.spef
 
+# nets whose routes break the slew limit where the resizer's estimate does
+# not (flow/eco_steps.tcl)
+split_slow_nets eco
+
 # repair round: slews and loads, setup, then hold
 # Sign-off found slews of 326 ps at the fast corner where the flow saw one
 # over 320 ps, so slews are repaired with a 10% margin. On run 13's layout

@@ -150,3 +150,66 @@ proc place_changed_cells {block before} {
   }
   return $changed
 }
+
+# nets that the resizer leaves over the slew limit
+# In run 26 two nets of 118 and 125 loads in the register tier
+# (u_tier_regs/net14913 from a BUFx24) were routed on M2 and M3, 134 um of
+# wire inside a box of 31 um. Extracted, their far loads read up to 0.43 ns
+# of slew at SS while the driver's own edge read 26 ps. The resizer buffers
+# on its own Steiner estimate, which found nothing to do there in three
+# touch-up rounds. So on extracted parasitics, each net of more than 24
+# loads with a load past the repair's margin (90% of the libraries' 320 ps)
+# has its loads split by place, west to east, into groups of at most 24,
+# each behind a buffer of its own at the group's middle. The label names
+# the stage in the new cells' names.
+set ::split_group 24
+# in ps, the unit of get_property's slews here
+set ::split_slew 288.0
+proc split_slow_nets {label} {
+  set count 0
+  foreach net [get_nets *] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] <= $::split_group} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL" || [$db_net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    foreach pin $loads {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= $::split_slew} {
+      continue
+    }
+    set placed {}
+    foreach pin $loads {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      lappend placed [list $pin $x $y]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set groups [expr {([llength $placed] + $::split_group - 1) / $::split_group}]
+    set size [expr {([llength $placed] + $groups - 1) / $groups}]
+    set name [get_full_name $net]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+      set group [lrange $placed $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net \
+        -load_pins [lmap entry $group {lindex $entry 0}] \
+        -location [list [expr {$sum_x / [llength $group] / double($dbu)}] \
+          [expr {$sum_y / [llength $group] / double($dbu)}]] \
+        -buffer_name split_${label}_$count -net_name split_net_${label}_$count
+      incr count
+    }
+    puts [format "%s: %s, %d loads up to %.0f ps of slew, split in %d" $label $name \
+      [llength $loads] $worst $groups]
+  }
+  puts "$label: $count buffers on split nets"
+}
