@@ -338,7 +338,8 @@ have a test or a run.
        and the bank order, and gives no violation within its depths.
        Placement of run 24 at 8 entries
      - open until a release run signs the engines off; passes at the
-       bench, in the model and at placement
+       bench, in the model and at placement; run 26 took it through
+       routing and the touch-up, not to sign-off
    * - A2
      - A split whose new block lies in the full leaf's bank leaves two
        writes on that bank. A same-book read that meets them was described

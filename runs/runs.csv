@@ -37,3 +37,6 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 24,two chain engines; TIER_ENTRIES 8,bench (design bench coverage mutants); placement and floorplan check; clock tree through repair round with release 1.0 flow,-0.0041,-0.0147,,0,,7327.1 (placed),51476 synthesized,chain_mix_rate 0.8239 mix 0.9586 spread 1 latency 5; coverage and mutants pass; utilization 51.8% and 57.0%; placed reg-to-reg +14.6 ps; global route 810077 um with no overflow; reviewed (B1 to B12) and make model passes; detailed route 702903 um with no violation; repair round -28.8 ps extracted to +30.0 ps estimated; clock skew 89.7 ps estimated at SS
 25,TIER_ENTRIES 12 (entry data select),final (release run 1.0.1 from an empty build; one make signoff at d7331e0; whole sign-off run),0.0143,0.0,0.0080,0,0 (routing check),6874.3,,SIGNOFF PASS; detailed route 602700 um; touch-up +14.2 to +14.3 ps with neighbour nets on their old guides and no Vt swap; own checks pass (clock 277.8/72.4 ps SS and 189.0/54.9 ps FF); ir 1.40/2.59%; 2 h 55 min
 25r,TIER_ENTRIES 12 (entry data select),reduced outline from run 25's final database (whole sign-off run),0.0161,0.0,0.0080,0,0 (routing check),6874.3,,SIGNOFF PASS; frozen 0 changes; ir 1.51/2.63%; own checks pass (clock 277.8/72.7 ps SS and 189.1/55.0 ps FF); make pins and make accept pass (evt_data FF hold +60.6 ps)
+26,two chain engines; TIER_ENTRIES 8,final (first pass: make signoff at 302c988 from an empty build; stopped during the reduced outline's routing before sign-off),0.0163,0.0,0.0044,0,,,51476 synthesized,global route 810353 um with no overflow; detailed route 703263 um; repair round clock skew 102.9 to 84.4 ps by the level trim and 73.6 ps estimated at SS; touch-up -7.0 to +16.3 ps extracted; 107 pins over the slew limit on two register-tier nets (up to 0.43 ns at SS) left by repair_design
+26b,two chain engines; TIER_ENTRIES 8,touch-up round 3 (second pass: make signoff at b091b63 in the same build; stages from the repair round again),-0.0210,,0.0042,,,,51476 synthesized,split step put 11 buffers on the two nets and no pin read over a limit afterwards; repair round +17.8 ps estimated; touch-up extracted -36.3 then -26.5 then -21.0 ps; round 3 stopped with a segmentation fault in a Vt swap (GRouteDbCbk::instItermsDirty); no sign-off
+26c,two chain engines; TIER_ENTRIES 8,final and signoff run of the base by hand (round 2's touch-up output taken as the touch-up's database; make final; signoff run without --record),0.0047,,0.0042,,0 (routing check),7494,51476 synthesized,SIGNOFF PASS 29 passed; Vt-swap stage 55 cells to SLVT (-21.0 to +4.7 ps); wire 703540 um; ir 1.41/2.58%; power 97.29 mW; own clock check 285.0/78.5 ps SS and 189.7/55.0 ps FF; diagnostic only; reduced outline not built
