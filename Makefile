@@ -142,7 +142,10 @@ $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_STAMP)
 # no violation at the limits, or changes nothing, ends them, and its input
 # is the touch-up's database; the third round's output is taken unchecked.
 # A try that stops on DRT-1231 (a pin without access point) is made again
-# with that pin's net routed again too, twice at most.
+# with that pin's net routed again too, twice at most. A round that stops
+# with a segmentation fault (run 26's third round, in the global router's
+# callback under a swap) ends the touch-up, and that round's input is the
+# touch-up's database; the log says so.
 TOUCHUP_STAMP := $(call content_stamp,$(STAMPS)/touchup.sha, \
 	flow/touchup_extract.tcl flow/touchup.tcl flow/eco_steps.tcl,$(call stamp_of,eco))
 $(BUILD)/touchup.odb: $(BUILD)/eco.odb $(TOUCHUP_STAMP)
@@ -153,16 +156,21 @@ $(BUILD)/touchup.odb: $(BUILD)/eco.odb $(TOUCHUP_STAMP)
 		in=$(RESULTS)/5_touchup_$$((round - 1)); out=$(RESULTS)/5_touchup_$$round; \
 		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/touchup_extract.tcl RUN_LOG_NAME_STEM=5_touchup_extract_$$round \
 			TOUCHUP_IN=$$in.odb TOUCHUP_SPEF=$$in.spef; \
-		try=1; \
+		try=1; fault=0; \
 		until $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_touchup_$$round \
 			TOUCHUP_ROUND=$$round TOUCHUP_IN=$$in.odb TOUCHUP_SPEF=$$in.spef TOUCHUP_OUT=$$out.odb \
 			TOUCHUP_STATUS=$$out.status TOUCHUP_PINS=$$out.pins; do \
+			if grep -q '^Signal 11 received' $(LOGS)/5_touchup_$$round.log; then fault=1; break; fi; \
 			pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_touchup_$$round.log); \
 			if [ -z "$$pin" ] || [ $$try -ge 3 ]; then exit 1; fi; \
 			echo "touchup: round $$round, try $$try stopped on DRT-1231 at $$pin; trying again"; \
 			cp $(LOGS)/5_touchup_$$round.log $(LOGS)/5_touchup_$${round}_try$$try.log; \
 			echo "$$pin" >> $$out.pins; try=$$((try + 1)); \
 		done; \
+		if [ $$fault -eq 1 ]; then \
+			echo "touchup: round $$round stopped with a segmentation fault; its input is the touch-up's database"; \
+			cp $$in.odb $(RESULTS)/5_touchup.odb; break; \
+		fi; \
 		status=$$(cat $$out.status); \
 		echo "touchup: round $$round: $$status"; \
 		case "$$status" in clean|unchanged) cp $$in.odb $(RESULTS)/5_touchup.odb; break;; esac; \

@@ -124,7 +124,14 @@ split_slow_nets eco
 # setup keeps 30 ps. Hold is repaired to an 8 ps margin with at most 2% of
 # the cells in buffers: at the flow's 20 ps it
 # found 4,701 endpoints and added a buffer an iteration without gain.
+# Setup is repaired first by master swaps on the extracted parasitics
+# (repair_setup_extracted in flow/eco_steps.tcl), whose gains hold once
+# routed. The resizer's setup repair then takes what the swaps leave, with
+# rebuffering; it estimates each net that it touches from placement, and
+# in run 26 it read +17.8 ps where the extraction of its result read
+# -36.3 ps.
 repair_design -slew_margin 10
+repair_setup_extracted eco 30e-12 8e-12 400
 repair_timing_helper -setup -setup_margin 30 -repair_tns 100
 repair_timing_helper -hold -hold_margin 8 -max_buffer_percent 2
 report_worst_slack -max -digits 1

@@ -213,3 +213,123 @@ proc split_slow_nets {label} {
   }
   puts "$label: $count buffers on split nets"
 }
+
+# setup repair that keeps the extracted parasitics
+# The resizer estimates again, from placement, every net at a cell it
+# changes. On run 26's second touch-up round the one resize of
+# u_leaf/_08711_ took the 66-load net u_leaf/net15577 from 14.1 fF of
+# extracted wire to 11.6 fF estimated, and with it the worst setup slack
+# from -26.5 to +5.9 ps; with the extraction read again, the round's two
+# resizes gave -25.7 ps. The reroutes took nothing back: the gain had not
+# been there. So setup is repaired here by master swaps alone, which leave
+# each net's extracted parasitics in place, and each swap is kept only if
+# the timer, on those parasitics, reads it as a gain. A swap is one step
+# along the cell's Vt (L or R to SL), or, for a cell already in SL, one
+# drive strength up in SL. Flops, clock gates, macros and clock-net
+# drivers keep their masters, so that the clock tree's loads stay as built.
+
+# the next master of a cell for setup, or "" if it has none
+proc setup_master {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram|TAPCELL|FILLER|DECAP)} $master]} {
+    return ""
+  }
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> cell vt]} {
+    return ""
+  }
+  if {$vt ne "SL"} {
+    return ${cell}_ASAP7_75t_SL
+  }
+  if {![regexp {^(.*)x([0-9]+)(f?)$} $cell -> function drive]} {
+    return ""
+  }
+  # the smallest larger drive of the same function, outside the flow's
+  # excluded sizes (xp, x1p)
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp "^${function}x(\[0-9\]+)f?_ASAP7_75t_SL\$" [$other getName] -> other_drive]
+          && $other_drive > $drive && ($best eq "" || $other_drive < $best_drive)} {
+        set best [$other getName]
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+# the worst setup path: its endpoint pin and the cells that drive along it
+proc worst_setup_path {} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  set cells {}
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    lappend cells [$iterm getInst]
+  }
+  return [list [get_full_name [get_property $path endpoint]] $cells]
+}
+
+# in ps, the unit of get_property's times here
+proc endpoint_setup_slack {endpoint} {
+  set path [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint] -group_path_count 1] 0]
+  return [get_property $path slack]
+}
+
+# Swaps, one cell at a time along the worst path, until setup reads at least
+# margin (seconds) or no swap on the worst path gains. A swap is kept if it
+# raises the worst path's endpoint slack by 0.1 ps or more, leaves the worst
+# setup slack no lower, and leaves hold at hold_floor or above. Returns the
+# swapped cells, each with its former master.
+proc repair_setup_extracted {label margin hold_floor max_swaps} {
+  set db [ord::get_db]
+  set setup [sta::worst_slack_cmd max]
+  set hold_limit [expr {min([sta::worst_slack_cmd min], $hold_floor)}]
+  set swaps {}
+  set tries 0
+  set refused {}
+  puts [format "%s: setup repair on extracted parasitics from %.1f ps" $label [expr {$setup * 1e12}]]
+  while {$setup < $margin && [llength $swaps] < $max_swaps} {
+    lassign [worst_setup_path] endpoint cells
+    set before [endpoint_setup_slack $endpoint]
+    set kept 0
+    foreach inst $cells {
+      set master [[$inst getMaster] getName]
+      if {[dict exists $refused "[$inst getName] $master"]} {
+        continue
+      }
+      set next [setup_master $inst]
+      if {$next eq "" || [$db findMaster $next] eq "NULL"} {
+        continue
+      }
+      $inst swapMaster [$db findMaster $next]
+      incr tries
+      set after [endpoint_setup_slack $endpoint]
+      set new_setup [sta::worst_slack_cmd max]
+      if {$after >= $before + 0.1 && $new_setup >= $setup && [sta::worst_slack_cmd min] >= $hold_limit} {
+        lappend swaps [list $inst $master]
+        puts [format "%s: %s %s -> %s, endpoint %.1f ps, worst %.1f ps" $label [$inst getName] $master $next \
+          $after [expr {$new_setup * 1e12}]]
+        set setup $new_setup
+        set kept 1
+        break
+      }
+      $inst swapMaster [$db findMaster $master]
+      dict set refused "[$inst getName] $master" 1
+    }
+    if {!$kept} {
+      puts "$label: no swap on the worst path (to $endpoint) gains"
+      break
+    }
+  }
+  puts [format "%s: %d swaps kept of %d tried, setup %.1f ps, hold %.1f ps" $label [llength $swaps] $tries \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  return $swaps
+}
