@@ -250,5 +250,63 @@ proc clock_skew_round {block db} {
     set sinks $new_sinks
     set skew $new_skew
   }
-  puts [format "eco: clock skew %.1f ps after the rounds, target %.1f ps" $skew $::clock_skew_target_ps]
+  set sinks [clock_early_rounds $block $db $sinks $skew]
+  set skew [clock_skew_report "after the rounds" $sinks]
+  puts [format "eco: clock skew %.1f ps after the rounds, targets %.1f and %.1f ps" $skew $::clock_skew_target_ps \
+    $::clock_early_target_ps]
+}
+
+# Early sinks
+# The rounds above move only late sinks. In run 26 the earliest sink stayed
+# at 205.8 ps (slow corner) through every round, a flop that the clustering
+# left alone under a tap of its own, and the final layout read 78.5 ps of
+# skew at SS in the project's clock check, against 73.6 ps estimated here
+# before the reroutes. So each round below takes every clock buffer that
+# drives a sink whose early arrival is more than the target ahead of the
+# latest late arrival, and moves it one step down the trim ladder (one size
+# down in SL, then L and R at the smallest size). A round that does not
+# lower the worse corner's skew is undone, and the rounds end. The target
+# is lower than the late rounds' by the 4.9 ps that run 26's reroutes added.
+set ::clock_early_target_ps 68.0
+proc clock_early_rounds {block db sinks skew} {
+  for {set round 0} {$round < $::clock_skew_rounds && $skew > $::clock_early_target_ps} {incr round} {
+    set early_drivers {}
+    foreach {corner index} {slow 2 fast 4} {
+      lassign [clock_skew_of $sinks $index] corner_skew earliest latest
+      if {$corner_skew <= $::clock_early_target_ps} {
+        continue
+      }
+      foreach sink $sinks {
+        if {[lindex $sink [expr {$index + 1}]] < $latest - $::clock_early_target_ps} {
+          dict set early_drivers [lindex $sink 1] 1
+        }
+      }
+    }
+    set swapped {}
+    foreach name [dict keys $early_drivers] {
+      set inst [$block findInst $name]
+      set old [[$inst getMaster] getName]
+      set index [lsearch -exact $::clock_trim_buffers $old]
+      if {$index >= 0 && $index < [llength $::clock_trim_buffers] - 1} {
+        $inst swapMaster [$db findMaster [lindex $::clock_trim_buffers [expr {$index + 1}]]]
+        dict set swapped $name $old
+      }
+    }
+    if {[dict size $swapped] == 0} {
+      puts "eco: early sink round $round: no driver of an early sink left to slow"
+      break
+    }
+    set new_sinks [clock_sinks]
+    set new_skew [clock_skew_report "after early round $round ([dict size $swapped] drivers slowed)" $new_sinks]
+    if {$new_skew >= $skew} {
+      dict for {name old} $swapped {
+        [$block findInst $name] swapMaster [$db findMaster $old]
+      }
+      puts "eco: early sink round $round undone, [format %.1f $new_skew] ps is no better"
+      return [clock_sinks]
+    }
+    set sinks $new_sinks
+    set skew $new_skew
+  }
+  return $sinks
 }
