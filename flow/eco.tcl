@@ -111,6 +111,14 @@ clock_skew_round $block $db
 # The estimate is made afresh and the extracted parasitics read again.
 read_parasitics $::env(RESULTS_DIR)/5_eco_routed.spef
 
+# Setup is repaired first by master swaps on the extracted parasitics
+# (repair_setup_extracted in flow/eco_steps.tcl), before any cell is added.
+# Run after split_slow_nets and repair_design, whose insert_buffer calls
+# come in a session with global routes, the same swaps on run 26's routed
+# database read +30.0 ps, and -55.3 ps with the extraction read again
+# (run 27); run here, +9.6 ps both ways.
+repair_setup_extracted eco 30e-12 8e-12 400
+
 # nets whose routes break the slew limit where the resizer's estimate does
 # not (flow/eco_steps.tcl)
 split_slow_nets eco
@@ -124,14 +132,11 @@ split_slow_nets eco
 # setup keeps 30 ps. Hold is repaired to an 8 ps margin with at most 2% of
 # the cells in buffers: at the flow's 20 ps it
 # found 4,701 endpoints and added a buffer an iteration without gain.
-# Setup is repaired first by master swaps on the extracted parasitics
-# (repair_setup_extracted in flow/eco_steps.tcl), whose gains hold once
-# routed. The resizer's setup repair then takes what the swaps leave, with
+# The resizer's setup repair below takes what the swaps above leave, with
 # rebuffering; it estimates each net that it touches from placement, and
 # in run 26 it read +17.8 ps where the extraction of its result read
 # -36.3 ps.
 repair_design -slew_margin 10
-repair_setup_extracted eco 30e-12 8e-12 400
 repair_timing_helper -setup -setup_margin 30 -repair_tns 100
 repair_timing_helper -hold -hold_margin 8 -max_buffer_percent 2
 report_worst_slack -max -digits 1

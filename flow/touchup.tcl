@@ -73,22 +73,24 @@ set before [cell_masters $block]
 # only a miss that the last reroutes left, to the same margins, and the
 # round after it reads the result. In run 19 a first round's setup repair to
 # 5 ps was undone by the reroutes on another endpoint, so setup keeps 10 ps.
-# Hold is repaired first, by the resizer's buffers; setup then by master
-# swaps on the extracted parasitics (repair_setup_extracted in
-# flow/eco_steps.tcl), which may take hold down to its 5 ps margin and no
-# lower. The resizer's setup repair read gains that its own estimate of the
-# nets it touched made (run 26: +10.3 ps after a round, -21.0 ps extracted).
+# Setup is repaired first, before any cell is added, by master swaps on the
+# extracted parasitics (repair_setup_extracted in flow/eco_steps.tcl), which
+# may take hold down to its 5 ps margin, or to its present slack if lower.
+# The resizer's setup repair read gains that its own estimate of the nets
+# it touched made (run 26: +10.3 ps after a round, -21.0 ps extracted), and
+# in the repair round, swaps made after insert_buffer read gains that the
+# extraction did not hold (run 27). Slews and hold follow.
 set setup_floor [expr {$round == 1 ? 10e-12 : 0}]
 set hold_floor [expr {$round == 1 ? 5e-12 : 0}]
+if {$setup_slack < $setup_floor} {
+  repair_setup_extracted touchup_$round 10e-12 5e-12 200
+}
 repair_design -slew_margin 10
 # Its buffers are placed here without the global router; on run 26's
 # second-round output, 11 of them were placed so and legalized.
 split_slow_nets touchup_$round
-if {$hold_slack < $hold_floor} {
+if {[sta::worst_slack_cmd min] < $hold_floor} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
-}
-if {$setup_slack < $setup_floor} {
-  repair_setup_extracted touchup_$round 10e-12 5e-12 200
 }
 puts "touchup: after repair"
 report_check_types -max_slew -max_capacitance -violators
