@@ -336,10 +336,10 @@ have a test or a run.
        deep 0.5768 (3.7), and the two engines 0.8239 (1.1).
        ``model/tier_pipeline.m`` models the engines, their write registers
        and the bank order, and gives no violation within its depths.
-       Placement of run 24 at 8 entries
-     - open until a release run signs the engines off; passes at the
-       bench, in the model and at placement; run 26 took it through
-       routing and the touch-up, not to sign-off
+       Placement of run 24 at 8 entries; release run 28
+       (runs/28_release.rst) at commit 0e09688
+     - closed by run 28: SIGNOFF PASS for both outlines, with the bench's
+       chain_mix_rate at 0.8239 inside that sign-off
    * - A2
      - A split whose new block lies in the full leaf's bank leaves two
        writes on that bank. A same-book read that meets them was described

@@ -216,8 +216,8 @@ same files.
 The macros have a typical timing view only, so figures in the Liberty
 view that pass through a macro are estimates.
 
-The views of both outlines of run 25 (runs/25_release.rst, commit
-d7331e0, release 1.0.1) were written by ``make signoff`` and ``make views`` from the
+The views of both outlines of run 28 (runs/28_release.rst, commit
+0e09688, release 1.1) were written by ``make signoff`` and ``make views`` from the
 final databases of that run. On those databases the sign-off command ran
 every check of both configurations (SIGNOFF PASS for both), the own
 clock, scan shift, reset and SLVT checks ran on both, and ``make pins``
@@ -260,7 +260,7 @@ antennas across the block's edge, the supply connection at the bumps or
 timing of the chip's own paths. The port figures rest on the Liberty
 model and on the typical-only SRAM views, so they are estimates.
 
-The figures below come from run 25's reduced abstract (commit d7331e0),
+The figures below come from run 28's reduced abstract (commit 0e09688),
 one corner a session.
 
 .. list-table::
@@ -275,36 +275,36 @@ one corner a session.
      - hold slack FF (ps)
    * - ``upd_valid``
      - 450
-     - 499.7
-     - 621.6
-     - 165.1
-     - 88.3
+     - 451.3
+     - 570.3
+     - 145.4
+     - 84.9
    * - ``upd_data``
      - 450
-     - 425.6
-     - 608.8
-     - 87.3
-     - 49.3
+     - 460.1
+     - 623.1
+     - 88.3
+     - 53.9
    * - ``upd_ready``
      - 450
-     - 534.8
-     - 652.3
-     - 259.4
-     - 142.4
+     - 614.4
+     - 697.7
+     - 181.6
+     - 95.3
    * - ``evt_valid``
      - 550
-     - 533.5
-     - 603.3
-     - 166.9
-     - 90.7
+     - 542.3
+     - 603.8
+     - 158.6
+     - 89.1
    * - ``evt_data``
      - 550
-     - 461.6
-     - 579.2
-     - 126.6
-     - 60.6
+     - 379.7
+     - 527.7
+     - 145.6
+     - 74.7
 
-Run 25's reduced abstract passes every part of the check. The 230 signal
+Run 28's reduced abstract passes every part of the check. The 230 signal
 pins equal the base abstract's, no shape lies above the north edge, and
 all 230 boundary pins are reached by global routes without overflow.
 Run 16's abstract, timed with both corners in one session, had read

@@ -40,3 +40,6 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 26,two chain engines; TIER_ENTRIES 8,final (first pass: make signoff at 302c988 from an empty build; stopped during the reduced outline's routing before sign-off),0.0163,0.0,0.0044,0,,,51476 synthesized,global route 810353 um with no overflow; detailed route 703263 um; repair round clock skew 102.9 to 84.4 ps by the level trim and 73.6 ps estimated at SS; touch-up -7.0 to +16.3 ps extracted; 107 pins over the slew limit on two register-tier nets (up to 0.43 ns at SS) left by repair_design
 26b,two chain engines; TIER_ENTRIES 8,touch-up round 3 (second pass: make signoff at b091b63 in the same build; stages from the repair round again),-0.0210,,0.0042,,,,51476 synthesized,split step put 11 buffers on the two nets and no pin read over a limit afterwards; repair round +17.8 ps estimated; touch-up extracted -36.3 then -26.5 then -21.0 ps; round 3 stopped with a segmentation fault in a Vt swap (GRouteDbCbk::instItermsDirty); no sign-off
 26c,two chain engines; TIER_ENTRIES 8,final and signoff run of the base by hand (round 2's touch-up output taken as the touch-up's database; make final; signoff run without --record),0.0047,,0.0042,,0 (routing check),7494,51476 synthesized,SIGNOFF PASS 29 passed; Vt-swap stage 55 cells to SLVT (-21.0 to +4.7 ps); wire 703540 um; ir 1.41/2.58%; power 97.29 mW; own clock check 285.0/78.5 ps SS and 189.7/55.0 ps FF; diagnostic only; reduced outline not built
+27,two chain engines; TIER_ENTRIES 8,touch-up trial (make final with 4 threads at 0e09688 in a copy of run 26's build; stages from the repair round again),0.0084,,0.0047,0,,,51476 synthesized,repair round +30.0 ps in session after swaps made behind split_slow_nets (-55.3 ps with the extraction read again); touch-up extracted -39.5 then -1.0 then +8.4 ps with swaps on the extraction (100 and 17 kept); Vt-swap stage nothing to do; no sign-off run
+28,two chain engines; TIER_ENTRIES 8,release run (make signoff at 0e09688 from an empty build; 3 h 20 min),0.0041,0.0,0.0035,0,0 (routing check),7492.1,51476 synthesized,SIGNOFF PASS 28 passed; global route 810353 um no overflow; detailed route 703147 um; touch-up -36.2 to +10.0 (112 swaps) then +0.1 ps extracted; Vt-swap 50 cells to +4.1 ps; ir 1.41/2.58%; power 97.22 mW; own checks pass (clock 284.2/76.1 ps SS and 192.8/54.1 ps FF); SLVT 3.86%
+28r,two chain engines; TIER_ENTRIES 8,reduced outline from run 28's final database (whole sign-off run),0.0044,0.0,0.0035,0,0 (routing check),7492.1,,SIGNOFF PASS 29 passed; frozen 0 changes; ir 1.41/2.62%; utilization 57.7%; own checks pass (clock 284.2/76.1 ps SS and 192.8/54.1 ps FF); make pins and make accept pass (least port hold upd_data +53.9 ps at FF)
