@@ -14,7 +14,7 @@ A release is the commit at which its release run was made, one `make signoff` fr
 |---|---|---|---|---|---|
 | 1.0 | ca0daaa | 4af8fcf | 20 (runs/20_release.rst) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 | 1.0.1 | d7331e0 | dbfd69a | 25 (runs/25_release.rst) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
-| 1.1 | 0e09688 | the commit that adds runs/28_release.rst | 28 (runs/28_release.rst) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
+| 1.1 | 0e09688 | 39575bd | 28 (runs/28_release.rst) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 
 Release 1.1 holds the chain-engine RTL (review finding A1): two chain engines beside the deep stage and splits that spread a book's leaves over the banks, with the register tier at 8 entries. Its flow trims the clock tree's levels again after routing, splits slow high-fanout nets behind buffers, repairs setup in the repair round and the touch-up by master swaps judged on the extracted parasitics, and slows the clock buffers ahead of early sinks (runs/26_chain_engines_closure.rst, runs/27_extracted_setup.rst).
 
