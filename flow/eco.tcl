@@ -118,6 +118,10 @@ read_parasitics $::env(RESULTS_DIR)/5_eco_routed.spef
 # database read +30.0 ps, and -55.3 ps with the extraction read again
 # (run 27); run here, +9.6 ps both ways.
 repair_setup_extracted eco 30e-12 8e-12 400
+# The swaps leave the resizer's parasitics out of step: at commit cfe3345
+# the split's insert_buffer then stopped the round (EST-0104). The swaps
+# keep every pin, so the extraction still holds for every net.
+read_parasitics $::env(RESULTS_DIR)/5_eco_routed.spef
 
 # nets whose routes break the slew limit where the resizer's estimate does
 # not (flow/eco_steps.tcl)

@@ -84,6 +84,10 @@ set setup_floor [expr {$round == 1 ? 10e-12 : 0}]
 set hold_floor [expr {$round == 1 ? 5e-12 : 0}]
 if {$setup_slack < $setup_floor} {
   repair_setup_extracted touchup_$round 10e-12 5e-12 200
+  # The swaps leave the resizer's parasitics out of step, which stops
+  # repair_design (EST-0104, as in the repair round at commit cfe3345); they
+  # keep every pin, so the extraction still holds for every net.
+  read_parasitics $::env(TOUCHUP_SPEF)
 }
 repair_design -slew_margin 10
 # Its buffers are placed here without the global router; on run 26's
