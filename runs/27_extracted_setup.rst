@@ -161,3 +161,20 @@ first, in the repair round straight after the clock rounds and in the
 touch-up before repair_design, and repairs hold after them. It was
 checked by the replay above, not by a whole run: the release run (run 28)
 was made at 0e09688.
+
+A repair-round trial at cfe3345 on a copy of run 28's build (``make
+touchup``, six threads) then stopped at the split's first insert_buffer::
+
+    eco: 57 swaps kept of 136 tried, setup -3.7 ps, hold -9.2 ps
+    [ERROR EST-0104] inconsistent parasitics state
+
+The swaps leave the resizer's parasitics out of step with the timer, as
+the clock rounds' swaps do, whose answer is to read the extraction again.
+Commit 4b97925 does the same after the swaps, in the repair round and
+in the touch-up; the swaps keep every pin, so the extraction holds for
+every net. The trial then passed the split. On round 1's input of run 28,
+15 swaps, the extraction read again, repair_design, the split and hold
+repair ran without a fault (-16.9 ps setup, +5.0 ps hold). In the trial
+the swaps found no gain past -3.7 ps on a path from a leaf bank's
+``rd_out`` into a clock gate's enable; the resizer's repair takes the rest
+on its own estimate.

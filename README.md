@@ -26,7 +26,7 @@ Release 1.1 is the signed-off design. Run 28 gives SIGNOFF PASS for `bookcache` 
 
 The bench measures 0.8239 updates per cycle on full books with chains, against the specification's 0.8 (release 1.0.1: 0.3747), so review finding A1 is closed. The chain engines were reviewed (doc/design_review.rst, findings B1 to B12) and model-checked by `make model` before they landed on main.
 
-Run 27 (runs/27_extracted_setup.rst) found why the touch-up lost its slack on this RTL in run 26. The resizer estimates every net at a cell it changes again, from placement, and drops the net's extracted parasitics: one resize on a 66-load net took the worst setup slack from -26.5 to +5.9 ps in the session, and the round's changes gained 0.8 ps once the extraction was read again. Setup is now repaired by master swaps (Vt, then drive) that are kept only if the timer reads a gain on the extracted parasitics (commit 997d193). In run 28 the touch-up repaired -36.2 ps to +10.0 ps this way, and the reroute left +0.1 ps; the Vt-swap stage gave the last 4.0 ps. In run 27's trial on run 26's routed database the rounds read -39.5, -1.0 and +8.4 ps, and the Vt-swap stage had nothing left to do. In the repair round, swaps made after the split of slow nets read gains that the extraction did not hold (+30.0 ps in the session, -55.3 ps read again); commit cfe3345, after release 1.1, runs the swaps before any cell is added, which read +9.6 ps both ways on the same database. No whole run has been made at cfe3345.
+Run 27 (runs/27_extracted_setup.rst) found why the touch-up lost its slack on this RTL in run 26. The resizer estimates every net at a cell it changes again, from placement, and drops the net's extracted parasitics: one resize on a 66-load net took the worst setup slack from -26.5 to +5.9 ps in the session, and the round's changes gained 0.8 ps once the extraction was read again. Setup is now repaired by master swaps (Vt, then drive) that are kept only if the timer reads a gain on the extracted parasitics (commit 997d193). In run 28 the touch-up repaired -36.2 ps to +10.0 ps this way, and the reroute left +0.1 ps; the Vt-swap stage gave the last 4.0 ps. In run 27's trial on run 26's routed database the rounds read -39.5, -1.0 and +8.4 ps, and the Vt-swap stage had nothing left to do. In the repair round, swaps made after the split of slow nets read gains that the extraction did not hold (+30.0 ps in the session, -55.3 ps read again); commit cfe3345, after release 1.1, runs the swaps before any cell is added, which read +9.6 ps both ways on the same database. A repair-round trial at cfe3345 on run 28's routed database then stopped with EST-0104 at the split's first insert_buffer, since the swaps leave the resizer's parasitics out of step; commit 4b97925 reads the extraction again after the swaps in the repair round and the touch-up, and that trial passed the split. No whole run has been made since release 1.1.
 
 RTL freeze is declared at commit 5a46657. Two later RTL changes give their reasons: the entry data select (commit 6f92327, run 14's setup report) and the chain engines (review finding A1).
 
@@ -36,7 +36,7 @@ Known weaknesses, not misses:
 
 - Release 1.1 closes with thin margins: setup +4.1 ps at SS, hold +3.5 ps at FF, clock skew 76.1 ps at SS against 80 ps (run 28). Release 1.0.1 had +14.3 ps, +8.0 ps and 72.4 ps.
 - The Vt-swap stage still gave run 28's last 4.0 ps of setup: the touch-up's first round repaired to +10.0 ps on the extraction, and its reroute of 11,770 nets beside 130 changed cells took 9.9 ps. Its changes include slew and hold buffers that the resizer places on its own estimate. In run 27's trial the second round's reroute took 1.7 ps of 11.1.
-- In run 28 the repair round's swaps ran after the split of slow nets, where their gains do not hold (+30.0 ps in the session, -36.2 ps extracted). Commit cfe3345 moves them ahead of any added cell, checked by a replay of the round's session (+9.6 ps both ways), not by a whole run. Why the swaps' estimate parts from the extraction after insert_buffer, in a session with global routes, was not traced inside the tools.
+- In run 28 the repair round's swaps ran after the split of slow nets, where their gains do not hold (+30.0 ps in the session, -36.2 ps extracted). Commit cfe3345 moves them ahead of any added cell, checked by a replay of the round's session (+9.6 ps both ways), not by a whole run; at cfe3345 the repair round stopped with EST-0104 until commit 4b97925 read the extraction again after the swaps. On run 28's routed database the swaps there reached -3.7 ps and then found no gain on the worst path (a macro read into a clock gate's enable), and the resizer's repair takes the rest on its own estimate. Why the swaps' estimate parts from the extraction after insert_buffer, in a session with global routes, was not traced inside the tools.
 - Detailed routing does not repeat at a fixed thread count, so a new run may meet other touch-up faults. The touch-up's first try stopped on DRT-1231 at one scan-enable pin in runs 19, 20, 26 and 28 (a retry passed each time). A touch-up round that stops with a segmentation fault (run 26's third round, a Vt swap inside the global router's callback) now ends the touch-up with that round's input; no run since has met it.
 - The repair round's early-sink rounds aim 4.9 ps under the late rounds' 72 ps target, from run 26's gap between estimate and extraction; run 28's gap was 6.2 ps (69.9 ps estimated, 76.1 ps extracted). The tree stage trims each level once, top down, on placement estimates, and the repair round's level trim took 102 resizes to bring the skew from 94.9 to 84.0 ps in run 28.
 - A hold miss from a scan flop's QN straight to the next SI has no cell for the Vt-swap stage to slow.
