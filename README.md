@@ -63,7 +63,7 @@ Known weaknesses, not misses:
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass | pass | signoff |
 | pins, top-level acceptance | equal pins; reduced abstract accepted | 230 signal and 2 supply pins equal in both outlines | accepted: outline, routes from outside the slot and port budgets at SS and FF (least hold `upd_data` +53.9 ps at FF through the Liberty model, an estimate) | `make pins`, `make accept` |
 
-CI (`make check`) passed in 12 min 41 s at commit e3544eb beside a repair-round trial, in 14 min 9 s at commit cfe3345 beside the sign-off stage of run 28, in 13 min 37 s at commit 493ccca with nothing else running, in 18 min 3 s at commit 302c988 beside run 26's first pass, in 14 min 49 s at commit 759107b on a clean clone with the Makefile's eight threads, while a `make signoff` ran beside it, in 27 min 2 s at commit bf41187 beside two whole sign-off runs, and in 14 min 21 s at commit ce12acd with nothing else running. At release 1.0 it took 21 min 32 s to 23 min 30 s. Since then the flow check of the placed design and the two damaged flow checks run beside the other checks instead of after them, CI skips the flow's metric reports (the placed database is the same byte for byte), and the register tier is smaller.
+CI (`make check`) passed in 12 min 50 s at commit 856211d and in 12 min 41 s at commit e3544eb, each beside a repair-round trial, in 14 min 9 s at commit cfe3345 beside the sign-off stage of run 28, in 13 min 37 s at commit 493ccca with nothing else running, in 18 min 3 s at commit 302c988 beside run 26's first pass, in 14 min 49 s at commit 759107b on a clean clone with the Makefile's eight threads, while a `make signoff` ran beside it, in 27 min 2 s at commit bf41187 beside two whole sign-off runs, and in 14 min 21 s at commit ce12acd with nothing else running. At release 1.0 it took 21 min 32 s to 23 min 30 s. Since then the flow check of the placed design and the two damaged flow checks run beside the other checks instead of after them, CI skips the flow's metric reports (the placed database is the same byte for byte), and the register tier is smaller.
 
 ## Building and testing
 
