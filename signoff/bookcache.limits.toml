@@ -64,6 +64,12 @@ min = 1.0
 figure = "bench_mix_rate"
 min = 0.8
 
+# updates per cycle on the same mix on full books, where each refill or
+# demote chains over the leaves
+[[goal]]
+figure = "bench_chain_mix_rate"
+min = 0.8
+
 # longest update-to-event latency without contention
 [[goal]]
 figure = "bench_latency_cycles"
