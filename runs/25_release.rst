@@ -5,9 +5,11 @@ Run 25: release run of the flow changes, release 1.0's RTL
 Run 25 is the release run for 1.0.1. It was built at commit d7331e0 in a
 fresh clone of the repository whose build/ folder was empty at the start,
 with the Makefile's eight threads. Commit d7331e0 holds release 1.0's RTL
-and testbench with the 2.0 um M8 and M9 straps of run 22, the touch-up on
-old guides and the shared ECO steps of run 23, and CI's checks side by
-side. One ``make signoff`` ran from 06:57 to 09:52 UTC and exited 0, and
+with the 2.0 um M8 and M9 straps of run 22, the touch-up on old guides
+and the shared ECO steps of run 23, and CI's checks side by side. Its
+testbench differs from release 1.0's in the eviction helper, which now
+proves the eviction of a book through the ports (commit 56b7897).
+One ``make signoff`` ran from 06:57 to 09:52 UTC and exited 0, and
 ``make views`` followed in the same clone. Trial runs of other work
 shared the machine for most of it.
 

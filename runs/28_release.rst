@@ -49,6 +49,13 @@ Stage times
 Layout
 ======
 
+Hold repair after the clock tree stopped at its 5% cap, as in runs 24
+and 26, and global routing (58 hold buffers) and the repair round
+(23) repaired the rest::
+
+    [INFO RSZ-0032] Inserted 3150 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
 Global routing gave 810,353 um with no overflow, as in run 26's first
 pass, and detailed routing 703,147 um. The repair round::
 
@@ -79,6 +86,58 @@ segmentation fault. Round 1's reroute of 11,770 nets took 9.9 ps of its
 46.2 ps gain; in run 26 the rounds lost all of theirs. The Vt-swap stage
 gave the last 4.0 ps, so in this run it still closed setup; in run 27's
 trial on run 26's database it had nothing left to do.
+
+Round 1's 130 changed cells include, beside its swaps, the buffers that
+the resizer inserted on its own estimate before the swaps, although the
+extraction read no pin over a limit::
+
+    [INFO RSZ-0038] Inserted 6 buffers in 4 nets.
+    [INFO RSZ-0032] Inserted 25 hold buffers.
+
+Clock skew in the repair round
+==============================
+
+The tree stage trims each level once, top down, on placement estimates
+(run 26), so the repair round again began well over the limit. Its steps
+at SS, estimated on the extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - step
+     - earliest, latest
+     - skew
+   * - before the round
+     - 203.8, 298.7 ps
+     - 94.9 ps
+   * - level trim, 102 resizes
+     - 206.2, 290.2 ps
+     - 84.0 ps
+   * - late-sink rounds 0 and 1, 10 and 4 drivers sized up (round 2
+       undone at 77.9 ps)
+     - 206.2, 279.4 ps
+     - 73.2 ps
+   * - early-sink round 0, 3 drivers slowed (round 1 undone at 70.7 ps)
+     - 209.5, 279.4 ps
+     - 69.9 ps
+
+The project's clock check read 76.1 ps on the final layout.
+
+Split of slow nets
+==================
+
+The split step found three nets of the register tier, each left by
+placement behind one buffer (BUFx24 on net14913 and net14916, BUFx10 on
+net14905 in the routed database)::
+
+    eco: u_tier_regs/net14913, 125 loads up to 520 ps of slew, split in 6
+    eco: u_tier_regs/net14905, 106 loads up to 289 ps of slew, split in 5
+    eco: u_tier_regs/net14916, 118 loads up to 377 ps of slew, split in 5
+    eco: 16 buffers on split nets
+
+The step groups a net's loads by their x position alone, and the
+constraints set no fanout limit.
 
 Results
 =======
