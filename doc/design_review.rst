@@ -419,10 +419,20 @@ have a test or a run.
      - moderate
      - ``TIER_ENTRIES`` is 8. With the chain engines, 12 entries placed
        above both utilization bands.
-     - ``make synth`` at 8 entries (51,476 cells), the twelve bench runs
-       with the testbench's entry count at 8, placement at 8 entries with
-       the loop report (not run)
-     - open
+     - Run 24: ``make synth`` at 8 entries gives 51,476 cells
+       (6,236.6 um²), the twelve bench runs pass with the testbench's
+       entry count at 8, and the placement at 8 entries reads 51.8% of
+       the base core and 57.0% of the reduced core, with +14.6 ps reg to
+       reg at SS on ideal clocks. Run 26 routed the same RTL and passed
+       sign-off on the base outline as a diagnostic (+4.7 ps). Release
+       run 28 (commit 0e09688) gives SIGNOFF PASS for both outlines,
+       worst setup +4.1 ps at SS, so the same-book loop meets with at
+       least that slack, and its bench reads 0.8239 chain mix, 0.9586
+       mix, 1.0 spread and 5 cycles. No run has reported the loop path
+       itself. A setup report of the loop at 8 entries, from the entry
+       register through the mux, the compares and the shift select back
+       into the entry, on a routed database, is left
+     - closed by runs 24 and 28, except the loop report (not run)
    * - A9
      - The edge at which a victim takes its new tag was not stated. Taken
        late, two back-to-back misses on one book take two entries.
