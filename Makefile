@@ -86,7 +86,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(FLOORPLAN_STAMP)
 	cp $(RESULTS)/2_floorplan.odb $@
 
 PLACED_STAMP := $(call content_stamp,$(STAMPS)/placed.sha, \
-	flow/place.tcl flow/macro_hold.tcl flow/resize.tcl flow/detail_place.tcl flow/scan.tcl, \
+	flow/place.tcl flow/spares.tcl flow/macro_hold.tcl flow/resize.tcl flow/detail_place.tcl flow/scan.tcl, \
 	$(call stamp_of,floorplan))
 $(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(PLACED_STAMP)
 	$(FLOW) do-place
@@ -219,13 +219,16 @@ include flow/reduced.mk
 floorplan-check: $(BUILD)/placed.odb
 	$(call CHECK,check_floorplan,$(BUILD)/placed.odb,place)
 
-# the same check on a copy with one west pin moved above the four-fifths line
+# the same check on a copy with one west pin moved above the four-fifths
+# line, and on one with a spare input cut from its tie cell
 floorplan-check-fails: $(BUILD)/placed.odb
-	if $(call CHECK,check_floorplan,$(BUILD)/placed.odb,damaged) CHECK_DAMAGE=pin; then \
-		echo "floorplan check passed a damaged copy"; exit 1; \
-	else \
-		echo "floorplan check failed the damaged copy, as it must"; \
-	fi
+	for damage in pin spare; do \
+		if $(call CHECK,check_floorplan,$(BUILD)/placed.odb,damaged_$$damage) CHECK_DAMAGE=$$damage; then \
+			echo "floorplan check passed the copy damaged at a $$damage"; exit 1; \
+		fi; \
+		grep -q '^FAIL: ' $(LOGS)/check_floorplan_damaged_$$damage.log || { echo "the damaged check stopped without a finding"; exit 1; }; \
+		echo "floorplan check failed the copy damaged at a $$damage, as it must"; \
+	done
 
 # the flow checks on the placed design with a macro's ground cut, and with a
 # constraint that matches nothing

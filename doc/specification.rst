@@ -875,6 +875,37 @@ between the leaf banks. Neither path can be pipelined further within the
 latency bound, and the insertion cap leaves no room to skew the macro
 clocks.
 
+Margins at hand-off
+-------------------
+
+A metal-only fix after release must land without a new closure, so the
+release keeps margins beyond the targets. These margins are the project's
+own, not limits of sign-off, and are read on both outlines from the
+release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - margin
+     - value
+     - read from
+   * - setup at SS
+     - at least +15 ps, with the Vt-swap stage making no setup repair
+     - sign-off ``slack`` (setup, ``func``), and the Vt-swap stage's log
+   * - hold at FF
+     - at least +8 ps
+     - sign-off ``slack`` (hold, both modes)
+   * - clock skew at SS
+     - at most 75 ps
+     - own clock script (scripts/clock_tree.sh) on the extracted
+       parasitics
+
+The setup margin is about one gate delay at SS, so that a fix that adds a
+gate on a path near the worst does not fail. The hold margin equals the
+hold uncertainty. The skew margin keeps 5 ps under the limit for the new
+wires of a fix on the clock's leaf nets.
+
 Reset and configuration
 =======================
 
@@ -1019,8 +1050,9 @@ At 8 entries with the engines, synthesis gives 6,236.6 um² of cells.
 Scan adds 6,054 x 0.073 um² = 441.9 um², and with 13% for placement the
 cells come to about 7,550 um². With the macros that is about 29,960 um²,
 or an estimated 52.2% of the base core, inside the floorplan check's band
-of 50% +- 2 points. The placed figure at 8 entries is entered here from
-the trial placement, which has not been run.
+of 50% +- 2 points. Placed at 8 entries, the cells read 7,327 um² and
+51.8% of the base core in release run 28, and 52.0% with the spare cells
+in run 30.
 
 Reduced outline
 ---------------
@@ -1173,6 +1205,91 @@ core that keeps 5 um from the banks, 140.4 um from the die origin, with
 west to east in order of i, spread in proportion to the channels' shares.
 South pins are on M5. The north edge has no signal pins. Signals are
 routed on M1 to M7, and M8 and M9 carry only power.
+
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a functional fix after release
+can be made in metal alone. Their count is 1% to 2% of the function's
+cells, enough for one or two fixes of a few gates each. They stand in
+clusters of 15 cells in one row, 7.128 um long, all LVT, since a metal-only
+change cannot alter a cell's Vt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - cell
+     - count
+     - use in a fix
+   * - ``NAND2x1``
+     - 2
+     - gates, and an AND or OR with an inverter
+   * - ``NOR2x1``
+     - 2
+     - gates, and a synchronous reset term (``logic_reset`` into D)
+   * - ``INVx2``
+     - 2
+     - polarity, and the select of a mux
+   * - ``BUFx2``
+     - 1
+     - drive and delay
+   * - ``AOI22x1``, ``OAI21x1``
+     - 1 each
+     - compound terms
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux, with an ``INVx2`` on the select
+   * - ``XOR2x1``
+     - 1
+     - compare and parity
+   * - ``SDFHx1``
+     - 2
+     - registers
+   * - ``TIELOx1``
+     - 2
+     - tie-off of the other cells' inputs
+
+Every input is tied low. One tie cell holds the NAND2, NOR2, INV and BUF
+inputs and the flip-flops' D, SI and SE (17 inputs), and the other holds
+the AOI22, OAI21, AO22 and XOR2 inputs (13 inputs). Outputs are left
+open. A flip-flop's CLK is on the ungated clock: it joins the port's net
+before the tree is built, and the tree builder hangs it on an ungated
+cluster beside it. No register of the block has a reset pin, so a spare
+register that needs reset takes ``logic_reset`` through a spare gate into
+D, as the block's own registers do. SI and SE are tied low, so spare
+registers are outside the scan chains. A fix that uses one either leaves
+it out of scan, which is listed with the fix, or threads it into a chain
+in metal, with SE on ``scan_en`` and the chain's order and inversion
+updated in the scan shift simulation.
+
+A fix cuts the tie wire of each input that it uses, routes the new signals
+on M1 to M7 and connects the outputs. Cells, their places and the fill
+stay as they are, which is what sign-off's ``frozen`` check holds with
+``base_layers`` against the released layout.
+
+The clusters are placed after global placement and before the clock tree
+(flow/spares.tcl), while the function's cells can still move out of their
+way. The register tier, the scheduler and the leaf logic take most fixes,
+so every 20 um square that holds more than 150 cells of ``u_tier_regs``,
+``u_scheduler`` or ``u_leaf`` gets a cluster at its centre. Elsewhere the
+lattice is 40 um. Each lattice point takes the nearest free span of a row
+within half its pitch, clear of taps and end caps, and no spare lies in
+the 68 rows that the reduced outline gives up. The clusters are fixed.
+Gates, tie cells and tie nets are marked do-not-touch, so that resizing
+and every repair leave them alone. The flip-flops are not marked, because
+the tree builder moves their clock pins, but they are fixed and lie on no
+timed path. The reduced outline moves only the cells of the strip, so the
+spares keep their places there.
+
+Run 30 placed 51 clusters, 35 of them in the late-fix squares: 663 spare
+cells and 102 tie cells, or 98.1 um². The spare cells are 1.23% of the
+54,033 function cells of the placed design, taps aside. Spare cells count
+in both utilizations. Sign-off's ``structure``,
+``equiv`` and ``crossings`` checks pass with the spares unlisted, since
+their outputs drive nothing. The floorplan check holds the spares' share,
+their fixed places below the strip, their ties, and their absence from the
+chains.
 
 Clock tree
 ==========
