@@ -1446,6 +1446,76 @@ The calibrated estimate gives clock wires twice the resistance of M5, and
 under it the skew misses the limit at both corners. The tree has not yet
 been routed, so the routed figures are open.
 
+Fanout limit
+============
+
+The constraints limit every net to 32 loads. The resizer meets the limit
+wherever it repairs design rules: in timing-driven global placement and
+the repair after it, after global routing, and in the repair round and the
+touch-up. Sign-off holds every net of the final layout to the same limit,
+clock nets included.
+
+The resizer splits a net over the limit by place. It halves the box around
+the loads across its longer side until no part holds more than 32 loads.
+From the smallest parts up, each group of up to 32 loads gets a buffer of
+the lowest drive at the group's load nearest the driver, and the buffer's
+own net is then repaired for slew and capacitance. A remainder of fewer
+than 16 loads passes up to the enclosing part, and the groups' buffers
+become loads of the next level until the driver itself meets the limit.
+
+The widest nets of the register tier set the scale. Each entry select
+(``sort_entry``) drives 251 word-bit muxes, the 128 bits of the top word
+and the 123 of the root word, and one shared term of the root-word input
+drives 984 gates, 123 in each of the eight entries. Without a limit,
+placement buffered that term with one driver for up to 136 loads (run 28).
+
+The placement estimate of the far load's slew parts from the extraction as
+a net widens. Against run 14's extraction, for the 1,000 signal nets of
+largest wire delay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 36 30
+
+   * - loads
+     - nets
+     - extracted over estimated slew, median (largest)
+     - slowest extracted slew
+   * - 1 to 16
+     - 559
+     - 1.03 (1.87)
+     - 332.7 ps
+   * - 17 to 32
+     - 236
+     - 1.21 (1.93)
+     - 270.2 ps
+   * - 33 to 64
+     - 167
+     - 1.22 (2.11)
+     - 273.5 ps
+   * - 65 to 96
+     - 35
+     - 1.40 (2.04)
+     - 255.0 ps
+   * - over 96
+     - 3
+     - 1.91 (3.98)
+     - 283.0 ps
+
+The estimate holds its ratio up to 64 loads and loses it beyond. The nets
+on which runs 26 and 27 found the estimate and the extraction apart had
+118 to 125 and 66 loads. The limit is set at about half the smallest of
+them. It stays above the clock tree's sizes (24 sinks on a cluster driver,
+12 drivers on a tap, 6 taps on a branch), so the tree is built as before
+and its nets meet the limit. No clock net of run 28's final layout had
+more than 24 loads.
+
+The repair round's split of slow nets (``split_slow_nets`` in
+flow/eco_steps.tcl) still takes a net of more than 24 loads whose
+extracted slew at a load passes 288 ps, 90% of the libraries' 320 ps.
+Under the limit only nets of 25 to 32 loads can qualify. On run 28's
+routed layout the slowest of them read 246.1 ps.
+
 Repair after routing
 ====================
 

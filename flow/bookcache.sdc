@@ -50,6 +50,13 @@ if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
 }
 set_load 4 [all_outputs]
 
+# fanout
+# Without a limit, placement drove up to 136 loads from one buffer (run 28),
+# and on nets of over 64 loads the routed slew read up to four times the
+# placement estimate (run 14). Clock nets hold at most 24 sinks, so the
+# limit holds on them too.
+set_max_fanout 32 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

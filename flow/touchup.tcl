@@ -45,9 +45,10 @@ report_worst_slack -min -digits 1
 
 # A later round ends the touch-up if the routes it reads break no limit.
 # sta::max_slew_violation_count and sta::max_capacitance_violation_count
-# count pins over each limit at every corner. The constraints set no fanout
-# limit, and sta::max_fanout_violation_count stopped this session with a
-# segmentation fault in run 19.
+# count pins over each limit at every corner. Fanout is not counted:
+# sta::max_fanout_violation_count stops with a segmentation fault once the
+# extraction is read and timed (run 19, and again with the fanout limit
+# set), and the repair_design of every round that repairs meets the limit.
 proc write_status {text} {
   set file [open $::env(TOUCHUP_STATUS) w]
   puts $file $text

@@ -38,7 +38,7 @@ Weaknesses, not misses:
 - Hold repair after the clock tree stops at its 5% buffer cap (run 28, Layout).
 - The chain engine repeats the deep stage's root decode, left as it was reviewed (rtl/bookcache_chain.sv).
 - The reduced outline reaches 57.7% utilization, above 55% (specification, Reduced outline).
-- The split of slow nets groups loads by x alone, and no fanout limit is set (run 28, Split of slow nets).
+- The split of slow nets after routing groups loads by x alone (run 28, Split of slow nets). The constraints now limit every net to 32 loads, judged only up to global route (run 28f).
 
 The figures below are from release run 28.
 
