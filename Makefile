@@ -86,7 +86,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(FLOORPLAN_STAMP)
 	cp $(RESULTS)/2_floorplan.odb $@
 
 PLACED_STAMP := $(call content_stamp,$(STAMPS)/placed.sha, \
-	flow/place.tcl flow/spares.tcl flow/macro_hold.tcl flow/resize.tcl flow/detail_place.tcl flow/scan.tcl, \
+	flow/place.tcl flow/spares.tcl flow/macro_hold.tcl flow/hold_steps.tcl flow/resize.tcl flow/detail_place.tcl flow/scan.tcl, \
 	$(call stamp_of,floorplan))
 $(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(PLACED_STAMP)
 	$(FLOW) do-place
@@ -115,11 +115,13 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(CTS_STAMP) | $(BUILD)/placed.checked
 # With parasitics from the global routes, the hold margin drops from the
 # 20 ps kept for the placement estimate to 8 ps. Setup repair takes the worst
 # 5% of the failing endpoints: over all 5,667 it passed 900 endpoints in
-# 35 minutes, the last 200 of them without gain.
+# 35 minutes, the last 200 of them without gain. The sram inputs then get
+# their own hold margin (flow/post_grt.tcl).
 GRT_SETTINGS := HOLD_SLACK_MARGIN=8 TNS_END_PERCENT=5
-GRT_STAMP := $(call content_stamp,$(STAMPS)/grt.sha,,$(call stamp_of,cts) $(GRT_SETTINGS))
+GRT_STAMP := $(call content_stamp,$(STAMPS)/grt.sha,flow/post_grt.tcl flow/hold_steps.tcl, \
+	$(call stamp_of,cts) $(GRT_SETTINGS))
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(GRT_STAMP)
-	$(FLOW) do-5_1_grt $(GRT_SETTINGS)
+	$(FLOW) do-5_1_grt $(GRT_SETTINGS) POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/post_grt.tcl
 	cp $(RESULTS)/5_1_grt.odb $@
 
 ROUTED_STAMP := $(call content_stamp,$(STAMPS)/routed.sha,flow/pre_route.tcl,$(call stamp_of,grt))
@@ -186,7 +188,8 @@ $(BUILD)/touchup.odb: $(BUILD)/eco.odb $(TOUCHUP_STAMP)
 # the same outline and pins, so nothing is placed or routed again
 # (flow/vt_swap.tcl)
 VTSWAP_STAMP := $(call content_stamp,$(STAMPS)/vtswap.sha, \
-	flow/touchup_extract.tcl flow/vt_swap.tcl flow/eco_steps.tcl,$(call stamp_of,touchup))
+	flow/touchup_extract.tcl flow/vt_swap.tcl flow/eco_steps.tcl flow/clock_skew.tcl flow/clock_levels.tcl, \
+	$(call stamp_of,touchup))
 $(BUILD)/vtswap.odb: $(BUILD)/touchup.odb $(VTSWAP_STAMP)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/touchup_extract.tcl RUN_LOG_NAME_STEM=5_vtswap_extract \
 		TOUCHUP_IN=$(RESULTS)/5_touchup.odb TOUCHUP_SPEF=$(RESULTS)/5_touchup.spef

@@ -310,3 +310,70 @@ proc clock_early_rounds {block db sinks skew} {
   }
   return $sinks
 }
+
+# Vt trim on final routes (flow/vt_swap.tcl)
+# Each round takes every driver of a sink whose early arrival is more than
+# the target ahead of the latest late arrival, at either corner, one Vt
+# slower: SL to L, L to R, at the same size. Clock gates are included, since
+# run 28's earliest sinks sat under a clock gate. A round that does not
+# lower the worse corner's skew is undone, and the rounds end. Returns the
+# swapped cells, each with its former master.
+proc clock_vt_slower {master} {
+  if {[regexp {^((BUF|ICG).*_ASAP7_75t_)SL$} $master -> stem]} {
+    return ${stem}L
+  }
+  if {[regexp {^((BUF|ICG).*_ASAP7_75t_)L$} $master -> stem]} {
+    return ${stem}R
+  }
+  return ""
+}
+
+proc clock_vt_trim {block db target} {
+  set sinks [clock_sinks]
+  set skew [clock_skew_report "before the Vt trim" $sinks]
+  set kept {}
+  for {set round 0} {$round < $::clock_skew_rounds && $skew > $target} {incr round} {
+    set early_drivers {}
+    foreach {corner index} {slow 2 fast 4} {
+      lassign [clock_skew_of $sinks $index] corner_skew earliest latest
+      if {$corner_skew <= $target} {
+        continue
+      }
+      foreach sink $sinks {
+        if {[lindex $sink [expr {$index + 1}]] < $latest - $target} {
+          dict set early_drivers [lindex $sink 1] 1
+        }
+      }
+    }
+    set swapped {}
+    foreach name [dict keys $early_drivers] {
+      set inst [$block findInst $name]
+      set old [[$inst getMaster] getName]
+      set new [clock_vt_slower $old]
+      if {$new ne "" && [$db findMaster $new] ne "NULL"} {
+        $inst swapMaster [$db findMaster $new]
+        dict set swapped $name $old
+      }
+    }
+    if {[dict size $swapped] == 0} {
+      puts "vtswap: Vt trim round $round: no driver of an early sink left to slow"
+      break
+    }
+    set new_sinks [clock_sinks]
+    set new_skew [clock_skew_report "after Vt trim round $round ([dict size $swapped] drivers slowed)" $new_sinks]
+    if {$new_skew >= $skew} {
+      dict for {name old} $swapped {
+        [$block findInst $name] swapMaster [$db findMaster $old]
+      }
+      puts "vtswap: Vt trim round $round undone, [format %.1f $new_skew] ps is no better"
+      break
+    }
+    dict for {name old} $swapped {
+      lappend kept [list [$block findInst $name] $old]
+    }
+    set sinks $new_sinks
+    set skew $new_skew
+  }
+  puts [format "vtswap: clock skew %.1f ps after the Vt trim, target %.1f ps" $skew $target]
+  return $kept
+}

@@ -19,10 +19,16 @@ proc microns {value} {
   return [ord::dbu_to_microns $value]
 }
 
+# Tree cells stay under the reduced outline's north edge. In run 28
+# clkbuf_branch_4 and clkbuf_tap_64 stood in the north strip at y 186.3 um,
+# and the reduced outline moved branch_4 and routed its nets again: the
+# root banks 1 and 3 then read their clock 13.1 ps later at FF and 14.4 ps
+# later at SS than on the base, and their inputs lost as much hold.
 proc place_cell {inst x y} {
   global core row_height site_width row_orient
+  set top [expr {[$core yMax] - ($::env(REDUCED_STRIP_ROWS) + 1) * $row_height}]
   set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
-  set y [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}]
+  set y [expr {max([$core yMin], min($y, $top))}]
   set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}]
   set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_height) * $row_height}]
   $inst setLocation $x $y

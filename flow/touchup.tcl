@@ -60,7 +60,7 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts "touchup: round $round reads $drv_count pins over a limit, setup [format %.1f [expr {$setup_slack * 1e12}]] ps,\
   hold [format %.1f [expr {$hold_slack * 1e12}]] ps"
-if {$round > 1 && $drv_count == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
+if {$round > 1 && $drv_count == 0 && $setup_slack >= 0 && $hold_slack >= 8e-12} {
   write_status clean
   exit 0
 }
@@ -70,21 +70,24 @@ set old_pins [all_net_pins $block]
 set before [cell_masters $block]
 
 # Slews keep the repair round's 10% margin. The first round repairs setup
-# under 10 ps and hold under 5 ps, to those margins. A later round repairs
-# only a miss that the last reroutes left, to the same margins, and the
+# under 10 ps and hold under 10 ps, to those margins. A later round repairs
+# only a miss that the last reroutes left, setup under 0 and hold under the
+# 8 ps that the hand-off margin asks at FF, to the same margins, and the
 # round after it reads the result. In run 19 a first round's setup repair to
 # 5 ps was undone by the reroutes on another endpoint, so setup keeps 10 ps.
+# In run 28 the second round read hold 1.5 ps below the first round's 5 ps
+# margin, and that round's 3.5 ps went to sign-off, so hold keeps 10 ps.
 # Setup is repaired first, before any cell is added, by master swaps on the
 # extracted parasitics (repair_setup_extracted in flow/eco_steps.tcl), which
-# may take hold down to its 5 ps margin, or to its present slack if lower.
+# may take hold down to the round's floor, or to its present slack if lower.
 # The resizer's setup repair read gains that its own estimate of the nets
 # it touched made (run 26: +10.3 ps after a round, -21.0 ps extracted), and
 # in the repair round, swaps made after insert_buffer read gains that the
 # extraction did not hold (run 27). Slews and hold follow.
 set setup_floor [expr {$round == 1 ? 10e-12 : 0}]
-set hold_floor [expr {$round == 1 ? 5e-12 : 0}]
+set hold_floor [expr {$round == 1 ? 10e-12 : 8e-12}]
 if {$setup_slack < $setup_floor} {
-  repair_setup_extracted touchup_$round 10e-12 5e-12 200
+  repair_setup_extracted touchup_$round 10e-12 $hold_floor 200
   # The swaps leave the resizer's parasitics out of step, which stops
   # repair_design (EST-0104, as in the repair round at commit cfe3345); they
   # keep every pin, so the extraction still holds for every net.
@@ -95,7 +98,7 @@ repair_design -slew_margin 10
 # second-round output, 11 of them were placed so and legalized.
 split_slow_nets touchup_$round
 if {[sta::worst_slack_cmd min] < $hold_floor} {
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 1 -verbose
 }
 puts "touchup: after repair"
 report_check_types -max_slew -max_capacitance -violators

@@ -60,15 +60,27 @@ proc undo_swaps {changes} {
   }
 }
 
+# clock skew on the final routes
+# The repair round's skew rounds read the routes that it then replaces. In
+# run 28 they left 69.9 ps at SS, and the same tree read 76.1 ps once its
+# clock nets were routed again (each sink moved by 2.9 ps rms, 10 ps at
+# most). These routes are the final ones, so the drivers of the early
+# sinks are slowed here by Vt alone, which keeps their outline, pins and
+# routes. On run 28's final database three such swaps took the skew at SS
+# from 76.1 to 70.9 ps, with setup and hold 0.1 ps lower.
+source $::env(FLOW_DIR)/clock_skew.tcl
+set clock_swaps [clock_vt_trim $block $db 72.0]
+
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts "vtswap: before, setup [ps $setup] ps, hold [ps $hold] ps"
 set swapped {}
 
 # setup: L or R to SL on the worst path
-# Hold may fall to the lower of its present slack and 5 ps, no further.
+# Hold may fall to the lower of its present slack and the 8 ps that
+# sign-off needs at FF, no further.
 set setup_margin 3e-12
-set hold_limit [expr {min($hold, 5e-12)}]
+set hold_limit [expr {min($hold, 8e-12)}]
 for {set step 1} {$step <= 40 && $setup < $setup_margin} {incr step} {
   set changes [swap_worst_path max {L SL R SL}]
   if {[llength $changes] == 0} {
@@ -92,8 +104,10 @@ for {set step 1} {$step <= 40 && $setup < $setup_margin} {incr step} {
 # The touch-up's third round is taken without another extraction, so a hold
 # miss that its reroutes leave is mended here where the path has a cell to
 # slow. A scan path from QN straight to SI has none. Setup may fall to the
-# lower of its present slack and its 3 ps margin, no further.
-set hold_margin 3e-12
+# lower of its present slack and its 3 ps margin, no further. An sram
+# address input whose setup slack at SS leaves no room for a buffer (run 28:
+# u_leaf_bank2 addr_in[3], hold 6.7 ps, setup 15.7 ps) has only this step.
+set hold_margin 8e-12
 set setup_limit [expr {min($setup, $setup_margin)}]
 for {set step 1} {$step <= 40 && $hold < $hold_margin} {incr step} {
   set changes [swap_worst_path min {SL L L R}]
@@ -118,6 +132,7 @@ if {$hold < 0} {
   utl::warn FLW 971 "vtswap: hold reads [ps $hold] ps after the swaps"
 }
 
+lappend swapped {*}$clock_swaps
 puts "vtswap: [llength $swapped] cells swapped, setup [ps [sta::worst_slack_cmd max]] ps,\
   hold [ps [sta::worst_slack_cmd min]] ps"
 foreach change $swapped {
