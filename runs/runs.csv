@@ -44,3 +44,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 28,two chain engines; TIER_ENTRIES 8,release run (make signoff at 0e09688 from an empty build; 3 h 20 min),0.0041,0.0,0.0035,0,0 (routing check),7492.1,51476 synthesized,SIGNOFF PASS 28 passed; global route 810353 um no overflow; detailed route 703147 um; touch-up -36.2 to +10.0 (112 swaps) then +0.1 ps extracted; Vt-swap 50 cells to +4.1 ps; ir 1.41/2.58%; power 97.22 mW; own checks pass (clock 284.2/76.1 ps SS and 192.8/54.1 ps FF); SLVT 3.86%
 28r,two chain engines; TIER_ENTRIES 8,reduced outline from run 28's final database (whole sign-off run),0.0044,0.0,0.0035,0,0 (routing check),7492.1,,SIGNOFF PASS 29 passed; frozen 0 changes; ir 1.41/2.62%; utilization 57.7%; own checks pass (clock 284.2/76.1 ps SS and 192.8/54.1 ps FF); make pins and make accept pass (least port hold upd_data +53.9 ps at FF)
 28f,two chain engines; TIER_ENTRIES 8,global route trial of the fanout limit of 32 (make place and cts and global-route with 3 threads on run 28's synthesis and floorplan),-0.0002,-0.0003,0.0093,0,,,,no signal net over 32 loads at placement or global route (run 28: 411 and 413); 12763 buffers (run 28: 12455); standard cells and taps 7721.5 um2 (run 28: 7709.0); setup before the global-route repair -207.0 ps (run 28: -164.8 ps); not routed
+30,two chain engines; TIER_ENTRIES 8; spare cells,global route trial of the spare cells (make place and cts and global-route with 4 threads on run 28's synthesis and floorplan),0.0003,0.0,,0,,7814.0,,51 clusters and 663 spare cells (1.23% of the function's cells); placement +14.45 ps (run 28: +14.59 ps); global route 816092 um; base utilization 52.0% and reduced 57.1% at placement; not routed
