@@ -428,11 +428,12 @@ have a test or a run.
        run 28 (commit 0e09688) gives SIGNOFF PASS for both outlines,
        worst setup +4.1 ps at SS, so the same-book loop meets with at
        least that slack, and its bench reads 0.8239 chain mix, 0.9586
-       mix, 1.0 spread and 5 cycles. No run has reported the loop path
-       itself. A setup report of the loop at 8 entries, from the entry
+       mix, 1.0 spread and 5 cycles. The loop itself, from an entry
        register through the mux, the compares and the shift select back
-       into the entry, on a routed database, is left
-     - closed by runs 24 and 28, except the loop report (not run)
+       into an entry, reads +243.8 ps at SS on run 28's final layout with
+       its extracted parasitics (scripts/binding_paths.tcl, group
+       same-book loop).
+     - closed by runs 24 and 28
    * - A9
      - The edge at which a victim takes its new tag was not stated. Taken
        late, two back-to-back misses on one book take two entries.

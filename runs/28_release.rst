@@ -237,3 +237,17 @@ Not checked, and weak points
   (round 1 needed a second try on DRT-1231), so this run shows one
   outcome of the flow, not its spread.
 * The reduced outline sits at 57.7% utilization; sign-off's goals passed.
+
+Same-book loop
+==============
+
+The binding-path report (scripts/binding_paths.tcl) gained a group for
+the same-book loop after the release, and was run on run 28's final
+database with the slow view's parasitics::
+
+    same-book loop   5   243.8   103.1   100.6   103.1   200.7  u_sort/net15423 (37 loads)
+                     from u_tier_regs/g_entry[7].top_q[109]$_DFF_P_/QN to u_tier_regs/g_entry[6].top_q[14]$_DFF_P_/D, wire routed
+
+At 8 entries the loop has 243.8 ps of slack at SS. The worst path into
+the same entry bit comes from the top bank's read data on a miss
+(+18.6 ps), not from the loop.

@@ -55,6 +55,7 @@ set groups [list \
   "deep to leaf write registers" [list -to [data_pins u_scheduler/write_word*]] \
   "deep to egress" [list -to [data_pins u_egress/*]] \
   "ingress to lookup" [list -from [get_cells u_ingress/*] -to [data_pins u_tier_regs/*]] \
+  "same-book loop" [list -from [get_cells u_tier_regs/g_entry*.top_q*] -to [data_pins u_tier_regs/g_entry*.top_q*]] \
 ]
 
 proc um {value} {
