@@ -860,6 +860,20 @@ bus. The entry's data select is decoded from deep's registered state,
 because in run 14 the strobe fanned out to every bit of every entry
 (about 3,000 loads) and set the worst setup paths.
 
+The clock gates of W0, W1 and the free map groups are kept off the leaf
+read data in the same way. A gate's clock pin is ahead of its registers on
+the tree by the gate's own delay, so its enable has a shorter window than
+their data. In run 28, with the enables decoded from the read data, W0's
+gate had the worst setup slack of the block (+4.1 ps at SS) and the free
+map's gates followed at +10.7 ps. The gate of W0 opens on every step of
+deep, and the gate of W1 on every step that may split (an insert into a
+full target leaf with n < 4 and a block free). A step that writes nothing
+then loads a word into an empty write register, where it is never used,
+because a write register's word is read only while the register is valid.
+A free map group is clocked on every step that may take a block from it or
+free one into it, and otherwise loads its own value. The data inputs of
+these registers still follow the read data and keep the whole cycle.
+
 A chain engine's hop runs from the leaf read data through the engine's
 bank select and the fixed shift of the hop into its write register, which
 is shorter than deep's path into W0 through the leaf network. At the

@@ -91,8 +91,10 @@ module bookcache #(
 
   // free map
   logic            allocate;
+  logic            allocate_possible;
   logic [1:0]      allocate_bank;
   logic            release_block;
+  logic            release_possible;
   logic [9:0]      released;
   logic [3:0]      candidate_valid;
   logic [3:0][7:0] candidate_address;
@@ -261,8 +263,10 @@ module bookcache #(
     .leaf_best(leaf_best),
     .bank_data(bank_data),
     .allocate(allocate),
+    .allocate_possible(allocate_possible),
     .allocate_bank(allocate_bank),
     .release_block(release_block),
+    .release_possible(release_possible),
     .released(released),
     .candidate_valid(candidate_valid),
     .candidate_address(candidate_address),
@@ -295,8 +299,10 @@ module bookcache #(
     .logic_reset(logic_reset),
     .scan_en(scan_en),
     .allocate(allocate),
+    .allocate_possible(allocate_possible),
     .allocate_bank(allocate_bank),
     .release_block(release_block),
+    .release_possible(release_possible),
     .released(released),
     .candidate_valid(candidate_valid),
     .candidate_address(candidate_address),

@@ -3,8 +3,10 @@ module bookcache_free_map (
   input  logic            logic_reset,
   input  logic            scan_en,
   input  logic            allocate,
+  input  logic            allocate_possible,
   input  logic [1:0]      allocate_bank,
   input  logic            release_block,
+  input  logic            release_possible,
   input  logic [9:0]      released,
   output logic [3:0]      candidate_valid,
   output logic [3:0][7:0] candidate_address,
@@ -38,15 +40,17 @@ module bookcache_free_map (
     logic [31:0] group_q;
     logic [31:0] allocate_mask;
     logic [31:0] release_mask;
-    logic allocate_group;
-    logic release_group;
+    logic allocate_match;
+    logic release_match;
 
-    assign allocate_group = allocate & (allocated_index[9:5] == g[4:0]);
-    assign release_group = release_block & (released_index[9:5] == g[4:0]);
-    assign allocate_mask = allocate_bit & {32{allocate_group}};
-    assign release_mask = release_bit & {32{release_group}};
+    assign allocate_match = (allocated_index[9:5] == g[4:0]);
+    assign release_match = (released_index[9:5] == g[4:0]);
+    assign allocate_mask = allocate_bit & {32{allocate & allocate_match}};
+    assign release_mask = release_bit & {32{release_block & release_match}};
 
-    assign group_enable = allocate_group | release_group | logic_reset;
+    // the enable is kept off the leaf read data, and a group clocked without
+    // an allocation or a free loads its own value
+    assign group_enable = (allocate_possible & allocate_match) | (release_possible & release_match) | logic_reset;
 
     bookcache_clock_gate u_clock_gate (
       .clk(clk),

@@ -50,8 +50,10 @@ module bookcache_scheduler #(
   input  logic [3:0][255:0]       bank_data,
 
   output logic                    allocate,
+  output logic                    allocate_possible,
   output logic [1:0]              allocate_bank,
   output logic                    release_block,
+  output logic                    release_possible,
   output logic [9:0]              released,
   input  logic [3:0]              candidate_valid,
   input  logic [3:0][7:0]         candidate_address,
@@ -119,8 +121,11 @@ module bookcache_scheduler #(
   logic have_data;
   logic new_leaf;
   logic inserts;
+  logic removes;
   logic may_allocate;
   logic may_chain;
+  logic may_split;
+  logic may_empty;
   logic backward_first;
   logic any_free;
   logic split_ok;
@@ -147,6 +152,7 @@ module bookcache_scheduler #(
   logic discarding;
   logic chain_start;
   logic [1:0] load;
+  logic [1:0] load_possible;
   logic [1:0][9:0] load_block;
   logic [1:0][255:0] load_word;
   logic [9:0] new_block;
@@ -239,10 +245,13 @@ module bookcache_scheduler #(
   assign have_data = leaf_arriving | leaf_held;
   assign new_leaf = (leaf_count == 3'd0);
   assign inserts = (deep_leaf_op == LEAF_INSERT) | (deep_leaf_op == LEAF_ADD);
+  assign removes = (deep_leaf_op == LEAF_TAKE) | (deep_leaf_op == LEAF_DELETE);
   assign any_free = |candidate_valid;
   assign split_ok = (leaf_count != 3'd4) & any_free;
   assign may_allocate = inserts & (new_leaf | (current_full & (leaf_count != 3'd4)));
   assign may_chain = inserts & ~new_leaf & current_full & ~split_ok & (~last_leaf | earlier_room);
+  assign may_split = inserts & ~new_leaf & current_full & split_ok;
+  assign may_empty = removes & ~new_leaf & (current_fill == 4'd1);
   assign backward_first = ~later_room & earlier_room;
   assign leaf_step = deep_valid & ((deep_op == DEEP_REFILL) | (deep_op == DEEP_DEMOTE) | (deep_op == DEEP_ACCESS));
 
@@ -319,6 +328,7 @@ module bookcache_scheduler #(
 
   assign new_block = {candidate_address[allocate_bank], allocate_bank};
   assign allocate = do_split | (do_new & any_free);
+  assign allocate_possible = step_go & (new_leaf | may_split);
 
   // leaf words to write
   always_comb begin
@@ -396,6 +406,7 @@ module bookcache_scheduler #(
 
   // frees, one a cycle
   assign release_block = do_empty | clear_step;
+  assign release_possible = (step_go & may_empty) | clear_step;
   assign released = current_block;
 
   // chain engines
@@ -567,11 +578,18 @@ module bookcache_scheduler #(
   end
 
   // write registers
+  // The gates open on any step that may load, from registered state alone, so
+  // that their enables stay off the leaf read data. Deep does not step while W1
+  // holds an unwritten word, and a word loaded by a step that writes nothing
+  // stays invalid.
+  assign load_possible[0] = step_go;
+  assign load_possible[1] = step_go & may_split;
+
   for (genvar s = 0; s < 2; s++) begin : g_write
     logic word_enable;
     logic word_clk;
 
-    assign word_enable = load[s] | logic_reset;
+    assign word_enable = load_possible[s] | logic_reset;
 
     bookcache_clock_gate u_clock_gate (
       .clk(clk),
@@ -614,11 +632,16 @@ module bookcache_scheduler #(
     end
   end
 
-  // write registers never overflow, one read a bank, chains end, one event a packet
+  // write registers never overflow, gates cover their loads, one read a bank, chains end, one event a packet
   always_ff @(posedge clk) begin
     if (!logic_reset) begin
       assert (!(load[0] && write_valid[0] && !write_now[0]));
       assert (!(load[1] && write_valid[1] && !write_now[1]));
+      assert (!(load_possible[1] && write_valid[1] && !write_now[1]));
+      assert (!(load[0] && !load_possible[0]));
+      assert (!(load[1] && !load_possible[1]));
+      assert (!(allocate && !allocate_possible));
+      assert (!(release_block && !release_possible));
       assert (!(|(leaf_read & leaf_write)));
       assert (!(write_valid[0] && write_valid[1] && (write_block[0] == write_block[1])));
       assert (!(sort_advance && deep_valid && !done));
