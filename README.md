@@ -20,11 +20,20 @@ Release 1.1 adds the chain engines, with the register tier cut from 12 to 8 entr
 
 ## Status
 
-Release 1.1 is the signed-off design. Main also holds the lock update, by which the limits gain the goal `bench_chain_mix_rate` at least 0.8 (run 28 reads 0.8239), and the flow commits cfe3345 and 4b97925, which move the repair round's swaps ahead of any added cell and read the extraction again after them. No whole run has proven them yet, only partial sessions (run 27, Trial on run 26's routed database).
+Release 1.1 is the signed-off design. Main holds the work toward release 1.2, none of it yet in a whole run:
 
-Run 29, a whole reference run of main's head: under way.
+- the lock update, by which the limits gain the goal `bench_chain_mix_rate` at least 0.8 (run 28 reads 0.8239);
+- the flow commits cfe3345 and 4b97925, which move the repair round's swaps ahead of any added cell and read the extraction again after them (run 29 below);
+- spare cells for metal-only changes, 51 clusters of 13 cells, 663 spare cells or 1.23% of the function's cells and 98.1 um2 (specification, Spare cells; run 30, to global route);
+- a fanout limit of 32 loads in the constraints (run 28f, to global route);
+- hold buffers at the sram inputs after global routing, hold floors of 8 ps after routing, and a Vt trim of the clock on the final routes (commit 51f3ba6);
+- clock-gate enables of the leaf write registers and the free map from registered state, off the leaf read data that set run 28's worst path (commit c76c584).
 
-No target of the specification is open, and signoff/pending lists nothing. The RTL was frozen at commit 5a46657 and has changed since for the entry data select (commit 6f92327) and the chain engines (review finding A1).
+The specification sets hand-off margins beyond the targets for release 1.2 (setup at least +15 ps at SS, hold at least +8 ps at FF, skew at most 75 ps), to be read from its release run.
+
+Run 29, a whole reference run of main's head at 252c86b on the base outline: under way.
+
+No target that sign-off measures is open, and signoff/pending lists nothing. The floorplan check prints the reduced outline's utilization band (55% +- 2) as a listed miss, since the strip stays at its 68 rows. The RTL was frozen at commit 5a46657 and has changed since for the entry data select (commit 6f92327), the chain engines (review finding A1) and the clock-gate enables (commit c76c584).
 
 Weaknesses, not misses:
 
@@ -37,7 +46,7 @@ Weaknesses, not misses:
 - A hold miss from a scan flop's QN straight to the next SI has no cell to slow (run 23, Fix).
 - Hold repair after the clock tree stops at its 5% buffer cap (run 28, Layout).
 - The chain engine repeats the deep stage's root decode, left as it was reviewed (rtl/bookcache_chain.sv).
-- The reduced outline reaches 57.7% utilization, above 55% (specification, Reduced outline).
+- The reduced outline reaches 57.7% utilization in run 28 and 57.1% at placement with the spare cells in run 30, above the band of 55% +- 2 (specification, Reduced outline).
 - The split of slow nets after routing groups loads by x alone (run 28, Split of slow nets). The constraints now limit every net to 32 loads, judged only up to global route (run 28f).
 
 The figures below are from release run 28.
