@@ -79,7 +79,7 @@ The test command, which CI runs, is
 
     make check
 
-It runs `signoff run signoff/bookcache.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, then `signoff run --early` on the placed database, the floorplan and scan check and the own four-state, scan shift and SLVT checks, each with its failing demonstration. It passed in 12 min 50 s at commit 856211d.
+It runs `signoff run signoff/bookcache.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, then `signoff run --early` on the placed database, the floorplan and scan check and the own four-state, scan shift and SLVT checks, each with its failing demonstration. It passed in 19 min 51 s at commit c76c584, beside a whole run on eight threads (12 min 50 s at 856211d on a quieter machine).
 
 Each flow stage has a target (`make synth` to `make final`) that keeps its database in build/, a link to a cache folder, and runs again when a stamp of its inputs' contents changes. `make signoff` builds and signs off both outlines, with the own checks and the top level's acceptance, `make views` writes the hand-off views, and `make model` runs the Murphi models outside CI.
 
