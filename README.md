@@ -41,6 +41,7 @@ Weaknesses, not misses:
 
 - Setup, hold and skew margins are thinner than release 1.0.1's +14.3 ps, +8.0 ps and 72.4 ps (run 28, Not checked, and weak points).
 - The Vt-swap stage still gave the last 4.0 ps of setup (run 28, Layout).
+- A touch-up reroute loses the swaps' gain on nets whose cells the legalizer moved (9.5 of 9.9 ps in run 28) and, spread, on rerouted neighbours; keeping the moved nets' guides did not raise the worst slack in a replay (run 28t).
 - Swaps made after the split of slow nets gain only on the estimate, for a cause not traced (run 27, Trial on run 26's routed database).
 - Detailed routing does not repeat, and DRT-1231 stopped a first try in runs 19, 20, 26 and 28 (run 28, Layout).
 - A touch-up round that crashes ends the touch-up with that round's input (run 27, The fix).
