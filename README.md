@@ -33,7 +33,7 @@ The specification sets hand-off margins beyond the targets for release 1.2 (setu
 
 Run 29, a whole reference run of main's head at 252c86b on the base outline, gives SIGNOFF PASS with setup +9.6 ps at SS and no Vt-swap repair, hold +5.0 ps at FF and skew 74.8 ps at SS, so commits cfe3345 and 4b97925 hold (run 29).
 
-Run 31, one `make signoff` of both outlines at commit c76c584 from an empty build, which holds all of the above: under way.
+Run 31, one `make signoff` of both outlines at commit c76c584 from an empty build, which holds all of the above, is under way. Its base outline gives SIGNOFF PASS (28 passed) with setup +15.5 ps at SS, hold +7.9 ps at FF (0.1 ps short of the hand-off margin), static drop 2.58% and 97.48 mW, and the Vt-swap stage made no setup repair. The reduced outline, the own checks, `make views` and `signoff run --release` had not finished when this was written.
 
 No target that sign-off measures is open, and signoff/pending lists nothing. The floorplan check prints the reduced outline's utilization band (55% +- 2) as a listed miss, since the strip stays at its 68 rows. The RTL was frozen at commit 5a46657 and has changed since for the entry data select (commit 6f92327), the chain engines (review finding A1) and the clock-gate enables (commit c76c584).
 
