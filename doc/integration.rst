@@ -216,8 +216,8 @@ same files.
 The macros have a typical timing view only, so figures in the Liberty
 view that pass through a macro are estimates.
 
-The views of both outlines of run 28 (runs/28_release.rst, commit
-0e09688, release 1.1) were written by ``make signoff`` and ``make views`` from the
+The views of both outlines of run 31 (runs/31_release.rst, commit
+c76c584, release 1.2) were written by ``make signoff`` and ``make views`` from the
 final databases of that run. On those databases the sign-off command ran
 every check of both configurations (SIGNOFF PASS for both), the own
 clock, scan shift, reset and SLVT checks ran on both, and ``make pins``
@@ -260,7 +260,7 @@ antennas across the block's edge, the supply connection at the bumps or
 timing of the chip's own paths. The port figures rest on the Liberty
 model and on the typical-only SRAM views, so they are estimates.
 
-The figures below come from run 28's reduced abstract (commit 0e09688),
+The figures below come from run 31's reduced abstract (commit c76c584),
 one corner a session.
 
 .. list-table::
@@ -275,36 +275,36 @@ one corner a session.
      - hold slack FF (ps)
    * - ``upd_valid``
      - 450
-     - 451.3
-     - 570.3
-     - 145.4
-     - 84.9
+     - 473.6
+     - 604.1
+     - 154.0
+     - 81.8
    * - ``upd_data``
      - 450
-     - 460.1
-     - 623.1
-     - 88.3
-     - 53.9
+     - 547.2
+     - 658.2
+     - 88.9
+     - 50.6
    * - ``upd_ready``
      - 450
-     - 614.4
-     - 697.7
-     - 181.6
-     - 95.3
+     - 581.4
+     - 677.4
+     - 211.7
+     - 111.5
    * - ``evt_valid``
      - 550
-     - 542.3
-     - 603.8
-     - 158.6
-     - 89.1
+     - 559.2
+     - 612.0
+     - 135.8
+     - 76.9
    * - ``evt_data``
      - 550
-     - 379.7
-     - 527.7
-     - 145.6
-     - 74.7
+     - 420.3
+     - 535.9
+     - 129.3
+     - 71.1
 
-Run 28's reduced abstract passes every part of the check. The 230 signal
+Run 31's reduced abstract passes every part of the check. The 230 signal
 pins equal the base abstract's, no shape lies above the north edge, and
 all 230 boundary pins are reached by global routes without overflow.
 Run 16's abstract, timed with both corners in one session, had read

@@ -1083,10 +1083,12 @@ placement. The die of the reduced outline is 285.66 um by 186.30 um.
 Sign-off holds both outlines to their die-area goals, at most 58,500 um²
 for the base die (signoff/bookcache.limits.toml) and at most 53,219 um²
 for the reduced die (signoff/bookcache_reduced.toml). The chain engines
-came after the strip was derived. With them and 8 entries, sign-off
-reads 52.5% utilization in the base outline and 57.7% in the reduced
-outline in release run 28, above the 55% derived here, while both dies
-stay within their goals.
+came after the strip was derived. With them, 8 entries and the spare
+cells, sign-off reads 52.7% utilization in the base outline and 58.0% in
+the reduced outline in release run 31 (release run 28, without spares:
+52.5% and 57.7%), above the 55% derived here, while both dies stay within
+their goals. The floorplan check prints the reduced band as a listed
+miss.
 
 Macros
 ------
@@ -1296,9 +1298,10 @@ the tree builder moves their clock pins, but they are fixed and lie on no
 timed path. The reduced outline moves only the cells of the strip, so the
 spares keep their places there.
 
-Run 30 placed 51 clusters, 35 of them in the late-fix squares: 663 spare
-cells and 102 tie cells, or 98.1 um². The spare cells are 1.23% of the
-54,033 function cells of the placed design, taps aside. Spare cells count
+Release run 31 placed 52 clusters, 35 of them in the late-fix squares:
+676 spare cells and 104 tie cells, or 100.1 um². The spare cells are
+1.24% of the function cells of the placed design, taps aside (run 30,
+before the fanout limit and the new enables: 51 clusters, 1.23%). Spare cells count
 in both utilizations. Sign-off's ``structure``,
 ``equiv`` and ``crossings`` checks pass with the spares unlisted, since
 their outputs drive nothing. The floorplan check holds the spares' share,

@@ -47,3 +47,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 30,two chain engines; TIER_ENTRIES 8; spare cells,global route trial of the spare cells (make place and cts and global-route with 4 threads on run 28's synthesis and floorplan),0.0003,0.0,,0,,7814.0,,51 clusters and 663 spare cells (1.23% of the function's cells); placement +14.45 ps (run 28: +14.59 ps); global route 816092 um; base utilization 52.0% and reduced 57.1% at placement; not routed
 29,two chain engines; TIER_ENTRIES 8,reference run of 252c86b on the base outline (stages to routing from run 28 by content stamps; repair round onward with 8 threads),0.0096,0.0,0.0050,0,0 (routing check),7495.5,51476 synthesized,SIGNOFF PASS 27 passed (lock not applicable); touch-up -16.0 to +11.0 then -1.8 then +9.6 ps extracted; Vt-swap nothing to do; ir 2.58%; power 97.29 mW; wire 703574 um; own checks pass (clock 283.1/74.8 ps SS and 192.8/54.9 ps FF); SLVT 4.74%
 28t,two chain engines; TIER_ENTRIES 8,trace of run 28's touch-up round 1 by mixed extractions and two replays with 3 threads,-0.0009,,0.0027,0,0 (router),,,9.5 of 9.9 ps lost on 37 nets of cells moved by legalization (new low-layer routes); guides kept on them: those nets restored but -0.91 ps from neighbour reroutes; with Vt-only swaps left out of the reroute set -3.34 ps; not landed
+31,two chain engines; TIER_ENTRIES 8; spare cells; fanout limit 32; new gate enables,release run (make signoff at c76c584 from an empty build; 4 h 2 min),0.0155,0.0,0.0079,0,0 (routing check),7634.5,51600 synthesized,SIGNOFF PASS 28 passed; reduced SIGNOFF PASS 29 passed (setup +15.4 ps; hold +7.3 ps); 52 spare clusters; global route -0.13 ps; repair round -28.4 to +30.1 ps estimated; touch-up +8.5 then +15.5 ps extracted; Vt-swap and clock Vt trim nothing to do; ir 1.56/2.58% (reduced 2.62%); power 97.48 mW; wire 724175 um; own checks pass (clock 288.8/70.8 ps SS and 191.0/49.8 ps FF); SLVT 3.76%; least port hold +50.6 ps
