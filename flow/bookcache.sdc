@@ -30,10 +30,11 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # mode
 # The flow leaves scan_en free in functional mode, so that shift paths get
-# hold repair.
+# hold repair. In shift mode scan_en stays free too, so that its paths to
+# the scan flops' and clock gates' SE pins are timed at its 4 ns budget:
+# under launch-off-capture it switches between shift and capture, one shift
+# period ahead of the next edge.
 if {$mode eq "shift"} {
-  # shift mode: the scan enable is held high
-  set_case_analysis 1 [get_ports scan_en]
   # shift mode: the reset pin is held inactive
   set_case_analysis 1 [get_ports rst_n]
 } elseif {$in_signoff} {

@@ -4,8 +4,8 @@
 # session on a routed database
 # The platform, the libraries and the constraints are read at global level,
 # as the flow's own loader does, since the SDC keeps variables of its own.
-# The SDC that the final stage takes is written before the setting on
-# scan_en, which is the touch-up's own.
+# The SDC that the final stage takes is written before the setup setting
+# on scan_en, which is the repair sessions' own.
 proc open_routed {db_file sdc_file} {
   uplevel #0 {
     source $::env(PLATFORM_TCL)
@@ -18,12 +18,14 @@ proc open_routed {db_file sdc_file} {
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $sdc_file
 
-  # The flow's constraints leave scan_en free, so that shift paths get hold
-  # repair, and so they time paths from scan_en to the clock gates' SE pins.
-  # Sign-off holds scan_en by case analysis in both modes (0 in func, 1 in
-  # shift), so no path it times starts there; in run 19 those paths read
-  # -15.4 ps once extracted. The scan-enable nets' slews are still judged.
-  set_false_path -from [get_ports scan_en]
+  # The flow's constraints leave scan_en free and time its setup at the
+  # functional period, where it read -15.4 ps once extracted in run 19.
+  # Sign-off holds scan_en at 0 in func and times its setup only in shift,
+  # at 10 ns with its 4 ns budget, so setup from scan_en is not repaired
+  # here. Its hold is the same check in both modes (the same clock, minimum
+  # input delay and uncertainty), so it is repaired here as sign-off times
+  # it in shift.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # extracted parasitics, with the placement estimate for nets they lack

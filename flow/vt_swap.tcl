@@ -77,8 +77,9 @@ puts "vtswap: before, setup [ps $setup] ps, hold [ps $hold] ps"
 set swapped {}
 
 # setup: L or R to SL on the worst path
-# Hold may fall to the lower of its present slack and the 8 ps that
-# sign-off needs at FF, no further.
+# Hold may fall to the lower of its present slack and 8 ps, the hold
+# margin at FF that the specification asks for at hand-off (Margins at
+# hand-off); sign-off's own limit is a slack of at least 0.
 set setup_margin 3e-12
 set hold_limit [expr {min($hold, 8e-12)}]
 for {set step 1} {$step <= 40 && $setup < $setup_margin} {incr step} {
