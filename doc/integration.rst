@@ -94,17 +94,24 @@ Scan
    * - ``rst_n``
      - held high during shift
 
-Each flop of the block is on one of the eight chains, which are balanced
-to within one flop. At 8 register-tier entries synthesis gives 6,054 scan
-flops, so six chains hold 757 flops and two hold 756. The lengths of the
-scan-inserted netlist are those of the chain table of the trial placement
-at 8 entries, which has not been run. Scan cells have only an inverted output, so a chain may
+Each flop of the block except the three of the reset synchronizer is on
+one of the eight chains, which are balanced to within one flop. The
+delivered netlist has 6,054 scan flops: six chains hold 757 flops and two
+hold 756. Scan cells have only an inverted output, so a chain may
 invert. The flow writes a table of the chains with the length, polarity
 and end flops of each, and the pattern generator must take the order and
 polarity of each chain from it or from the scan-inserted netlist. Chain i
 runs between ``scan_in[i]`` and ``scan_out[i]``, which lie side by side on
-the south edge. Capture with ``scan_en`` low runs at the functional
-period, which the functional mode times.
+the south edge.
+
+The block supports launch-off-capture only. ``scan_en`` falls after the
+last shift edge and rises after the capture edge, at most 4 ns after an
+edge, and the next edge follows one shift period (10 ns) later. The shift
+mode times this, setup and hold at SS and FF, from ``scan_en`` to the SE
+pin of every scan flop and clock gate. The launch and capture edges with
+``scan_en`` low run at the functional period, which the functional mode
+times. Launch-off-shift is not supported, since no mode times ``scan_en``
+at the functional period.
 
 Power
 =====

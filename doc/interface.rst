@@ -81,7 +81,9 @@ loaded with 4 fF. The minimum input and output delay is 0 ps.
 ``scan_en`` must be low in functional operation. ``scan_in`` is then
 ignored. In the RTL ``scan_out`` is tied to zero. In the scan-inserted
 netlist it carries the last flop of each chain, and in functional
-operation it has no meaning.
+operation it has no meaning. While ``scan_en`` is high, ``upd_ready`` and
+``evt_valid`` have no meaning. The state after a shift is undefined, so
+functional operation starts with a reset.
 
 Packet format
 =============
@@ -228,7 +230,10 @@ them. Only the timing differs, and the table says where.
        register tier. Neither is held, and the events follow at
        consecutive edges.
    * - two packets on one book at consecutive edges, the first with deep
-       work (refill, demote, deep access or clear)
+       work (refill, demote, deep access or clear). A deep access is a
+       packet whose price is absent from a full top word and worse than
+       slot 3, on a book with leaves, or an add of such a price. On a book
+       without leaves such a modify or delete is top word only
      - The second waits in sort until the first leaves deep, then sees its
        result. Its event is later by the cycles it waited.
    * - packets on one book behind a chain
@@ -336,6 +341,7 @@ one edge later.
    * - F onwards
      - ``upd_ready`` stays low through two synchronizer cycles, one cycle
        of ``logic_reset`` and the 256 cycles of the init sweep, then rises.
+       ``upd_ready`` is first high at edge F+260.
        ``evt_valid`` stays low until the first event of a new packet
 
 A packet that transferred at or before R+2 and has no event sampled by

@@ -17,9 +17,10 @@ edge, in acceptance order, for the trigger block.
 
 The book is held in three tiers. The best four levels of each book form one
 128-bit top word in the top tier, which is read whole, sorted by a compare
-and insert-shift network and written back. Twelve books in flight are held
-in flops in a register tier, so that a second update to the same book
-forwards from the register instead of waiting for memory. Up to 32 further
+and insert-shift network and written back. The books in flight,
+``TIER_ENTRIES`` of them (8 by default), are held in flops in a register
+tier, so that a second update to the same book forwards from the register
+instead of waiting for memory. Up to 32 further
 levels of a book sit in the deep tier, in 8-level leaf blocks reached
 through a 128-bit root word per book. A tier scheduler moves levels between
 the tiers and arbitrates the leaf banks.
@@ -280,6 +281,9 @@ leaf to the next is a hop. Rule 6 with i < n-1 is a forward chain of
 n-1-i hops, which ends at the last leaf. A chain needs a full target leaf
 with either n = 4 or an empty pool, and rule 6 with i = n-1 is no chain.
 While blocks are free, a book under 36 levels therefore loses no level.
+Leaves are not merged, so the 1,024 blocks can hold as few as 1,024 deep
+levels. A discarded level is not restored, and later events of the book do
+not mark its absence.
 
 Delete
 ------
@@ -388,7 +392,8 @@ about 1,400 synthesized cells and 200 um². No case needs more than 8
 entries (BookCache design review, finding A8). With the engines, 12
 entries give 57,661 cells, and a trial placement at 12 read 53.5% of the
 base core and 58.8% of the reduced core, outside the bands of section
-Floorplan. ``bookcache`` has no other parameter.
+Floorplan. ``bookcache`` has no other parameter. The throughput targets
+are figures of the default of 8 entries.
 
 Memories
 ========
@@ -738,7 +743,10 @@ The pipeline holds a packet in these cases only.
   low.
 * Lookup holds a miss until a victim exists.
 * Sort holds while the packet in deep is on the same book and touches the
-  deep tier (refill, demote, deep access or clear).
+  deep tier (refill, demote, deep access or clear). A deep access is a
+  packet whose price is absent from a full top word and worse than slot 3,
+  on a book with leaves, or an add of such a price. On a book without
+  leaves such a modify or delete is top word only.
 * Deep holds when its leaf read met a pending write or an engine's read as
   the packet left sort, and issues the read again once no write register
   holds a write to that bank and no engine reads it.
@@ -756,13 +764,15 @@ Throughput
 ----------
 
 With books spread over the four banks, one packet is accepted every cycle.
-Write-backs run whenever an entry is dirty, not held and its banks are not
-being read, so after an idle time of twice ``TIER_ENTRIES`` cycles every
-entry is clean. A burst of ``TIER_ENTRIES`` misses on distinct books of one
-bank then runs without a hold, each at the latency of 5 edges, and only the
-next miss waits for a victim. The top and root banks are read only for a
-packet in lookup, never from the idle update port, so a dirty entry is not
-kept from its write-back while no packet arrives.
+The mix targets are for books spread over the four banks, as the spread
+target. Write-backs run whenever an entry is dirty, not held and its banks
+are not being read, so after an idle time of twice ``TIER_ENTRIES`` cycles
+after the last transfer every entry is clean. A burst of ``TIER_ENTRIES``
+misses on distinct books of one bank then runs without a hold, each at
+the latency of 5 edges, and only the next miss waits for a victim. The top
+and root banks are read only for a packet in lookup, never from the idle
+update port, so a dirty entry is not kept from its write-back while no
+packet arrives.
 
 On a book of four leaves with leaves 0 to 2 full and the pool empty, a
 demote into leaf 0 is a forward chain of three hops. It ends in leaf 3 when
@@ -997,7 +1007,7 @@ asynchronous clocks, and ``rst_n`` is the only asynchronous input.
      - ``scan_en`` = 0
    * - ``shift``
      - 10 ns
-     - ``scan_en`` = 1, ``rst_n`` = 1
+     - ``rst_n`` = 1, ``scan_en`` free at its 4 ns budget
 
 Both modes use a clock uncertainty of 35 ps for setup and 8 ps for hold.
 Derates of 5% apply, early and late, to cells and nets, and of 10% to the
@@ -1013,9 +1023,7 @@ ASAP7. Each chain takes one of eight strips of equal flop count, west to
 east. ``SDFHx1`` has only an inverted output, so a chain may invert. In
 the RTL, ``scan_out`` is tied to zero. At 8 entries synthesis gives 6,057
 flops. The three of the reset synchronizer are left out of scan, so the
-6,054 scan flops give six chains of 757 flops and two of 756. The chain
-lengths of the scan-inserted netlist are taken from the trial placement at
-8 entries, which has not been run.
+6,054 scan flops give six chains of 757 flops and two of 756, as delivered.
 
 Once the clock tree is built, each chain keeps its flops and ports but is
 reordered from the latest clock arrival to the earliest, in steps of
@@ -1566,10 +1574,10 @@ once routed and extracted.
 
 The repair round repairs the nets it changes on the placement estimate. A
 touch-up stage (flow/touchup.tcl) therefore works in rounds on extracted
-routes. Each round extracts its input afresh and times it without the
-paths from scan_en, which sign-off holds constant in both modes. The first
+routes. Each round extracts its input afresh and times it without setup
+from scan_en, which sign-off times only in shift mode, at 10 ns. The first
 round repairs slews and loads with the same 10% margin, setup to 10 ps by
-sizing and swaps, and hold to 5 ps. Only new and resized cells move. The
+sizing and swaps, and hold to 10 ps. Only new and resized cells move. The
 nets whose pins changed take new global routes. Every net on a cell within
 2 um of a changed cell (clock nets aside) loses its wire and is routed in
 detail again inside its old guides, and every other net keeps its wire and
