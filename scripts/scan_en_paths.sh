@@ -48,7 +48,7 @@ slow_file, fast_file, table_file = sys.argv[1:]
 def read(path):
     with open(path) as handle:
         rows = list(csv.reader(handle, delimiter="\t"))
-    if rows[0] != ["endpoint", "setup_ps", "hold_ps"]:
+    if rows[0] != ["endpoint", "cell", "setup_ps", "hold_ps"]:
         sys.exit(f"unexpected header in {path}: {rows[0]}")
     return {row[0]: row[1:] for row in rows[1:]}
 
@@ -58,21 +58,22 @@ fast = read(fast_file)
 if set(slow) != set(fast):
     sys.exit("the two corners reach different pins from scan_en")
 columns = ["setup_ss_ps", "hold_ss_ps", "setup_ff_ps", "hold_ff_ps"]
+slacks = {pin: slow[pin][1:] + fast[pin][1:] for pin in slow}
 with open(table_file, "w", newline="") as handle:
     writer = csv.writer(handle)
-    writer.writerow(["endpoint"] + columns)
+    writer.writerow(["endpoint", "cell"] + columns)
     for pin in sorted(slow):
-        writer.writerow([pin] + slow[pin] + fast[pin])
+        writer.writerow([pin, slow[pin][0]] + slacks[pin])
 
-# summary by the kind of pin
+# summary by the kind of cell
 kinds = {}
 for pin in slow:
-    kinds.setdefault(pin.rsplit("/", 1)[-1], []).append(pin)
+    kind = "clock gate" if slow[pin][0].startswith("ICG") else "scan flop"
+    kinds[kind] = kinds.get(kind, 0) + 1
 print(f"{len(slow)} pins reached from scan_en: " +
-      ", ".join(f"{len(pins)} {kind}" for kind, pins in sorted(kinds.items())))
+      ", ".join(f"{count} {kind} SE pins" for kind, count in sorted(kinds.items())))
 for index, column in enumerate(columns):
-    values = [(row[index], pin)
-              for pin, row in ((pin, slow[pin] + fast[pin]) for pin in slow)]
+    values = [(row[index], pin) for pin, row in slacks.items()]
     timed = [(float(value), pin) for value, pin in values if value != "untimed"]
     untimed = len(values) - len(timed)
     if timed:

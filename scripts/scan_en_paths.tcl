@@ -53,6 +53,7 @@ proc slacks_from {port delay} {
 }
 
 # the pins that scan_en reaches, through buffers and inverters
+set load_cells {}
 proc scan_en_loads {block} {
   set loads {}
   set nets [list [[$block findBTerm scan_en] getNet]]
@@ -73,6 +74,7 @@ proc scan_en_loads {block} {
         }
       } else {
         lappend loads "[$inst getName]/[[$term getMTerm] getName]"
+        dict set ::load_cells "[$inst getName]/[[$term getMTerm] getName]" [[$inst getMaster] getName]
       }
     }
   }
@@ -99,10 +101,10 @@ if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
   error "the time unit is [sta::unit_scale time] s, not 1 ps"
 }
 set channel [open $::env(SCAN_EN_REPORT) w]
-puts $channel "endpoint\tsetup_ps\thold_ps"
+puts $channel "endpoint\tcell\tsetup_ps\thold_ps"
 foreach pin $endpoints {
   set name [string map {\\ ""} $pin]
-  puts $channel "$name\t[slack_text $setup $pin]\t[slack_text $hold $pin]"
+  puts $channel "$name\t[dict get $load_cells $pin]\t[slack_text $setup $pin]\t[slack_text $hold $pin]"
 }
 close $channel
 puts "corner $corner: [llength $endpoints] endpoints reached from scan_en,\
