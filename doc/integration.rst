@@ -223,9 +223,9 @@ same files.
 The macros have a typical timing view only, so figures in the Liberty
 view that pass through a macro are estimates.
 
-The views of both outlines of run 31 (runs/31_release.rst, commit
-c76c584, release 1.2) were written by ``make signoff`` and ``make views`` from the
-final databases of that run. On those databases the sign-off command ran
+The views of both outlines of run 32 (runs/32_release.rst, commit
+14336e2, release 1.3) were written by ``make signoff`` and ``make views``
+from the final databases of that run. On those databases the sign-off command ran
 every check of both configurations (SIGNOFF PASS for both), the own
 clock, scan shift, reset and SLVT checks ran on both, and ``make pins``
 and ``make accept`` ran on the views. The SDC files were not checked by a
@@ -267,7 +267,7 @@ antennas across the block's edge, the supply connection at the bumps or
 timing of the chip's own paths. The port figures rest on the Liberty
 model and on the typical-only SRAM views, so they are estimates.
 
-The figures below come from run 31's reduced abstract (commit c76c584),
+The figures below come from run 32's reduced abstract (commit 14336e2),
 one corner a session.
 
 .. list-table::
@@ -282,36 +282,36 @@ one corner a session.
      - hold slack FF (ps)
    * - ``upd_valid``
      - 450
-     - 473.6
-     - 604.1
-     - 154.0
-     - 81.8
+     - 473.1
+     - 602.9
+     - 164.2
+     - 88.7
    * - ``upd_data``
      - 450
-     - 547.2
-     - 658.2
-     - 88.9
-     - 50.6
+     - 472.2
+     - 628.2
+     - 92.8
+     - 51.9
    * - ``upd_ready``
      - 450
-     - 581.4
-     - 677.4
-     - 211.7
-     - 111.5
+     - 586.2
+     - 680.9
+     - 207.0
+     - 108.4
    * - ``evt_valid``
      - 550
-     - 559.2
-     - 612.0
-     - 135.8
-     - 76.9
+     - 559.4
+     - 614.5
+     - 135.7
+     - 75.0
    * - ``evt_data``
      - 550
-     - 420.3
-     - 535.9
-     - 129.3
-     - 71.1
+     - 413.8
+     - 532.8
+     - 129.2
+     - 69.2
 
-Run 31's reduced abstract passes every part of the check. The 230 signal
+Run 32's reduced abstract passes every part of the check. The 230 signal
 pins equal the base abstract's, no shape lies above the north edge, and
 all 230 boundary pins are reached by global routes without overflow.
 Run 16's abstract, timed with both corners in one session, had read

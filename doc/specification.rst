@@ -1093,7 +1093,7 @@ for the base die (signoff/bookcache.limits.toml) and at most 53,219 um²
 for the reduced die (signoff/bookcache_reduced.toml). The chain engines
 came after the strip was derived. With them, 8 entries and the spare
 cells, sign-off reads 52.7% utilization in the base outline and 58.0% in
-the reduced outline in release run 31 (release run 28, without spares:
+the reduced outline in release run 32 (release run 28, without spares:
 52.5% and 57.7%), above the 55% derived here, while both dies stay within
 their goals. The floorplan check prints the reduced band as a listed
 miss.
@@ -1306,10 +1306,11 @@ the tree builder moves their clock pins, but they are fixed and lie on no
 timed path. The reduced outline moves only the cells of the strip, so the
 spares keep their places there.
 
-Release run 31 placed 52 clusters, 35 of them in the late-fix squares:
+Release run 32 placed 52 clusters, 35 of them in the late-fix squares:
 676 spare cells and 104 tie cells, or 100.1 um². The spare cells are
-1.24% of the function cells of the placed design, taps aside (run 30,
-before the fanout limit and the new enables: 51 clusters, 1.23%). Spare cells count
+1.24% of the 54,381 function cells of the placed design, taps aside (CI
+at commit 14336e2), and 1.15% of the 58,771 of the routed layout (run
+32). Spare cells count
 in both utilizations. Sign-off's ``structure``,
 ``equiv`` and ``crossings`` checks pass with the spares unlisted, since
 their outputs drive nothing. The floorplan check holds the spares' share,
@@ -1468,8 +1469,9 @@ early arrival.
      - 229.3, 88.6
 
 The calibrated estimate gives clock wires twice the resistance of M5, and
-under it the skew misses the limit at both corners. The tree has not yet
-been routed, so the routed figures are open.
+under it the skew misses the limit at both corners. Routed and
+extracted, the release tree reads 286.2 ps of insertion and 70.9 ps of
+skew at SS, and 191.1 ps and 50.5 ps at FF (own clock check, run 32).
 
 Fanout limit
 ============
