@@ -4,7 +4,7 @@ BookCache is a tiered order-book engine block for an options market-data chip. I
 
 ![routed design](runs/routed_small.png)
 
-The picture is the placement view of run 31's final layout. Root banks, top banks with the register tier between them, and leaf banks lie west to east, and the empty north strip is the one that the reduced outline gives up.
+The picture is the placement view of run 32's final layout. Root banks, top banks with the register tier between them, and leaf banks lie west to east, and the empty north strip is the one that the reduced outline gives up.
 
 ## Releases
 
@@ -16,24 +16,23 @@ A release is the commit at which its release run was made, one `make signoff` fr
 | 1.0.1 | d7331e0 | dbfd69a | 25 | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 | 1.1 | 0e09688 | 39575bd | 28 | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 | 1.2 | c76c584 | 4469fd3 | 31 | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
+| 1.3 | 14336e2 | RECORDED | 32 | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 
-Release 1.2 adds spare cells for metal-only changes, a fanout limit, clock-gate enables from registered state and hold and skew margins at their causes. Release 1.1 adds the chain engines, with the register tier cut from 12 to 8 entries, and setup repair on the extracted parasitics. Release 1.0.1 changed only the flow and the testbench of release 1.0.
+Release 1.3 times `scan_en` in shift mode at its 4 ns budget, setup and hold at SS and FF, to every scan flop and clock gate. Release 1.2 adds spare cells for metal-only changes, a fanout limit, clock-gate enables from registered state and hold and skew margins at their causes. Release 1.1 adds the chain engines, with the register tier cut from 12 to 8 entries, and setup repair on the extracted parasitics. Release 1.0.1 changed only the flow and the testbench of release 1.0.
 
 ## Status
 
-Release 1.2 (commit c76c584, run 31) is the signed-off design. One `make signoff` at that commit, in a fresh clone whose build/ started empty, built both outlines from synthesis, signed both off, ran the own checks, `make pins` and `make accept`, and exited 0 after 4 h 2 min on eight threads beside other runs. `make views` then wrote the hand-off views of both outlines, and `signoff run --release` on that build gives SIGNOFF PASS for both (29 and 30 passed, the record check included). Every figure below is from run 31 (runs/31_release.rst), and main after c76c584 holds only records.
+Release 1.3 (commit 14336e2, run 32) is the signed-off design. One `make signoff` at that commit, in a fresh clone whose build/ started empty, built both outlines from synthesis, signed both off, ran the own checks, `make pins` and `make accept`, and exited 0 after 3 h 50 min on eight threads. `make views` then wrote the hand-off views of both outlines, and `signoff run --release` on that build gives SIGNOFF PASS for both (29 and 30 passed, the record check included). Every figure below is from run 32 (runs/32_release.rst), and main after 14336e2 holds only documents, records and scripts/scan_en_paths.sh, which lists the paths from `scan_en` for the records.
 
-The base layers carry 52 clusters of spare cells: 676 spare cells and 104 tie cells, 1.24% of the function's cells, about 100 um2 of the 7,634.5 um2 of standard cells (specification, Spare cells). The specification's hand-off margins are met for setup (+15.5 ps at SS, the Vt-swap stage idle) and skew (70.8 ps at SS), and missed for hold, +7.9 ps at FF on the base and +7.3 ps on the reduced outline against +8 ps, in the first attempt.
+The specification's hand-off margins are met on both outlines: setup +16.8 ps and +18.0 ps at SS, hold +9.2 ps and +8.7 ps at FF, skew 70.9 ps and 71.0 ps at SS. Shift mode times all 6,384 pins that `scan_en` reaches (6,054 scan flops and 330 clock gates): the least setup slack is +5.30 ns and the least hold slack +11.2 ps at SS (runs/32_scan_en_paths.csv). The base layers carry 52 clusters of spare cells, 676 cells, 1.15% of the 58,771 function cells of the routed layout (specification, Spare cells).
 
-Run 29, a whole reference run of 252c86b (release 1.1's flow with commits cfe3345 and 4b97925), gave SIGNOFF PASS with +9.6 ps of setup, and runs 28f, 28t and 30 judged the fanout limit, the touch-up's reroute and the spare cells.
-
-No target that sign-off measures is open, and signoff/pending lists nothing. The floorplan check prints the reduced outline's utilization band (55% +- 2) as a listed miss, since the strip stays at its 68 rows. The RTL was frozen at commit 5a46657 and has changed since for the entry data select (commit 6f92327), the chain engines (review finding A1) and the clock-gate enables (commit c76c584).
+No target that sign-off measures is open, and signoff/pending lists nothing. The floorplan check prints the reduced outline's utilization band (55% +- 2) as a listed miss, since the strip stays at its 68 rows. Timing figures whose worst path ends at or starts from a macro rest on its typical-only view and are marked as estimates. The RTL was frozen at commit 5a46657 and has changed since for the entry data select (commit 6f92327), the chain engines (review finding A1) and the clock-gate enables (commit c76c584).
 
 Weaknesses, not misses:
 
-- Hold at FF misses the hand-off margin of +8 ps by 0.1 ps on the base and 0.7 ps on the reduced outline, after one attempt (run 31, Results).
 - A touch-up reroute loses the swaps' gain on nets whose cells the legalizer moved (9.5 of 9.9 ps in run 28) and, spread, on rerouted neighbours; keeping the moved nets' guides did not raise the worst slack in a replay (run 28t).
 - Swaps made after the split of slow nets gain only on the estimate, for a cause not traced (run 27, Trial on run 26's routed database).
+- Global routing's sram hold hook gave 239 buffers in run 32 and 258 in run 31 on inputs that differ in nothing the functional constraints time; the cause was not traced (run 32, Flow).
 - Detailed routing does not repeat, and DRT-1231 stopped a first try in runs 19, 20, 26 and 28 (run 28, Layout).
 - A touch-up round that crashes ends the touch-up with that round's input (run 27, The fix).
 - Routed, the clock tree reads about 95 ps of skew before the repair round's rounds (run 28, Clock skew in the repair round).
@@ -41,30 +40,31 @@ Weaknesses, not misses:
 - Hold repair after the clock tree stops at its 5% buffer cap (run 28, Layout).
 - CI took 20 min 42 s at 69749b0, over its 20-minute aim; which target grew was not traced.
 - The chain engine repeats the deep stage's root decode, left as it was reviewed (rtl/bookcache_chain.sv).
-- The reduced outline reaches 58.0% utilization with the spare cells in run 31, above the band of 55% +- 2 (specification, Reduced outline).
-- The fanout limit's buffer trees lengthen the leaf bank select paths: placement read +10.6 ps on ideal clocks, against +14.6 ps in run 28 (run 31, Flow). The split of slow nets after routing still groups loads by x alone (run 28, Split of slow nets).
+- The reduced outline reaches 58.0% utilization with the spare cells in run 32, above the band of 55% +- 2 (specification, Reduced outline).
+- The fanout limit's buffer trees lengthen the leaf bank select paths: placement read +10.6 ps on ideal clocks, against +14.6 ps in run 28 (run 31, Flow), and the reduced outline's worst setup path is one of them (run 32, Results). The split of slow nets after routing still groups loads by x alone (run 28, Split of slow nets).
 
-The figures below are from release run 31.
+The figures below are from release run 32.
 
 | target | limit | base `bookcache` | reduced `bookcache_reduced` | source |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.25 ns, slack at least 0 (hand-off: +15 ps) | +15.5 ps | +15.4 ps | signoff `slack` |
-| hold at SS and FF | slack at least 0 (hand-off: +8 ps at FF) | +26.5 ps at SS, +7.9 ps at FF | +28.4 ps at SS, +7.3 ps at FF | signoff `slack` |
-| slew, capacitance, fanout (worst corner) | at most 0.32 ns, 23.04 fF, 32 loads | 0.2815 ns at SS, 12.06 fF at FF, 32 | the same | signoff `electrical` |
-| clock slew, port skew | 60 ps, 62.5 ps | 37.9 ps, 11.5 ps | 37.9 ps, 11.7 ps | signoff `clocks` |
-| static IR drop | at most 3% per rail | 1.56% VDD, 2.58% VSS | 1.56% VDD, 2.62% VSS | signoff `ir` |
-| power | (figure) | 97.48 mW at SS on the workload | 97.49 mW | signoff `power` |
+| core clock, setup at SS | 1.25 ns, slack at least 0 (hand-off: +15 ps) | +16.8 ps (estimate: ends at root bank 1's write data) | +18.0 ps | signoff `slack` |
+| hold at SS and FF | slack at least 0 (hand-off: +8 ps at FF) | +11.2 ps at SS (shift, from `scan_en`), +9.2 ps at FF | +11.5 ps at SS (shift, from `scan_en`), +8.7 ps at FF | signoff `slack` |
+| `scan_en` in shift (4 ns budget) | slack at least 0 | setup +5.30 ns, hold +11.2 ps at SS, 6,384 pins | setup +5.30 ns, hold +11.5 ps at SS | signoff `slack` |
+| slew, capacitance, fanout (worst corner) | at most 0.32 ns, 23.04 fF, 32 loads | 0.2888 ns at SS, 11.85 fF at FF, 32 | the same | signoff `electrical` |
+| clock slew, port skew | 60 ps, 62.5 ps | 41.6 ps, 11.8 ps | 41.6 ps, 11.9 ps | signoff `clocks` |
+| static IR drop | at most 3% per rail | 1.46% VDD, 2.58% VSS | 1.47% VDD, 2.62% VSS | signoff `ir` |
+| power | (figure) | 97.45 mW at SS on the workload | 97.45 mW | signoff `power` |
 | equivalence, DRC, LVS, routing | pass, clean | pass | pass, frozen netlist 0 changes | signoff |
 | update-to-event latency | at most 7 cycles | 5 | 5 | bench |
 | spread and mix throughput | 1.0 and 0.8 per cycle | 1.0 and 0.9586 | the same | bench |
 | chain mix throughput | at least 0.8 per cycle | 0.8239 | the same | bench, signoff `goals` |
-| clock insertion and skew | at most 350 ps and 80 ps (hand-off: 75 ps at SS) | 288.8/70.8 ps at SS, 191.0/49.8 ps at FF (extracted) | 288.6/71.1 ps at SS, 190.9/50.0 ps at FF | `scripts/clock_tree.sh` |
-| scan shift, four-state reset, SLVT share | pass, pass, at most 25% | pass, pass, 3.76% | the same | own checks |
+| clock insertion and skew | at most 350 ps and 80 ps (hand-off: 75 ps at SS) | 286.2/70.9 ps at SS, 191.1/50.5 ps at FF (extracted) | 286.2/71.0 ps at SS, 191.1/50.5 ps at FF | `scripts/clock_tree.sh` |
+| scan shift, four-state reset, SLVT share | pass, pass, at most 25% | pass, pass, 3.71% | the same | own checks |
 | utilization | 50% and 55% planned | 52.7% | 58.0% (listed miss of the floorplan band) | signoff |
 | die area | at most 58,500 um2 (reduced: 53,219) | 58,463 um2 (285.66 by 204.66 um) | 53,218 um2 (285.66 by 186.30 um) | signoff `goals` |
-| cells | about 51,000 | 51,600 synthesized, 7,634.5 um2 of standard cells with 676 spare cells | the same netlist | signoff |
+| cells | about 51,000 | 51,600 synthesized, 7,634.1 um2 of standard cells with 676 spare cells | the same netlist | signoff |
 | coverage, mutants | 90%, 26 of 30 and 14 of 20 | pass | pass | signoff |
-| pins, top-level acceptance | equal pins, reduced abstract accepted | 230 signal and 2 supply pins, equal | accepted (least port hold `upd_data` +50.6 ps at FF, an estimate from the Liberty model) | `make pins`, `make accept` |
+| pins, top-level acceptance | equal pins, reduced abstract accepted | 230 signal and 2 supply pins, equal | accepted (least port hold `upd_data` +51.9 ps at FF, an estimate from the Liberty model) | `make pins`, `make accept` |
 
 ## Building and testing
 
@@ -72,7 +72,7 @@ The test command, which CI runs, is
 
     make check
 
-It runs `signoff run signoff/bookcache.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, then `signoff run --early` on the placed database, the floorplan and scan check and the own four-state, scan shift and SLVT checks, each with its failing demonstration. It passed in 20 min 42 s at commit 69749b0 on a quiet machine, over the 20 minutes it aims at (12 min 50 s at 856211d, before the fanout limit and the spare cells), and in 19 min 51 s at c76c584 beside a whole run.
+It runs `signoff run signoff/bookcache.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, then `signoff run --early` on the placed database, the floorplan and scan check and the own four-state, scan shift and SLVT checks, each with its failing demonstration. It passed in 19 min 2 s at commit 14336e2, beside the first stages of run 32, in 27 min 42 s at 5e5653d beside run 32's two release runs, and in 20 min 42 s at commit 69749b0 on a quiet machine, the last two over the 20 minutes it aims at (12 min 50 s at 856211d, before the fanout limit and the spare cells).
 
 Each flow stage has a target (`make synth` to `make final`) that keeps its database in build/, a link to a cache folder, and runs again when a stamp of its inputs' contents changes. `make signoff` builds and signs off both outlines, with the own checks and the top level's acceptance, `make views` writes the hand-off views, and `make model` runs the Murphi models outside CI.
 
