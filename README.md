@@ -38,7 +38,7 @@ Weaknesses, not misses:
 - Routed, the clock tree reads about 95 ps of skew before the repair round's rounds (run 28, Clock skew in the repair round).
 - A hold miss from a scan flop's QN straight to the next SI has no cell to slow (run 23, Fix).
 - Hold repair after the clock tree stops at its 5% buffer cap (run 28, Layout).
-- CI took 20 min 42 s at 69749b0, over its 20-minute aim; which target grew was not traced.
+- CI passes its 20-minute aim on a quiet machine only (27 min 42 s beside two sign-off runs at 5e5653d); which target grew since 856211d was not traced.
 - The chain engine repeats the deep stage's root decode, left as it was reviewed (rtl/bookcache_chain.sv).
 - The reduced outline reaches 58.0% utilization with the spare cells in run 32, above the band of 55% +- 2 (specification, Reduced outline).
 - The fanout limit's buffer trees lengthen the leaf bank select paths: placement read +10.6 ps on ideal clocks, against +14.6 ps in run 28 (run 31, Flow), and the reduced outline's worst setup path is one of them (run 32, Results). The split of slow nets after routing still groups loads by x alone (run 28, Split of slow nets).
@@ -72,7 +72,7 @@ The test command, which CI runs, is
 
     make check
 
-It runs `signoff run signoff/bookcache.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, then `signoff run --early` on the placed database, the floorplan and scan check and the own four-state, scan shift and SLVT checks, each with its failing demonstration. It passed in 19 min 2 s at commit 14336e2, beside the first stages of run 32, in 27 min 42 s at 5e5653d beside run 32's two release runs, and in 20 min 42 s at commit 69749b0 on a quiet machine, the last two over the 20 minutes it aims at (12 min 50 s at 856211d, before the fanout limit and the spare cells).
+It runs `signoff run signoff/bookcache.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, then `signoff run --early` on the placed database, the floorplan and scan check and the own four-state, scan shift and SLVT checks, each with its failing demonstration. It passed in 18 min 15 s at commit d109a79 on a quiet machine, within the 20 minutes it aims at. Beside other runs it took longer: 19 min 2 s at 14336e2 and 27 min 42 s at 5e5653d, beside run 32's two release runs. It took 20 min 42 s at 69749b0, and 12 min 50 s at 856211d, before the fanout limit and the spare cells.
 
 Each flow stage has a target (`make synth` to `make final`) that keeps its database in build/, a link to a cache folder, and runs again when a stamp of its inputs' contents changes. `make signoff` builds and signs off both outlines, with the own checks and the top level's acceptance, `make views` writes the hand-off views, and `make model` runs the Murphi models outside CI.
 
