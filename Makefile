@@ -138,63 +138,75 @@ $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_STAMP)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(RESULTS)/5_eco.odb $@
 
-# touch-up: up to three rounds on the repair round's routes, each extracted
-# afresh, which repair slews and loads (the first also setup and hold) and
-# route again the changed nets and their neighbours (flow/touchup.tcl). A round that finds
-# no violation at the limits, or changes nothing, ends them, and its input
-# is the touch-up's database; the third round's output is taken unchecked.
+# touch-up rounds on a routed database, up to three, each on the parasitics
+# extracted from the last round's routes: slews and loads (the first round
+# also setup and hold) are repaired, and the changed nets and their
+# neighbours are routed again (flow/touchup.tcl). A round that finds no
+# violation at the limits, or changes nothing, ends them, and its input is
+# the touch-up's database; the third round's output is taken unchecked.
 # A try that stops on DRT-1231 (a pin without access point) is made again
 # with that pin's net routed again too, twice at most. A round that stops
-# with a segmentation fault (run 26's third round, in the global router's
-# callback under a swap) ends the touch-up, and that round's input is the
-# touch-up's database; the log says so.
-TOUCHUP_STAMP := $(call content_stamp,$(STAMPS)/touchup.sha, \
-	flow/touchup_extract.tcl flow/touchup.tcl flow/eco_steps.tcl,$(call stamp_of,eco))
-$(BUILD)/touchup.odb: $(BUILD)/eco.odb $(TOUCHUP_STAMP)
-	rm -f $(RESULTS)/5_touchup.odb $(RESULTS)/5_touchup_[0-9]*
-	cp $(RESULTS)/5_eco.odb $(RESULTS)/5_touchup_0.odb
-	set -e; round=1; \
+# with a segmentation fault, in the global router's callback under a swap,
+# ends the touch-up, and that round's input is the touch-up's database; the
+# log says so.
+# $(call touchup_rounds,FLOW,RESULTS,LOGS,START) starts from RESULTS/START.odb
+define touchup_rounds
+rm -f $(2)/5_touchup.odb $(2)/5_touchup_[0-9]*
+cp $(2)/$(4).odb $(2)/5_touchup_0.odb
+set -e; round=1; \
 	while true; do \
-		in=$(RESULTS)/5_touchup_$$((round - 1)); out=$(RESULTS)/5_touchup_$$round; \
-		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/touchup_extract.tcl RUN_LOG_NAME_STEM=5_touchup_extract_$$round \
+		in=$(2)/5_touchup_$$((round - 1)); out=$(2)/5_touchup_$$round; \
+		$(1) run RUN_SCRIPT=$(CURDIR)/flow/touchup_extract.tcl RUN_LOG_NAME_STEM=5_touchup_extract_$$round \
 			TOUCHUP_IN=$$in.odb TOUCHUP_SPEF=$$in.spef; \
 		try=1; fault=0; \
-		until $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_touchup_$$round \
+		until $(1) run RUN_SCRIPT=$(CURDIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_touchup_$$round \
 			TOUCHUP_ROUND=$$round TOUCHUP_IN=$$in.odb TOUCHUP_SPEF=$$in.spef TOUCHUP_OUT=$$out.odb \
 			TOUCHUP_STATUS=$$out.status TOUCHUP_PINS=$$out.pins; do \
-			if grep -q '^Signal 11 received' $(LOGS)/5_touchup_$$round.log; then fault=1; break; fi; \
-			pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_touchup_$$round.log); \
+			if grep -q '^Signal 11 received' $(3)/5_touchup_$$round.log; then fault=1; break; fi; \
+			pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(3)/5_touchup_$$round.log); \
 			if [ -z "$$pin" ] || [ $$try -ge 3 ]; then exit 1; fi; \
 			echo "touchup: round $$round, try $$try stopped on DRT-1231 at $$pin; trying again"; \
-			cp $(LOGS)/5_touchup_$$round.log $(LOGS)/5_touchup_$${round}_try$$try.log; \
+			cp $(3)/5_touchup_$$round.log $(3)/5_touchup_$${round}_try$$try.log; \
 			echo "$$pin" >> $$out.pins; try=$$((try + 1)); \
 		done; \
 		if [ $$fault -eq 1 ]; then \
 			echo "touchup: round $$round stopped with a segmentation fault; its input is the touch-up's database"; \
-			cp $$in.odb $(RESULTS)/5_touchup.odb; break; \
+			cp $$in.odb $(2)/5_touchup.odb; break; \
 		fi; \
 		status=$$(cat $$out.status); \
 		echo "touchup: round $$round: $$status"; \
-		case "$$status" in clean|unchanged) cp $$in.odb $(RESULTS)/5_touchup.odb; break;; esac; \
+		case "$$status" in clean|unchanged) cp $$in.odb $(2)/5_touchup.odb; break;; esac; \
 		if [ $$round -eq 3 ]; then \
 			echo "touchup: three rounds changed the design; the third round's routes are not checked"; \
-			cp $$out.odb $(RESULTS)/5_touchup.odb; break; \
+			cp $$out.odb $(2)/5_touchup.odb; break; \
 		fi; \
 		round=$$((round + 1)); \
 	done
+endef
+
+# touch-up of the repair round's routes
+TOUCHUP_STAMP := $(call content_stamp,$(STAMPS)/touchup.sha, \
+	flow/touchup_extract.tcl flow/touchup.tcl flow/eco_steps.tcl,$(call stamp_of,eco))
+$(BUILD)/touchup.odb: $(BUILD)/eco.odb $(TOUCHUP_STAMP)
+	$(call touchup_rounds,$(FLOW),$(RESULTS),$(LOGS),5_eco)
 	cp $(RESULTS)/5_touchup.odb $@
 
-# setup ECO by Vt swaps on the touch-up's routes, extracted afresh: cells of
-# the same outline and pins, so nothing is placed or routed again
+# setup and hold ECO by Vt swaps on the touch-up's routes, extracted afresh:
+# cells of the same outline and pins, so nothing is placed or routed again
 # (flow/vt_swap.tcl)
+# $(call vtswap_steps,FLOW,RESULTS)
+define vtswap_steps
+$(1) run RUN_SCRIPT=$(CURDIR)/flow/touchup_extract.tcl RUN_LOG_NAME_STEM=5_vtswap_extract \
+	TOUCHUP_IN=$(2)/5_touchup.odb TOUCHUP_SPEF=$(2)/5_touchup.spef
+$(1) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_vtswap \
+	VTSWAP_IN=$(2)/5_touchup.odb VTSWAP_SPEF=$(2)/5_touchup.spef VTSWAP_OUT=$(2)/5_vtswap.odb
+endef
+
 VTSWAP_STAMP := $(call content_stamp,$(STAMPS)/vtswap.sha, \
 	flow/touchup_extract.tcl flow/vt_swap.tcl flow/eco_steps.tcl flow/clock_skew.tcl flow/clock_levels.tcl, \
 	$(call stamp_of,touchup))
 $(BUILD)/vtswap.odb: $(BUILD)/touchup.odb $(VTSWAP_STAMP)
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/touchup_extract.tcl RUN_LOG_NAME_STEM=5_vtswap_extract \
-		TOUCHUP_IN=$(RESULTS)/5_touchup.odb TOUCHUP_SPEF=$(RESULTS)/5_touchup.spef
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_vtswap \
-		VTSWAP_IN=$(RESULTS)/5_touchup.odb VTSWAP_SPEF=$(RESULTS)/5_touchup.spef VTSWAP_OUT=$(RESULTS)/5_vtswap.odb
+	$(call vtswap_steps,$(FLOW),$(RESULTS))
 	cp $(RESULTS)/5_vtswap.odb $@
 
 # The final database comes from the Vt swaps after the touch-up, or from the

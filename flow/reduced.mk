@@ -2,6 +2,7 @@
 REDUCED_BUILD ?= $(BUILD)_reduced
 REDUCED_CONFIG := signoff/$(DESIGN)_reduced.toml
 REDUCED_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/reduced
+REDUCED_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/reduced
 REDUCED_STAMPS := $(REDUCED_BUILD)/stamps
 REDUCED_FLOW = $(FLOW) FLOW_VARIANT=reduced
 REDUCED_STEP = $(REDUCED_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/reduced/$(1).tcl RUN_LOG_NAME_STEM=reduced_$(1)
@@ -11,13 +12,16 @@ REDUCED_STEP = $(REDUCED_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/reduced/$(1).tcl RU
 REDUCED_START ?= $(BUILD)/final.odb
 REDUCED_START_STAMP ?= $(STAMPS)/final.sha
 
-.PHONY: reduced-floorplan reduced-place reduced-route reduced-eco reduced-final reduced-signoff
+.PHONY: reduced-floorplan reduced-place reduced-route reduced-eco reduced-touchup reduced-vtswap
+.PHONY: reduced-final reduced-signoff
 .PHONY: reduced-checks reduced-checks-fails pins pins-fails accept accept-fails
 
 reduced-floorplan: $(REDUCED_BUILD)/floorplan.odb
 reduced-place: $(REDUCED_BUILD)/placed.odb
 reduced-route: $(REDUCED_BUILD)/routed.odb
 reduced-eco: $(REDUCED_BUILD)/eco.odb
+reduced-touchup: $(REDUCED_BUILD)/touchup.odb
+reduced-vtswap: $(REDUCED_BUILD)/vtswap.odb
 reduced-final: $(REDUCED_BUILD)/final.odb $(REDUCED_BUILD)/final.gds
 
 # stages
@@ -48,10 +52,26 @@ $(REDUCED_BUILD)/eco.odb: $(REDUCED_BUILD)/routed.odb $(REDUCED_ECO_STAMP)
 	$(REDUCED_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(REDUCED_RESULTS)/5_eco.odb $@
 
-# The final database comes from the routed database, or from the repair
-# round with REDUCED_FINAL_FROM=eco.
-REDUCED_FINAL_FROM ?= routed
-REDUCED_FINAL_SOURCE = $(if $(filter eco,$(REDUCED_FINAL_FROM)),5_eco,5_route)
+# The strip's reroutes change the delay of the nets they cross, so the
+# reduced routes get the base's touch-up rounds and Vt swaps on their own
+# extraction.
+REDUCED_TOUCHUP_STAMP := $(call content_stamp,$(REDUCED_STAMPS)/touchup.sha, \
+	flow/touchup_extract.tcl flow/touchup.tcl flow/eco_steps.tcl,$(file <$(REDUCED_STAMPS)/routed.sha))
+$(REDUCED_BUILD)/touchup.odb: $(REDUCED_BUILD)/routed.odb $(REDUCED_TOUCHUP_STAMP)
+	$(call touchup_rounds,$(REDUCED_FLOW),$(REDUCED_RESULTS),$(REDUCED_LOGS),5_route)
+	cp $(REDUCED_RESULTS)/5_touchup.odb $@
+
+REDUCED_VTSWAP_STAMP := $(call content_stamp,$(REDUCED_STAMPS)/vtswap.sha, \
+	flow/touchup_extract.tcl flow/vt_swap.tcl flow/eco_steps.tcl flow/clock_skew.tcl flow/clock_levels.tcl, \
+	$(file <$(REDUCED_STAMPS)/touchup.sha))
+$(REDUCED_BUILD)/vtswap.odb: $(REDUCED_BUILD)/touchup.odb $(REDUCED_VTSWAP_STAMP)
+	$(call vtswap_steps,$(REDUCED_FLOW),$(REDUCED_RESULTS))
+	cp $(REDUCED_RESULTS)/5_vtswap.odb $@
+
+# The final database comes from the Vt swaps, or from an earlier stage with
+# REDUCED_FINAL_FROM=touchup, eco or routed.
+REDUCED_FINAL_FROM ?= vtswap
+REDUCED_FINAL_SOURCE = $(if $(filter routed,$(REDUCED_FINAL_FROM)),5_route,5_$(REDUCED_FINAL_FROM))
 REDUCED_FINAL_STAMP := $(call content_stamp,$(REDUCED_STAMPS)/final.sha,flow/final.tcl, \
 	$(file <$(REDUCED_STAMPS)/$(REDUCED_FINAL_FROM).sha) $(REDUCED_FINAL_FROM))
 $(REDUCED_BUILD)/final.odb $(REDUCED_BUILD)/final.gds &: $(REDUCED_BUILD)/$(REDUCED_FINAL_FROM).odb $(REDUCED_FINAL_STAMP)
