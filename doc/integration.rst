@@ -168,8 +168,10 @@ as it is. The die and core are cut back, the rows, taps and supply grid
 above the new core edge are removed, and the cells that stood in the
 strip (796 in run 14's layout, 14 in run 16's) are legalized into the top rows of the
 reduced core while every other cell stays put. Nets with wires in the
-strip are routed again. The netlist keeps every connection of the base,
-so the scan chains and their table are the base's. Nothing inside the
+strip are routed again. The reduced routes are then extracted and get the
+base's touch-up rounds and Vt swaps, which add buffers and resize or swap
+cells but change no logic. The scan chains and their table are the
+base's. Nothing inside the
 block should be relied on for the chip's routing. The hand-off is done
 when both outlines are signed off and the top level accepts the reduced
 abstract.

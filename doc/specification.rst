@@ -1303,8 +1303,9 @@ the 68 rows that the reduced outline gives up. The clusters are fixed.
 Gates, tie cells and tie nets are marked do-not-touch, so that resizing
 and every repair leave them alone. The flip-flops are not marked, because
 the tree builder moves their clock pins, but they are fixed and lie on no
-timed path. The reduced outline moves only the cells of the strip, so the
-spares keep their places there.
+timed path. They keep their places in the reduced outline, whose ECO moves
+only the cells of the strip and the cells that its touch-up adds or
+resizes.
 
 Release run 32 placed 52 clusters, 35 of them in the late-fix squares:
 676 spare cells and 104 tie cells, or 100.1 um². The spare cells are
@@ -1604,13 +1605,18 @@ repair round the same three changes then read +10.8 ps.
 
 A last stage (flow/vt_swap.tcl) reads the touch-up's routes, extracted
 afresh. While setup reads under 3 ps, the worst path's combinational cells
-go from L or R to SL, one path at a time, with hold kept at 5 ps or at its
-present slack if that is lower. While hold reads under 3 ps, the worst
+go from L or R to SL, one path at a time, with hold kept at 8 ps or at its
+present slack if that is lower. While hold reads under 8 ps, the worst
 hold path's combinational cells go one Vt slower (SL to L, L to R), with
 setup kept at 3 ps or at its present slack if that is lower. The kit's Vt
 flavours of a cell share its outline and pins, so nothing is placed or
 routed again. A hold path from a scan flop's QN straight to the next SI
 has no cell to swap.
+
+The reduced outline's ECO reroutes the nets that crossed the strip and
+those of the cells moved out of it, which changes their delay. Its routes
+are extracted and go through the same touch-up rounds and Vt swaps before
+its final stage.
 
 Power
 =====
