@@ -3,10 +3,12 @@ Run 35: release 1.4
 =======================
 
 Run 35 is one ``make signoff`` at commit c350714, in a fresh clone whose
-build/ started empty. ``make signoff`` ran on eight threads from 20:25;
-its end is not recorded here. The base outline's views were written by
-``make views-base`` beside the reduced outline's stages, once the base's
-final database stood; the reduced outline's views are not recorded here.
+build/ started empty. ``make signoff`` ran on eight threads from 20:25
+to 03:21 (6 h 59 min) and exited 0. The base outline's views were
+written by ``make views-base`` beside the reduced outline's stages, once
+the base's final database stood, and a second reduced sign-off ran beside
+make's base sign-off; both lengthened the run. ``make views`` after it wrote the
+rest of the reduced outline's views and exited 0 at 03:24.
 
 Since release 1.3 only the reduced outline's flow changed. A ``make
 signoff`` at f965e3e, a commit with release 1.3's flow, had failed hold at
@@ -95,8 +97,8 @@ and 29 passed, with the record check not applicable while they record. A
 ``signoff run signoff/bookcache_reduced.toml`` on the same build, with
 its own --out and six jobs beside make's base sign-off, gives SIGNOFF
 PASS for ``bookcache_reduced`` (30 passed, frozen included).
-The own checks, ``make pins`` and ``make accept`` had not ended when
-this record was written.
+The own checks, ``make pins`` and ``make accept`` pass on both
+outlines.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +152,26 @@ this record was written.
      - 41.6 ps, 11.8 ps
      - 39.3 ps, 13.2 ps
      - 39.4 ps, 13.3 ps
+     -
+   * - clock insertion, skew at SS (own check)
+     - 286.2 ps, 70.9 ps
+     - 285.8 ps, 71.8 ps
+     - 285.8 ps, 71.9 ps
+     - skew at most 75 ps, met
+   * - clock insertion, skew at FF (own check)
+     - 191.1 ps, 50.5 ps
+     - 191.9 ps, 50.6 ps
+     - 191.9 ps, 50.7 ps
+     -
+   * - SLVT share
+     - 3.71%
+     - 3.75%
+     - 3.75%
+     -
+   * - least port hold at the top level (make accept)
+     - +51.9 ps
+     - +54.8 ps (upd_data at FF)
+     -
      -
 
 The worst setup path at SS is a register path on both outlines,

@@ -23,7 +23,7 @@ Release 1.4 gives the reduced outline the base's touch-up rounds and Vt swaps on
 
 ## Status
 
-Release 1.4 (commit c350714, run 35) is the signed-off design. One `make signoff` at that commit, in a fresh clone whose build/ started empty, built both outlines from synthesis and signed both off: SIGNOFF PASS, 28 and 29 passed. Its own checks, `make pins` and `make accept` had not ended when this was written, and their verdict is not recorded here. A `signoff run signoff/bookcache_reduced.toml` on the same build, with its own --out, also gives SIGNOFF PASS for the reduced outline (30 passed). `make views` wrote the base outline's views beside the reduced outline's stages. Every figure below is from run 35 (runs/35_release.rst). `signoff run --release` was not run on run 35's build.
+Release 1.4 (commit c350714, run 35) is the signed-off design. One `make signoff` at that commit, in a fresh clone whose build/ started empty, built both outlines from synthesis, signed both off (SIGNOFF PASS, 28 and 29 passed), ran the own checks, `make pins` and `make accept`, and exited 0 after 6 h 59 min on eight threads, with the base's views and a second reduced sign-off beside it. A `signoff run signoff/bookcache_reduced.toml` on the same build, with its own --out, also gives SIGNOFF PASS for the reduced outline (30 passed). `make views-base` wrote the base outline's views beside the reduced outline's stages, and `make views` after the run wrote the rest of the reduced outline's views and exited 0. Every figure below is from run 35 (runs/35_release.rst). `signoff run --release` on run 35's build had not ended at this commit.
 
 A `make signoff` at f965e3e, with release 1.3's flow, failed on other machines on the reduced outline's hold at FF, -2.9 ps on 13 endpoints from the register tier's root words to root bank 1's write data. The reduced outline took its final database straight from the reroute of the strip's nets, with no timing repair, and detailed routing does not repeat. Since commit 8d4dc3d the reduced routes get the base's touch-up rounds and Vt swaps before the final stage. Run 35's reroute read hold +9.4 ps at FF before them and +10.1 ps after; run 34's, which stopped before its sign-off ended, read -4.5 ps of setup and +4.4 ps of hold before and +11.9 ps and +9.6 ps after, on the flow's extraction.
 
@@ -61,13 +61,13 @@ The figures below are from release run 35, except where a row names run 32.
 | update-to-event latency | at most 7 cycles | 5 | 5 | bench |
 | spread and mix throughput | 1.0 and 0.8 per cycle | 1.0 and 0.9586 | the same | bench |
 | chain mix throughput | at least 0.8 per cycle | 0.8239 | the same | bench, signoff `goals` |
-| clock insertion and skew | at most 350 ps and 80 ps (hand-off: 75 ps at SS) | 286.2/70.9 ps at SS, 191.1/50.5 ps at FF (extracted) | 286.2/71.0 ps at SS, 191.1/50.5 ps at FF | `scripts/clock_tree.sh` |
-| scan shift, four-state reset, SLVT share | pass, pass, at most 25% | pass, pass, 3.71% | the same | own checks |
+| clock insertion and skew | at most 350 ps and 80 ps (hand-off: 75 ps at SS) | 285.8/71.8 ps at SS, 191.9/50.6 ps at FF (extracted) | 285.8/71.9 ps at SS, 191.9/50.7 ps at FF | `scripts/clock_tree.sh` |
+| scan shift, four-state reset, SLVT share | pass, pass, at most 25% | pass, pass, 3.75% | the same | own checks |
 | utilization | 50% and 55% planned | 52.7% | 58.0% (listed miss of the floorplan band) | signoff |
 | die area | at most 58,500 um2 (reduced: 53,219) | 58,463 um2 (285.66 by 204.66 um) | 53,218 um2 (285.66 by 186.30 um) | signoff `goals` |
 | cells | about 51,000 | 51,600 synthesized, 7,633.1 um2 of standard cells with 780 spare and tie cells | the same netlist | signoff |
 | coverage, mutants | 90%, 26 of 30 and 14 of 20 | pass | pass | signoff |
-| pins, top-level acceptance | equal pins, reduced abstract accepted | 230 signal and 2 supply pins, equal | accepted (least port hold `upd_data` +51.9 ps at FF, an estimate from the Liberty model) | `make pins`, `make accept` |
+| pins, top-level acceptance | equal pins, reduced abstract accepted | 230 signal and 2 supply pins, equal | accepted (least port hold `upd_data` +54.8 ps at FF, an estimate from the Liberty model) | `make pins`, `make accept` |
 
 ## Building and testing
 
@@ -75,7 +75,7 @@ The test command, which CI runs, is
 
     make check
 
-It runs `signoff run signoff/bookcache.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, then `signoff run --early` on the placed database, the floorplan and scan check and the own four-state, scan shift and SLVT checks, each with its failing demonstration. It passed in 18 min 15 s at commit d109a79 on a quiet machine, within the 20 minutes it aims at. Beside other runs it took longer: 19 min 2 s at 14336e2 and 27 min 42 s at 5e5653d, beside run 32's two release runs. It took 20 min 42 s at 69749b0, and 12 min 50 s at 856211d, before the fanout limit and the spare cells.
+It runs `signoff run signoff/bookcache.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, then `signoff run --early` on the placed database, the floorplan and scan check and the own four-state, scan shift and SLVT checks, each with its failing demonstration. It passed in 15 min 51 s at commit c350714 and in 18 min 15 s at commit d109a79, each on a quiet machine, within the 20 minutes it aims at. Beside other runs it took longer: 19 min 2 s at 14336e2 and 27 min 42 s at 5e5653d, beside run 32's two release runs. It took 20 min 42 s at 69749b0, and 12 min 50 s at 856211d, before the fanout limit and the spare cells.
 
 Each flow stage has a target (`make synth` to `make final`) that keeps its database in build/, a link to a cache folder, and runs again when a stamp of its inputs' contents changes. `make signoff` builds and signs off both outlines, with the own checks and the top level's acceptance, `make views` writes the hand-off views, and `make model` runs the Murphi models outside CI.
 
