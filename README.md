@@ -17,7 +17,7 @@ A release is the commit at which its release run was made, one `make signoff` fr
 | 1.1 | 0e09688 | 39575bd | 28 | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 | 1.2 | c76c584 | 4469fd3 | 31 | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 | 1.3 | 14336e2 | 47d2dda | 32 | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
-| 1.4 | c350714 | not yet | 35 | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
+| 1.4 | c350714 | 767fcc1 | 35 | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 
 Release 1.4 gives the reduced outline the base's touch-up rounds and Vt swaps on its own routes, since a `make signoff` of release 1.3's flow on other machines read hold at FF of -2.9 ps there. Release 1.3 times `scan_en` in shift mode at its 4 ns budget, setup and hold at SS and FF, to every scan flop and clock gate. Release 1.2 adds spare cells for metal-only changes, a fanout limit, clock-gate enables from registered state and hold and skew margins at their causes. Release 1.1 adds the chain engines, with the register tier cut from 12 to 8 entries, and setup repair on the extracted parasitics. Release 1.0.1 changed only the flow and the testbench of release 1.0.
 
