@@ -99,6 +99,9 @@ its own --out and six jobs beside make's base sign-off, gives SIGNOFF
 PASS for ``bookcache_reduced`` (30 passed, frozen included).
 The own checks, ``make pins`` and ``make accept`` pass on both
 outlines.
+``signoff run --release`` on the same build, with the figures recorded in
+runs/signoff.csv, gives SIGNOFF PASS for both (29 and 30 passed), the two
+run side by side with seven jobs each and finishing at 04:03.
 
 .. list-table::
    :header-rows: 1

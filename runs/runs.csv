@@ -51,4 +51,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 32,two chain engines; TIER_ENTRIES 8; spare cells; fanout limit 32; new gate enables; scan_en timed in shift mode,release run (make signoff at 14336e2 from an empty build; 3 h 50 min),0.0168,0.0,0.0092,0,0 (routing check),7634.1,51600 synthesized,SIGNOFF PASS 28 passed; reduced SIGNOFF PASS 29 passed (setup +18.0 ps; hold +8.7 ps); 6384 pins from scan_en timed in shift (setup +5.30 ns; hold +11.2 ps at SS); grt hold hook 239 buffers; repair round -24.7 to +30.0 ps estimated; touch-up +17.9 (hold +5.4) then +16.8 (hold +9.2) ps extracted; Vt-swap nothing to do; ir 1.46/2.58% (reduced 2.62%); power 97.45 mW; wire 724698 um; own checks pass (clock 286.2/70.9 ps SS and 191.1/50.5 ps FF); SLVT 3.71%; least port hold +51.9 ps
 33,two chain engines; TIER_ENTRIES 8; spare cells; fanout limit 32; new gate enables; scan_en timed in shift mode,make signoff at f965e3e from an empty build (reproduction of a reported reduced-outline hold miss),,,,,,,,stopped after detailed routing once run 34 had started; its routes had diverged from run 34's after global route (grt hold hook 239 buffers in both); no sign-off
 34,as run 33; reduced outline with touch-up and Vt swaps,make signoff at 8d4dc3d from an empty build,,,,,,,,stopped with its session during the reduced sign-off; base SIGNOFF PASS 28 passed (setup +23.2 ps; hold +8.7 ps); reduced reroute before touch-up read setup -4.5 ps (estimate) and hold +4.4 ps at FF by signoff --only timing; reduced touch-up -4.5 to +11.9 ps setup and hold 9.0 ps; Vt swaps 26 cells and hold 9.6 ps; folder not kept
-35,as run 34,release run (make signoff at c350714 from an empty build; 6 h 59 min),0.0208,0.0,0.0099,0,0 (routing check),7633.1,51600 synthesized,SIGNOFF PASS 28 passed; reduced SIGNOFF PASS 29 passed (setup +20.9 ps; hold +10.1 ps); reduced reroute before touch-up setup +20.8 ps and hold +9.4 ps by signoff --only timing; grt hold hook 239 buffers; repair round -20.0 to +30.0 ps estimated; touch-up +20.9 (hold +0.7) then +20.8 (hold +10.0) ps extracted; Vt-swap 3 clock gates; reduced touch-up 1 cell then clean; ir 1.46/2.58% (reduced 2.62%); power 97.46 mW; wire 724811 um; own checks pass (clock 285.8/71.8 ps SS and 191.9/50.6 ps FF); SLVT 3.75%; least port hold +54.8 ps
+35,as run 34,release run (make signoff at c350714 from an empty build; 6 h 59 min),0.0208,0.0,0.0099,0,0 (routing check),7633.1,51600 synthesized,SIGNOFF PASS 28 passed; reduced SIGNOFF PASS 29 passed; --release 29 and 30 passed (setup +20.9 ps; hold +10.1 ps); reduced reroute before touch-up setup +20.8 ps and hold +9.4 ps by signoff --only timing; grt hold hook 239 buffers; repair round -20.0 to +30.0 ps estimated; touch-up +20.9 (hold +0.7) then +20.8 (hold +10.0) ps extracted; Vt-swap 3 clock gates; reduced touch-up 1 cell then clean; ir 1.46/2.58% (reduced 2.62%); power 97.46 mW; wire 724811 um; own checks pass (clock 285.8/71.8 ps SS and 191.9/50.6 ps FF); SLVT 3.75%; least port hold +54.8 ps

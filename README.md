@@ -23,7 +23,7 @@ Release 1.4 gives the reduced outline the base's touch-up rounds and Vt swaps on
 
 ## Status
 
-Release 1.4 (commit c350714, run 35) is the signed-off design. One `make signoff` at that commit, in a fresh clone whose build/ started empty, built both outlines from synthesis, signed both off (SIGNOFF PASS, 28 and 29 passed), ran the own checks, `make pins` and `make accept`, and exited 0 after 6 h 59 min on eight threads, with the base's views and a second reduced sign-off beside it. A `signoff run signoff/bookcache_reduced.toml` on the same build, with its own --out, also gives SIGNOFF PASS for the reduced outline (30 passed). `make views-base` wrote the base outline's views beside the reduced outline's stages, and `make views` after the run wrote the rest of the reduced outline's views and exited 0. Every figure below is from run 35 (runs/35_release.rst). `signoff run --release` on run 35's build had not ended at this commit.
+Release 1.4 (commit c350714, run 35) is the signed-off design. One `make signoff` at that commit, in a fresh clone whose build/ started empty, built both outlines from synthesis, signed both off (SIGNOFF PASS, 28 and 29 passed), ran the own checks, `make pins` and `make accept`, and exited 0 after 6 h 59 min on eight threads, with the base's views and a second reduced sign-off beside it. A `signoff run signoff/bookcache_reduced.toml` on the same build, with its own --out, also gives SIGNOFF PASS for the reduced outline (30 passed). `make views-base` wrote the base outline's views beside the reduced outline's stages, and `make views` after the run wrote the rest of the reduced outline's views and exited 0. Every figure below is from run 35 (runs/35_release.rst). `signoff run --release` on that build gives SIGNOFF PASS for both (29 and 30 passed, the record check included), the two run side by side with seven jobs each and finishing at 04:03.
 
 A `make signoff` at f965e3e, with release 1.3's flow, failed on other machines on the reduced outline's hold at FF, -2.9 ps on 13 endpoints from the register tier's root words to root bank 1's write data. The reduced outline took its final database straight from the reroute of the strip's nets, with no timing repair, and detailed routing does not repeat. Since commit 8d4dc3d the reduced routes get the base's touch-up rounds and Vt swaps before the final stage. Run 35's reroute read hold +9.4 ps at FF before them and +10.1 ps after; run 34's, which stopped before its sign-off ended, read -4.5 ps of setup and +4.4 ps of hold before and +11.9 ps and +9.6 ps after, on the flow's extraction.
 
